@@ -51,6 +51,13 @@ if {$guides_above > 0} {
 }
 puts "route: no guide above $::env(MAX_ROUTING_LAYER)"
 
+# Protect long nets with diodes ahead of detailed routing
+# Every later round of repair costs another detailed route, so the rule gets a margin here.
+repair_antennas $::env(ANTENNA_CELL) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN_PCT)
+source [file join [file dirname [info script]] common.tcl]
+connect_supplies route
+puts "route: antennas repaired at [expr {[clock seconds] - $start}] s"
+
 # Judge timing at global route
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3

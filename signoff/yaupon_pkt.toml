@@ -86,8 +86,8 @@ modes = ["scan_shift", "scan_capture"]
 reason = "test_mode bypasses the reset synchronizers, and the tester changes the resets only while the shift clocks are stopped"
 
 # Power
-# The grid is fed only at its landing pads. Each rail's five TopMetal1 pads (three north, two south) are
-# listed under sources as [layer, x, y] once the floorplan has fixed their positions.
+# The grid is fed only at its block pins, the five TopMetal1 landing pads of each rail (three north, two
+# south), so the drop is solved from those without further sources.
 [power]
 mode = "func"
 workload = "test=workload"
