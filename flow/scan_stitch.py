@@ -466,7 +466,10 @@ def connect_chain(block, chain, scan_in, scan_out, tie_masters):
             if len(supplies) != 1:
                 raise ScanError(f"expected one {kind} net, found {len(supplies)}")
             iterm.connect(supplies[0])
-    out_net = odb.dbNet_create(block, name)
+    # Name the output net after its port, because a net named like the gate breaks the written netlist
+    out_net = odb.dbNet_create(block, scan_out.getName())
+    if out_net is None:
+        raise ScanError(f"a net named {scan_out.getName()} already exists")
     pin(gate, "X").connect(out_net)
     scan_out.connect(out_net)
 
