@@ -16,7 +16,8 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
 OPENROAD_PY := openroad -python -no_splash -exit -threads $(NUM_THREADS)
 PYTHON ?= python3
 
-SDC_FILES = $(wildcard $(FUNC_SDC) $(dir $(FUNC_SDC))*.tcl)
+# The functional constraints and the file they source, which placement reads
+SDC_FILES = $(FUNC_SDC) $(dir $(FUNC_SDC))functional.tcl
 RTL_FILES = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
 # Tool environment
@@ -139,7 +140,7 @@ $(REPORTS)/place_timing.rpt: $(STAMPS)/report
 ir-estimate: $(REPORTS)/ir_estimate.txt
 
 $(STAMPS)/ir_estimate: $(B)/5_place.odb FORCE
-	$(call stamp,$(B)/5_place.odb flow/ir_estimate.tcl $(SDC_FILES),)
+	$(call stamp,$(B)/5_place.odb flow/ir_estimate.tcl flow/ir_common.tcl $(SDC_FILES),)
 
 $(REPORTS)/ir_estimate.txt: $(STAMPS)/ir_estimate
 	$(OPENROAD) flow/ir_estimate.tcl 2>&1 | tee $(LOGS)/6_ir_estimate.log
@@ -148,15 +149,21 @@ $(REPORTS)/ir_estimate.txt: $(STAMPS)/ir_estimate
 # global placement and its checks
 CI_CHECKS := ci-function ci-model ci-xcheck ci-flow ci-floorplan ci-early
 .PHONY: $(CI_CHECKS)
-ci:
+
+# Run every check of a list, count the failures and fail at the end
+define run_checks
 	@passed=0; failed=0; \
-	for check in $(CI_CHECKS); do \
-	  echo "ci: running $$check"; \
+	for check in $(2); do \
+	  echo "$(1): running $$check"; \
 	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
-	  else echo "ci: $$check FAILED"; failed=$$((failed + 1)); fi; \
+	  else echo "$(1): $$check FAILED"; failed=$$((failed + 1)); fi; \
 	done; \
-	echo "ci: $$passed passed, $$failed failed"; \
+	echo "$(1): $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+endef
+
+ci:
+	$(call run_checks,ci,$(CI_CHECKS))
 
 ci-function:
 	@mkdir -p $(LOGS)
@@ -185,3 +192,6 @@ clean-flow:
 
 # 6 to 9 clock tree, routing, finish and stream-out
 include flow/stages_late.mk
+
+# 10 hand-off views
+include flow/views.mk

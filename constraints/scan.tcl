@@ -36,8 +36,9 @@ set_output_delay {*}$scan_outside -min 0.0 [get_ports scan_phase*]
 # after it, as its assertions gates_closed_on_change and shift_quiet_after_change check. The same holds for the
 # functional clock gates, which take their group's shift clock in test mode.
 set retimed_enable [get_cells u_scan_stagger.retimed_enable*]
-set scan_flops [get_cells -filter "ref_name == sg13g2_sdfrbpq_1" *]
-set clock_gates [get_cells -filter "ref_name == sg13g2_slgcp_1" *]
+# Match every drive strength, because timing repair resizes scan flops
+set scan_flops [get_cells -filter "ref_name =~ sg13g2_sdfrbpq_*" *]
+set clock_gates [get_cells -filter "ref_name =~ sg13g2_slgcp_*" *]
 set scan_enable_pins [concat \
   [get_pins -of_objects $scan_flops -filter "lib_pin_name == SCE"] \
   [get_pins -of_objects $clock_gates -filter "lib_pin_name == SCE"]]

@@ -20,10 +20,8 @@ set work [file rootname $output]
 file mkdir [file dirname $output]
 
 # Read the placed design at the slow corner
-puts "ir_estimate: reading $input"
-read_db $input
-read_liberty $::env(SLOW_LIB)
-read_liberty $::env(MACRO_SLOW_LIB)
+source [file join [file dirname [info script]] ir_common.tcl]
+ir_read_slow_corner ir_estimate $input
 read_sdc $::env(FUNC_SDC)
 
 # Set the activity of four lanes at full rate
@@ -82,18 +80,7 @@ puts [format "ir_estimate: %d macros at %.2f mW each (Liberty at this activity %
   [llength $macros] $macro_mw [lindex $liberty_mw 0]]
 
 # Sum the power by group
-report_power -format json > $work.power.json
-set stream [open $work.power.json]
-set text [read $stream]
-close $stream
-set group_mw {}
-foreach group {Sequential Combinational Clock Macro Pad} {
-  if { ![regexp "\"$group\": \{\[^\}\]*\"total\": (\[-+.e0-9\]+)" $text match watts] } {
-    puts "ir_estimate: ERROR no $group total in $work.power.json"
-    exit 1
-  }
-  dict set group_mw $group [expr { $watts * 1e3 }]
-}
+set group_mw [ir_group_power ir_estimate $work.power.json]
 set logic_mw [expr { [dict get $group_mw Sequential] + [dict get $group_mw Combinational] + [dict get $group_mw Clock] }]
 set all_macro_mw [expr { [llength $macros] * $macro_mw }]
 puts [format "ir_estimate: logic %.1f mW, macros %.1f mW" $logic_mw $all_macro_mw]
@@ -101,20 +88,13 @@ puts [format "ir_estimate: logic %.1f mW, macros %.1f mW" $logic_mw $all_macro_m
 # Solve each rail from its landing pads
 set lines {}
 foreach net {VDD VSS} {
-  set pads [llength [[[ord::get_db_block] findBTerm $net] getBPins]]
-  utl::teeStringBegin
-  analyze_power_grid -net $net -voltage_file $work.$net.csv
-  set text [utl::teeStringEnd]
-  if { ![regexp {Supply voltage\s*:\s*([-+.e0-9]+)} $text match supply]
-       || ![regexp {Worstcase IR drop\s*:\s*([-+.e0-9]+)} $text match drop] } {
-    puts "ir_estimate: ERROR no IR result for $net"
-    exit 1
-  }
+  set rail [ir_solve_rail ir_estimate $net $work.$net.csv]
+  set drop [dict get $rail drop]
   if { $net == "VDD" } {
-    set reference $supply
+    set reference [dict get $rail supply]
   }
   lappend lines [format "%s: worst static drop %.2f mV, %.3f%% of %.2f V, fed from %d pads" \
-    $net [expr { $drop * 1e3 }] [expr { 100 * $drop / $reference }] $reference $pads]
+    $net [expr { $drop * 1e3 }] [expr { 100 * $drop / $reference }] $reference [dict get $rail pads]]
 }
 
 # Write the estimate

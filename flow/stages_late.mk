@@ -105,3 +105,50 @@ $(B)/final.gds: $(B)/final.odb flow/stream_gds.py
 	/usr/bin/time -f "gds: %e s elapsed, %M kB" $(PYTHON_EXE) flow/stream_gds.py --def $(B)/final.def \
 	  --lef $(TECH_LEF) --lef $(SC_LEF) --lef $(MACRO_LEF) --gds $(STDCELL_GDS) --gds $(MACRO_GDS) \
 	  --map $(LAYER_MAP) --top $(DESIGN_NAME) --allow-empty '$(GDS_ALLOW_EMPTY)' --output $@ 2>&1 | tee $(LOGS)/9_gds.log
+
+# 11 the project's own checks on the final database
+SCAN_SIM_DIR := $(B)/scan_sim
+SHIFT_IR_DIR := $(B)/shift_ir
+OWN_CHECKS := scan-chains scan-sim shift-ir hold-buffers floorplan-targets reset-xcheck
+.PHONY: $(OWN_CHECKS) own-checks signoff
+
+# Chain and stagger-group description for hand-off
+scan-chains: $(B)/final.odb
+	@mkdir -p $(VIEWS)
+	$(OPENROAD_PY) scripts/scan_chains.py $< --tsv $(VIEWS)/scan_chains.tsv --rst $(VIEWS)/scan_chains.rst \
+	  2>&1 | tee $(LOGS)/11_scan_chains.log
+
+# Shift and capture through every chain of the final netlist
+scan-sim: $(B)/final.odb
+	bash scripts/scan_sim.sh --out $(SCAN_SIM_DIR) $< 2>&1 | tee $(LOGS)/11_scan_sim.log
+
+# Static IR at the worst quarter of the shift load
+shift-ir: $(B)/final.odb
+	$(PYTHON) scripts/shift_ir.py --database $< --out $(SHIFT_IR_DIR) --threads $(NUM_THREADS) \
+	  2>&1 | tee $(LOGS)/11_shift_ir.log
+
+# Hold buffers in every mode against the cell area
+hold-buffers: $(B)/final.odb
+	$(PYTHON) scripts/hold_buffer_area.py $(REPORTS)/final_cells.tsv --limit-pct $(HOLD_BUFFER_LIMIT_PCT) \
+	  2>&1 | tee $(REPORTS)/hold_buffer_area.txt
+
+# Utilization, outline, keep-outs, pin sides, layers and chains
+floorplan-targets: $(B)/final.odb
+	$(OPENROAD_PY) scripts/check_floorplan.py 2>&1 | tee $(LOGS)/11_floorplan.log
+
+# No control output unknown after reset
+reset-xcheck:
+	RESET_XCHECK_DIR=$(B)/xcheck bash scripts/reset_xcheck.sh 2>&1 | tee $(LOGS)/11_reset_xcheck.log
+
+own-checks:
+	$(call run_checks,own-checks,$(OWN_CHECKS))
+
+# 12 sign-off of the whole block from a clean checkout
+# Both halves run even when the first fails, so that one run lists every miss
+signoff:
+	@mkdir -p $(LOGS)
+	$(MAKE) --no-print-directory gds views
+	status=0; \
+	signoff run signoff/$(DESIGN_NAME).toml -j $(NUM_THREADS) --record 2>&1 | tee $(LOGS)/12_signoff.log || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
