@@ -184,16 +184,20 @@ module pkt_lane
   logic [CENTER_BITS-1:0] access_position_high;
   logic [6:0]             access_low_mask;
   logic [6:0]             access_position_low;
+  logic [7:0]             access_shift_select;
 
   assign access_position_high = access_position >> config_recenter;
   assign access_low_mask = ~(7'h7F << config_recenter);
   assign access_position_low = access_position[6:0] & access_low_mask;
 
+  // Decode the recenter shift, so that the loop shifts the center with one AND-OR level
+  assign access_shift_select = 8'b1 << config_recenter;
+
   // Register the read stage control
   logic                   read_from_memory;
   logic [CENTER_BITS-1:0] read_low;
   logic [CENTER_BITS-1:0] read_high;
-  logic [2:0]             read_shift;
+  logic [7:0]             read_shift_select;
   logic [CENTER_BITS-1:0] read_position_high;
   logic [6:0]             read_position_low;
   logic [6:0]             read_low_mask;
@@ -226,7 +230,7 @@ module pkt_lane
   end
 
   always_ff @(posedge group_clock[1]) begin
-    read_shift <= config_recenter;
+    read_shift_select <= access_shift_select;
   end
 
   always_ff @(posedge group_clock[3]) begin
@@ -308,79 +312,53 @@ module pkt_lane
     end
   end
 
-  // Select the bypass. The match chooses last between the result prepared for each matching slot and the
-  // one for no match, with the bypass select folded into the same AND-OR, so that the update loop passes
-  // a single AND-OR level after the slot datapaths.
+  // Bypass and update sets
   logic [WORD_BITS-1:0]  memory_data [CANDIDATES];
-  fields_t               other_fields [CANDIDATES];
-  fields_t               matched_fields [CANDIDATES][CANDIDATES];
-  fields_t               unmatched_fields [CANDIDATES];
-  logic [CANDIDATES-1:0] take_matched;
-  logic                  take_unmatched;
-  logic [CANDIDATES-1:0] timestamp_poisoned;
   fields_t               bypass_fields [CANDIDATES];
+  fields_t               timestamp_fields [CANDIDATES];
   logic [CANDIDATES-1:0] bypass_poisoned;
-
-  always_comb begin
-    for (int k = 0; k < CANDIDATES; k++) begin
-      other_fields[k] = access_take_memory ? memory_data[k][FIELD_BITS-1:0] : registered_fields[k];
-      bypass_fields[k] = ({FIELD_BITS{!access_take_timestamp}} & other_fields[k]) | ({FIELD_BITS{access_take_timestamp && take_unmatched}} & unmatched_fields[k]);
-      for (int j = 0; j < CANDIDATES; j++) begin
-        bypass_fields[k] = bypass_fields[k] | ({FIELD_BITS{access_take_timestamp && take_matched[j]}} & matched_fields[j][k]);
-      end
-      bypass_poisoned[k] = access_take_timestamp ? timestamp_poisoned[k] : registered_poisoned[k];
-    end
-  end
+  logic [CANDIDATES-1:0] timestamp_poisoned;
 
   // Register the read data, one slot per group clock.
-  // Second copies of each center and count serve the update loop alone, because the first copy also drives
-  // the sweep sums, the chain and the compaction. The copies are stored inverted so that synthesis cannot
-  // merge them with the first.
+  // The parity of each half is checked ahead of the register, except for bit 30, which lies at the far end of the
+  // macro's pin edge from the rest of the low half and is joined in the loop from the stored parity bits.
+  // Second copies of each center and count serve the update loop alone, because the first copy also drives the
+  // sweep sums, the chain and the compaction. The copies are stored inverted so that synthesis cannot merge them.
   logic [WORD_BITS-1:0]   read_word [CANDIDATES];
   logic [CENTER_BITS-1:0] loop_center [CANDIDATES];
   logic [COUNT_BITS-1:0]  loop_count [CANDIDATES];
-  logic [3:0]             read_low_parity [CANDIDATES];
-  logic [3:0]             read_high_parity [CANDIDATES];
-  logic [CANDIDATES-1:0]  read_bypass_poisoned;
+  logic [CANDIDATES-1:0]  slot_poisoned;
 
   for (genvar j = 0; j < CANDIDATES; j++) begin : g_read_word
     fields_t                fields;
     logic [CENTER_BITS-1:0] center_inverted;
     logic [COUNT_BITS-1:0]  count_inverted;
     logic [1:0]             parity;
-    logic [15:0]            low_checked;
-    logic [15:0]            high_checked;
-    logic [3:0]             low_parity;
-    logic [3:0]             high_parity;
-    logic                   poisoned;
-
-    // Fold the macro word into four-bit parities ahead of the register, two XOR levels behind DOUT, so that
-    // the update loop starts from eight bits instead of two sixteen-bit parity trees
-    assign low_checked = {memory_data[j][30], memory_data[j][14:0]};
-    assign high_checked = {memory_data[j][31], memory_data[j][29:15]};
+    logic                   low_fold;
+    logic                   low_parity_good;
+    logic                   high_parity_good;
+    logic                   bypassed_poisoned;
 
     always_ff @(posedge group_clock[j]) begin
       fields <= bypass_fields[j];
       center_inverted <= ~bypass_fields[j][CENTER_BITS-1:0];
       count_inverted <= ~bypass_fields[j][CENTER_BITS+COUNT_BITS-1:CENTER_BITS];
       parity <= access_take_memory ? memory_data[j][WORD_BITS-1:FIELD_BITS] : 2'b00;
-      for (int q = 0; q < 4; q++) begin
-        low_parity[q] <= ^low_checked[4*q +: 4];
-        high_parity[q] <= ^high_checked[4*q +: 4];
-      end
-      poisoned <= bypass_poisoned[j];
+      low_fold <= ^memory_data[j][14:0];
+      high_parity_good <= ^{memory_data[j][31], memory_data[j][29:15]};
+      bypassed_poisoned <= bypass_poisoned[j];
     end
 
     assign read_word[j] = {parity, fields};
     assign loop_center[j] = ~center_inverted;
     assign loop_count[j] = ~count_inverted;
-    assign read_low_parity[j] = low_parity;
-    assign read_high_parity[j] = high_parity;
-    assign read_bypass_poisoned[j] = poisoned;
+
+    // Check the parity of a word from the macro, else take the bypassed flag
+    assign low_parity_good = low_fold ^ parity[0];
+    assign slot_poisoned[j] = read_from_memory ? !(low_parity_good && high_parity_good) : bypassed_poisoned;
   end
 
   // Run the slot datapaths
-  logic [CANDIDATES-1:0]      slot_poisoned;
   logic [CANDIDATES-1:0]      slot_empty;
   logic [CANDIDATES-1:0]      slot_valid;
   logic [CANDIDATES-1:0]      slot_in_window;
@@ -399,19 +377,15 @@ module pkt_lane
     assign read_confidence[j] = read_word[j][FIELD_BITS-1:CENTER_BITS+COUNT_BITS];
 
     pkt_slot u_slot (
-      .low_parity(read_low_parity[j]),
-      .high_parity(read_high_parity[j]),
+      .poisoned(slot_poisoned[j]),
       .loop_center(loop_center[j]),
       .loop_count(loop_count[j]),
-      .from_memory(read_from_memory),
-      .bypass_poisoned(read_bypass_poisoned[j]),
       .window_low(read_low),
       .window_high(read_high),
-      .recenter(read_shift),
+      .shift_select(read_shift_select),
       .position_high(read_position_high),
       .position_low(read_position_low),
       .low_mask(read_low_mask),
-      .poisoned(slot_poisoned[j]),
       .empty(slot_empty[j]),
       .valid(slot_valid[j]),
       .in_window(slot_in_window[j]),
@@ -475,32 +449,23 @@ module pkt_lane
     end
   end
 
-  // Prepare the result for each matching slot j from the count compares alone.
-  // The updated candidate moves up to the first slot i with its old count, and slots i to j - 1 move down.
-  fields_t above_fields [CANDIDATES];
-  logic    equal_above [CANDIDATES][CANDIDATES];
-
-  assign above_fields[0] = '0;
-
-  for (genvar k = 1; k < CANDIDATES; k++) begin : g_above
-    assign above_fields[k] = read_fields[k-1];
-  end
+  // Place a match at slot j from the count compares alone.
+  // The updated candidate moves up to the first slot with its old count, and the slots from there to j - 1 move
+  // down by one.
+  logic moves_down [CANDIDATES][CANDIDATES];
+  logic receives_update [CANDIDATES][CANDIDATES];
 
   always_comb begin
     for (int j = 0; j < CANDIDATES; j++) begin
       for (int k = 0; k < CANDIDATES; k++) begin
-        equal_above[k][j] = 1'b0;
+        moves_down[j][k] = 1'b0;
         for (int i = 0; i < k; i++) begin
-          equal_above[k][j] = equal_above[k][j] || same_count[i][j];
+          moves_down[j][k] = moves_down[j][k] || same_count[i][j];
         end
+        receives_update[j][k] = !moves_down[j][k] && same_count[k][j];
         if (k > j) begin
-          matched_fields[j][k] = read_fields[k];
-        end else if (equal_above[k][j]) begin
-          matched_fields[j][k] = above_fields[k];
-        end else if (same_count[k][j]) begin
-          matched_fields[j][k] = next_fields[j];
-        end else begin
-          matched_fields[j][k] = read_fields[k];
+          moves_down[j][k] = 1'b0;
+          receives_update[j][k] = 1'b0;
         end
       end
     end
@@ -533,7 +498,9 @@ module pkt_lane
   end
 
   // Rank each slot for the compaction: valid, then empty, then poisoned, each in slot order
-  logic [1:0] compact_rank [CANDIDATES];
+  logic [1:0]            compact_rank [CANDIDATES];
+  fields_t               compact_fields [CANDIDATES];
+  logic [CANDIDATES-1:0] compact_poisoned;
 
   always_comb begin
     for (int j = 0; j < CANDIDATES; j++) begin
@@ -549,42 +516,81 @@ module pkt_lane
     end
   end
 
-  // Prepare the result for no match: the new arrival in an in-order set, or the compacted set
-  logic [CANDIDATES-1:0] compact_poisoned;
-
+  // Compact the set beside the match, so that it reaches the slot results as one term
   always_comb begin
     for (int k = 0; k < CANDIDATES; k++) begin
-      unmatched_fields[k] = take_arrival[k] ? arrival_fields : read_fields[k];
+      compact_fields[k] = '0;
       compact_poisoned[k] = 1'b0;
-      if (!in_order) begin
-        unmatched_fields[k] = '0;
+      for (int j = 0; j < CANDIDATES; j++) begin
+        if (compact_rank[j] == 2'(k)) begin
+          compact_fields[k] = compact_fields[k] | read_fields[j];
+          compact_poisoned[k] = slot_poisoned[j];
+        end
+      end
+      timestamp_poisoned[k] = in_order ? slot_poisoned[k] : compact_poisoned[k];
+    end
+  end
+
+  // Decode the selects of every destination slot, once for the read word's bypass and once for the update
+  // register. Each select drives the field bits of one slot only, and has the bypass or update condition folded
+  // in, so that the update loop passes a single AND-OR level after the slot datapaths. An in-order set takes the
+  // match's placement or the arrival, and a set out of order drops the arrival and is compacted.
+  localparam int BYPASS = 0;
+  localparam int UPDATE = 1;
+
+  logic                  loop_enable [2];
+  logic [CANDIDATES-1:0] select_update [2][CANDIDATES];
+  logic [CANDIDATES-1:0] select_above [2];
+  logic [CANDIDATES-1:0] select_own [2];
+  logic [CANDIDATES-1:0] select_fresh [2];
+  logic                  select_compact [2];
+  fields_t               loop_fields [2][CANDIDATES];
+
+  assign loop_enable[BYPASS] = access_take_timestamp;
+  assign loop_enable[UPDATE] = (read_kind == OP_TIMESTAMP);
+
+  always_comb begin
+    for (int d = 0; d < 2; d++) begin
+      select_compact[d] = loop_enable[d] && !in_order;
+      for (int k = 0; k < CANDIDATES; k++) begin
+        select_above[d][k] = 1'b0;
+        select_own[d][k] = !any_match && !take_arrival[k];
         for (int j = 0; j < CANDIDATES; j++) begin
-          if (compact_rank[j] == 2'(k)) begin
-            unmatched_fields[k] = unmatched_fields[k] | read_fields[j];
-            compact_poisoned[k] = slot_poisoned[j];
-          end
+          select_update[d][k][j] = loop_enable[d] && in_order && lowest_match[j] && receives_update[j][k];
+          select_above[d][k] = select_above[d][k] || (lowest_match[j] && moves_down[j][k]);
+          select_own[d][k] = select_own[d][k] || (lowest_match[j] && !moves_down[j][k] && !receives_update[j][k]);
+        end
+        select_above[d][k] = loop_enable[d] && in_order && select_above[d][k];
+        select_own[d][k] = loop_enable[d] && in_order && select_own[d][k];
+        select_fresh[d][k] = loop_enable[d] && in_order && !any_match && take_arrival[k];
+      end
+    end
+  end
+
+  // Combine the slot results with one AND-OR level, because at most one select is set
+  always_comb begin
+    for (int d = 0; d < 2; d++) begin
+      for (int k = 0; k < CANDIDATES; k++) begin
+        loop_fields[d][k] = ({FIELD_BITS{select_own[d][k]}} & read_fields[k]) | ({FIELD_BITS{select_fresh[d][k]}} & arrival_fields) | ({FIELD_BITS{select_compact[d]}} & compact_fields[k]);
+        if (k > 0) begin
+          loop_fields[d][k] = loop_fields[d][k] | ({FIELD_BITS{select_above[d][k]}} & read_fields[k-1]);
+        end
+        for (int j = 0; j < CANDIDATES; j++) begin
+          loop_fields[d][k] = loop_fields[d][k] | ({FIELD_BITS{select_update[d][k][j]}} & next_fields[j]);
         end
       end
     end
   end
 
-  // Let the match choose; a set out of order drops the arrival, so only an in-order set can match
-  fields_t timestamp_fields [CANDIDATES];
-
-  always_comb begin
-    for (int j = 0; j < CANDIDATES; j++) begin
-      take_matched[j] = in_order && lowest_match[j];
-    end
-    take_unmatched = !(in_order && any_match);
-  end
-
+  // Bypass a registered source or the slot results, else pass the macro word.
+  // A timestamp one op ahead excludes the registered sources, so the two never overlap. The macro word enters
+  // through a mux at the register, because in a wider AND-OR synthesis puts the late read data at the far end
+  // of a chain.
   always_comb begin
     for (int k = 0; k < CANDIDATES; k++) begin
-      timestamp_fields[k] = {FIELD_BITS{take_unmatched}} & unmatched_fields[k];
-      for (int j = 0; j < CANDIDATES; j++) begin
-        timestamp_fields[k] = timestamp_fields[k] | ({FIELD_BITS{take_matched[j]}} & matched_fields[j][k]);
-      end
-      timestamp_poisoned[k] = in_order ? slot_poisoned[k] : compact_poisoned[k];
+      bypass_fields[k] = access_take_memory ? memory_data[k][FIELD_BITS-1:0] : (registered_fields[k] | loop_fields[BYPASS][k]);
+      bypass_poisoned[k] = access_take_timestamp ? timestamp_poisoned[k] : registered_poisoned[k];
+      timestamp_fields[k] = loop_fields[UPDATE][k];
     end
   end
 
@@ -869,6 +875,12 @@ module pkt_lane
     update_pixel <= sweep_valid ? sweep_pixel : read_pixel;
   end
 
+  // Load the slot results or the swept set.
+  // The slot results are already gated by the timestamp op, so the swept set only has to give way to it.
+  logic update_take_sweep;
+
+  assign update_take_sweep = sweep_valid && (read_kind != OP_TIMESTAMP);
+
   for (genvar j = 0; j < CANDIDATES; j++) begin : g_update_slot
     fields_t fields;
     logic    poisoned;
@@ -883,14 +895,12 @@ module pkt_lane
     end
 
     always_ff @(posedge group_clock[j]) begin
+      fields <= timestamp_fields[j] | ({FIELD_BITS{update_take_sweep}} & sorted_fields[j]);
       if (read_kind == OP_TIMESTAMP) begin
-        fields <= timestamp_fields[j];
         poisoned <= timestamp_poisoned[j];
       end else if (sweep_valid) begin
-        fields <= sorted_fields[j];
         poisoned <= sorted_poisoned[j];
       end else begin
-        fields <= '0;
         poisoned <= 1'b0;
       end
     end

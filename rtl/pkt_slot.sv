@@ -3,24 +3,20 @@
 module pkt_slot
   import pkt_pkg::*;
 (
-  // four-bit parities of the macro word, and the center and count copies of the slot as read or bypassed
-  input  logic [3:0]                 low_parity,
-  input  logic [3:0]                 high_parity,
+  // slot as read or bypassed, with its parity checked
+  input  logic                       poisoned,
   input  logic [CENTER_BITS-1:0]     loop_center,
   input  logic [COUNT_BITS-1:0]      loop_count,
-  input  logic                       from_memory,
-  input  logic                       bypass_poisoned,
 
   // arrival, with its position split at the recenter shift
   input  logic [CENTER_BITS-1:0]     window_low,
   input  logic [CENTER_BITS-1:0]     window_high,
-  input  logic [2:0]                 recenter,
+  input  logic [7:0]                 shift_select,
   input  logic [CENTER_BITS-1:0]     position_high,
   input  logic [6:0]                 position_low,
   input  logic [6:0]                 low_mask,
 
   // slot state
-  output logic                       poisoned,
   output logic                       empty,
   output logic                       valid,
   output logic                       in_window,
@@ -30,8 +26,6 @@ module pkt_slot
   output logic [CENTER_BITS-1:0]     next_center
 );
 
-  logic                       low_parity_good;
-  logic                       high_parity_good;
   logic                       count_zero;
   logic                       count_full;
   logic [CENTER_BITS-1:0]     shifted_center;
@@ -63,11 +57,6 @@ module pkt_slot
     return (x ^ y) ^ carries;
   endfunction
 
-  // Check parity on data from the macro; a bypassed slot brings its own flag
-  assign low_parity_good = ^low_parity;
-  assign high_parity_good = ^high_parity;
-  assign poisoned = from_memory ? !(low_parity_good && high_parity_good) : bypass_poisoned;
-
   // Classify the slot
   assign count_zero = (loop_count == '0);
   assign empty = !poisoned && count_zero;
@@ -83,7 +72,13 @@ module pkt_slot
   // Recenter toward the arrival.
   // The step (a - c) >>> R is split as (a >> R) - (c >> R) - borrow, where the borrow is set when the
   // low R bits of c exceed those of a, so that one three-operand sum replaces a subtract, shift and add.
-  assign shifted_center = loop_center >> recenter;
+  always_comb begin
+    shifted_center = '0;
+    for (int r = 0; r < 8; r++) begin
+      shifted_center = shifted_center | ({CENTER_BITS{shift_select[r]}} & (loop_center >> r));
+    end
+  end
+
   assign center_low = loop_center[6:0] & low_mask;
   assign borrow = (center_low > position_low);
 
