@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by working concrete cases through it and recomputing its budgets. Each
 row below gives a case that failed, its severity, the fix now in :doc:`spec` and :doc:`interface` (or the reason
 for none), and the test or run that covers it. Rows R1 to R11 come from that review. Rows R12 to R15 come from a
-second reading of the plan. Later work that changes the architecture is reviewed the same way and adds rows
+second reading of the plan, and rows R16 and R17 from the gate-level scan simulation. Later work that changes the architecture is reviewed the same way and adds rows
 here.
 
 Bench runs are named by their test (for example ``workload``). The model self-check is ``model/test_model.py``,
@@ -89,7 +89,8 @@ flow and sign-off runs are recorded in ``runs/``, and the project's own checks a
      - The planned size of 62,000 cells was called the sign-off bound, but synthesis may hold 1.5 times it.
      - Low
      - ``cells`` = 62,000 is twice the estimate and allows up to 93,000.
-     - First synthesis cell count in ``runs/`` (not made yet).
+     - First synthesis cell count, ``runs/first_synthesis.rst`` (48,294 cells without buffers and ties at commit
+       842fd90, ``runs/placed_timing_842fd90.rst``).
    * - R12
      - After a core reset the result side emptied the FIFO late, after the readout had already written the
        next zone's first words, and deleted them.
@@ -121,6 +122,23 @@ flow and sign-off runs are recorded in ``runs/``, and the project's own checks a
      - A set read out of order is put in order with poisoned slots last and the arrival is dropped. Poisoned
        slots are never refilled before readout.
      - Bench run ``parity``, model self-check.
+   * - R16
+     - In scan capture the macros are held idle, so their read data is whatever they held at power-up. The
+       flops behind the macro outputs captured unknown values (192 flops with one load pattern, 440 with
+       another, in the gate-level scan simulation of the placed database).
+     - Medium
+     - None in the RTL, because a test-mode gate on the macro read data would sit in the read path that
+       limits the lane. :doc:`integration` asks for the macro outputs to be treated as unknown in pattern
+       generation and for those flops to be masked at unload.
+     - ``scripts/scan_sim.sh`` capture with unknown macro outputs (Icarus, four-state).
+   * - R17
+     - The BIST write and read strobes of the macros pass through the SRAM wrapper ungated, so they toggle
+       with the chain data in shift (4,654 toggles in the placed simulation). No access happens, because the
+       BIST and macro enables stay low.
+     - Low
+     - None. The strobes' pin power is part of the shift load.
+     - ``scripts/scan_sim.sh`` (no macro or BIST enable rises), ``scripts/shift_ir.py`` (power per quarter from
+       the same simulation).
 
 The review also checked the following cases, which held: the same-pixel bypass one to four cycles behind an
 update, macro port use in every stage, the skid buffer behind a registered stall, the outline (the macro columns

@@ -10,43 +10,66 @@ the design behind it in :doc:`spec`.
 Views
 -----
 
+``make views`` writes the block's views from ``build/flow/final.odb`` into ``build/flow/views/``, and ``make gds``
+streams the layout to ``build/flow/final.gds``. The views are rebuilt whenever the content of the database, the
+constraints, the PDK views that are read or ``flow/views.tcl`` changes. ``make signoff`` builds all of them from a
+clean checkout.
+
 .. list-table::
    :header-rows: 1
-   :widths: 25 45 30
+   :widths: 30 70
 
-   * - View
+   * - File
      - Contents
-     - Status
-   * - GDS
-     - Final layout
-     - Later stage
-   * - LEF
-     - Outline, pins and the five TopMetal1 pads per rail
-     - Later stage
-   * - Liberty
-     - One file per corner (slow_1p08V_125C, fast_1p32V_m40C, typ_1p20V_25C)
-     - Later stage
-   * - Netlist
-     - Final Verilog netlist with scan inserted
-     - Later stage
-   * - SPEF
-     - Parasitics per corner
-     - Later stage
-   * - SDC
-     - One per mode (func, scan_shift, scan_capture, mbist)
-     - Later stage
-   * - Chain and stagger-group description
-     - For each chain its number, group, length and scan_in and scan_out pins
-     - Later stage
-   * - IR reports
-     - Static drop per rail in functional mode and in shift
-     - Later stage
+   * - ``final.gds``
+     - Layout with the standard cells' and macros' own layouts merged
+   * - ``yaupon_pkt.lef``
+     - Abstract with the outline, the signal pins on Metal3 at the west and east edges, and the five TopMetal1
+       pads of each rail as the only VDD and VSS pins
+   * - ``yaupon_pkt_slow.lib``
+     - Timing model at sg13g2_stdcell_slow_1p08V_125C with the macros' slow view (1.08 V, 125 C)
+   * - ``yaupon_pkt_fast.lib``
+     - Timing model at sg13g2_stdcell_fast_1p32V_m40C with the macros' fast view, which the PDK characterizes
+       at -55 C
+   * - ``yaupon_pkt.v``
+     - Final netlist without fill cells
+   * - ``yaupon_pkt_power.v``
+     - The same netlist with VDD and VSS connected to every cell
+   * - ``yaupon_pkt_slow.spef``, ``yaupon_pkt_fast.spef``
+     - Parasitics extracted by OpenRCX from the routed database
+   * - ``sdc/``
+     - The constraints of each mode (``func.sdc``, ``mbist.sdc``, ``scan_shift.sdc``, ``scan_capture.sdc``)
+       with the ``functional.tcl`` and ``scan.tcl`` files that they source
+   * - ``scan_chains.tsv``, ``scan_chains.rst``
+     - For every chain its group, shift phase, scan_in and scan_out bit, length and the flops in order from
+       scan_in to scan_out (``make scan-chains``)
 
-None of these views exists yet. The Makefile builds the flow up to a placed database (``make synth``, ``make
-floorplan``, ``make scan``, ``make pdn``, ``make global-place``, ``make place`` and ``make report``). ``make
-global-place`` writes the stitched chain list to ``build/flow/chains.txt``, from which the chain description is
-made. The routing, sign-off and hand-off targets are added by later stages of the flow. Each Liberty view is
-written in a session of its own corner, so the fast view carries the fast clock-to-output.
+The abstract obstructs Metal1 to TopMetal1 over the whole block, so you can cross the block on TopMetal2 only.
+Connect the supplies from TopMetal2 to the pads as described under Supplies.
+
+Each timing model is written in an OpenROAD session that loads its own corner alone, so the fast model carries
+the fast clock-to-output. The models are written from a copy of ``func.sdc`` that gives the clock ports no
+driving cell, because a driving cell there would be added to every arc. They contain the arcs of functional
+mode, which are setup and hold of the timestamp and result inputs, setup of core_rst_n and result_rst_n, and
+clock-to-output of the timestamp, result and BIST outputs. bist_mode, test_mode, scan_en, scan_in, scan_out
+and scan_phase have no arc, so you must time scan and BIST at the chip from the netlist, the SPEF and the
+mode's SDC. Note that the models contain neither the clock uncertainty nor the 5% derates of the block's
+constraints, so your own constraints must apply them to the block.
+
+Every clock port has a min_clock_tree_path and a max_clock_tree_path arc, which give the insertion delay
+inside the block. Your clock tree must balance your registers against that latency, because the port budgets
+count from the mean arrival at the block's registers. VDD and VSS appear in the models as input pins without
+arcs. They are supply pins in the abstract and in the netlist with supplies.
+
+The PDK provides one nominal extraction model, so both SPEF files hold the same nominal parasitics and not a
+maximum or minimum RC corner. The SDC files are copies of the committed constraints. ``functional.tcl`` and
+``scan.tcl`` source ``/opt/signoff/sdc.tcl`` for the reference pins of the port delays, so that file must be
+present wherever you read them.
+
+The last step of ``make views`` reads every view back in a new session and writes
+``build/flow/reports/views_check.txt``. The target fails if a port of either netlist has no pin in the
+abstract, a pin has no shape, TopMetal2 is obstructed, the functional SDC does not read, a connected driver
+has no parasitics in a SPEF, or a signal port outside the list above has no arc in a model.
 
 Supplies
 --------
@@ -110,12 +133,16 @@ test_mode is static during a test and selects every register's shift clock. Scan
    shift clocks for one whole 20 ns frame before it restarts them at phase 0.
 3. Shift. Group g shifts on the scan_clk rising edge of phase g, once per frame. Chain c = 4g + i is chain i of
    group g, so drive scan_in[c] and strobe scan_out[c] against group g's edge. The chain description gives each
-   chain's length, about 312 registers.
+   chain's length, about 360 registers.
 4. Lower scan_en. After the guard frame every group captures on one common edge at phase 0.
 5. Raise scan_en again. After the guard frame you unload the result and load the next pattern.
 
 scan_out is low in functional mode. The macros are held idle while test_mode is high, so scan reaches no memory.
-Test them with the BIST.
+Test them with the BIST. Their read data is unknown in test mode, so the flops behind the macro outputs (the read
+words with their parity folds, and the BIST compare flags) capture an unknown value. Treat the macro outputs as
+unknown in pattern generation and mask those flops at unload. The gate-level scan simulation of the placed
+database found 192 such flops with one load pattern and 440 with another, because the loaded values decide how
+far the unknown spreads (``runs/full_pass.rst``).
 
 Memory BIST
 -----------

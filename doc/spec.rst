@@ -51,7 +51,7 @@ Sizes
    * - Cells
      - about 31,000 at first synthesis (the limits set ``cells`` = 62,000, so synthesis may hold up to 93,000)
    * - Scan chains
-     - 16, four per scan group, about 312 registers each
+     - 16, four per scan group, about 360 registers each
 
 The number of candidates moves the size most. Every slot is one macro in each lane, so 3 candidates remove slot
 3's macro from every lane. The lanes still need both macro columns, so the width would then stay as it is and the
@@ -189,7 +189,11 @@ The third source is needed because the macro does not resolve a read and a write
 same edge.
 
 The equal-count and empty-slot compares run beside the window compares, so keeping the set in order costs a 4:1
-mux in each slot. Every read checks both parity bits of every slot. A slot that fails is written back poisoned
+mux in each slot. Each destination slot has its own copy of the selects, one for the bypass and one for the
+update register, so that no select drives more than one slot's 30 bits. The recenter shift is decoded one stage
+earlier into a one-hot select, so the shift costs one AND-OR level in the loop. Every read checks both parity
+bits of every slot. The parity of each half of the macro word is folded ahead of the read-data register, except
+bit 30, which lies at the far end of the macro's pin edge and joins the loop through one XOR. A slot that fails is written back poisoned
 (0x0000_0000) and sorted last, and the readout reports it. The ordering rules are those of :doc:`interface`.
 
 Sub-frame sweep
@@ -590,7 +594,7 @@ Scan and BIST
 -------------
 
 There are sixteen chains, four per group. Chain c = 4g + i is chain i of group g. Each group's registers are cut
-into four chains by location, of equal length within 5%, about 312 registers each. Scan flops are
+into four chains by location, of equal length within 5%, about 360 registers each. Scan flops are
 ``sg13g2_sdfrbpq_1``. Functional clock gates are ``sg13g2_slgcp_1`` behind ``pkt_clock_gate``, with the test
 enable on the retimed scan_en, and the stagger ICGs have the test enable tied low. In shift every register of a
 group runs on one clock and every chain stays inside one group, so no lockup latch is needed.
@@ -599,8 +603,11 @@ In scan_shift the scan flops still carry setup checks on their D pins, and funct
 see 5 ns windows. The scan_shift constraints give the paths between different shift clocks a window one frame
 later (a two-cycle multicycle path), because scan_en selects the scan input and no chain leaves its group. A
 false path would serve the same purpose, but sign-off's crossing check would then treat the four shift clocks as
-unrelated. The chain script checks that no chain leaves its group. The gate-level scan simulation, which is
-still to be written, is the assertion that the scan input is selected at every shift edge.
+unrelated. The chain script (``scripts/scan_chains.py``) checks that no chain leaves its group. The gate-level
+scan simulation (``scripts/scan_sim.sh``) shifts random patterns through every chain of the netlist with the
+stagger unit's own clocks and compares every unloaded bit, which shows that the scan input is selected at every
+shift edge. The chains hold about 360 registers each, because scan replaces every flop of the synthesized
+design (5,711 to 5,771 flops, depending on the RTL version).
 
 With bist_mode high at the release of core reset, ``pkt_mbist`` runs March C- on all sixteen macros through
 their BIST ports at core_clk speed. The first pass writes through port B and reads through port A, and the second

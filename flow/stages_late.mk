@@ -6,17 +6,22 @@ FAST_LIB := $(STDCELL_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 MACRO_FAST_LIB := $(SRAM_DIR)/lib/$(MACRO_NAME)_fast_1p32V_m55C.lib
 SHIFT_SDC := constraints/scan_shift.sdc
 CHECK_MODES := func mbist scan_shift scan_capture
-REPAIR_MODES := mbist scan_capture scan_shift
-HOLD_MODES := mbist scan_capture scan_shift
+REPAIR_MODES := func mbist scan_capture scan_shift
+SETUP_MODES := func scan_capture scan_shift
+HOLD_MODES := func mbist scan_capture scan_shift
+# Repair the scan modes one corner at a time, because with both corners loaded the shift clocks take the slow
+# corner's latency up to their stagger gates at the fast corner too, which shows hold misses that are not there
+SINGLE_CORNER_MODES := scan_capture scan_shift
 
 # Clock tree
 # Keep leaves and the root within the Liberty fanout limit of 8
-CTS_BUF_LIST := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+CTS_BUF_LIST := sg13g2_buf_4 sg13g2_buf_8
 CTS_ROOT_BUF := sg13g2_buf_16
 CTS_CLUSTER_SIZE := 8
 CTS_CLUSTER_DIAMETER := 60
-CTS_BUF_DISTANCE := 100
+CTS_BUF_DISTANCE := 250
 MACRO_ADVANCE_NS := 0.9
+MACRO_ADVANCE_FAST_NS := 0.35
 CTS_REPAIR_TNS_PCT := 0
 CTS_REPAIR_MAX_PASSES := 100
 HOLD_MARGIN_NS := 0.03
@@ -42,7 +47,7 @@ GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_.*
 HOLD_BUFFER_LIMIT_PCT := 10
 
 export FAST_LIB MACRO_FAST_LIB SHIFT_SDC HOLD_MODES CTS_BUF_LIST CTS_ROOT_BUF CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
-export CTS_BUF_DISTANCE MACRO_ADVANCE_NS CTS_REPAIR_TNS_PCT CTS_REPAIR_MAX_PASSES HOLD_MARGIN_NS HOLD_MAX_BUFFER_PCT
+export CTS_BUF_DISTANCE MACRO_ADVANCE_NS MACRO_ADVANCE_FAST_NS SETUP_MODES CTS_REPAIR_TNS_PCT CTS_REPAIR_MAX_PASSES HOLD_MARGIN_NS HOLD_MAX_BUFFER_PCT
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENTS DETAILED_ROUTE_ITERATIONS
 export ANTENNA_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN_PCT FILL_CELLS RCX_RULES STDCELL_GDS MACRO_GDS LAYER_MAP REPORTS
 
@@ -52,25 +57,35 @@ CONSTRAINT_FILES = $(wildcard constraints/*.sdc constraints/*.tcl)
 
 # Report a stage's timing in every mode at both corners
 define report_stage
+	rm -f $(B)/$(1).spef
 	for mode in $(CHECK_MODES); do \
-	  MODE=$$mode STAGE=$(1) DATABASE=$(2) $(OPENROAD) flow/report_final.tcl 2>&1 | tee $(LOGS)/report_$(1)_$$mode.log; \
+	  for corner in slow fast; do \
+	    MODE=$$mode CORNER=$$corner STAGE=$(1) DATABASE=$(2) $(OPENROAD) flow/report_final.tcl 2>&1 \
+	      | tee $(LOGS)/report_$(1)_$${mode}_$$corner.log; \
+	  done; \
 	done
-	cat $(addprefix $(REPORTS)/timing_$(1)_,$(addsuffix .txt,$(CHECK_MODES))) > $(REPORTS)/timing_$(1).txt
+	cat $(foreach mode,$(CHECK_MODES),$(REPORTS)/timing_$(1)_$(mode)_slow.txt $(REPORTS)/timing_$(1)_$(mode)_fast.txt) \
+	  > $(REPORTS)/timing_$(1).txt
 endef
 
 # 6 clock tree, with hold repaired in every mode
 cts: $(B)/6_cts.odb
 
 $(STAMPS)/cts: $(B)/5_place.odb FORCE
-	$(call stamp,$(B)/5_place.odb flow/cts_shift.tcl flow/cts.tcl flow/repair_mode.tcl $(CONSTRAINT_FILES) $(FAST_LIB) $(MACRO_FAST_LIB),"$(CTS_BUF_LIST)" $(CTS_ROOT_BUF) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(MACRO_ADVANCE_NS) $(CTS_REPAIR_TNS_PCT) $(CTS_REPAIR_MAX_PASSES) $(HOLD_MARGIN_NS) $(HOLD_MAX_BUFFER_PCT) "$(REPAIR_MODES)" "$(HOLD_MODES)")
+	$(call stamp,$(B)/5_place.odb flow/cts_shift.tcl flow/cts.tcl flow/repair_mode.tcl $(CONSTRAINT_FILES) $(FAST_LIB) $(MACRO_FAST_LIB),"$(CTS_BUF_LIST)" $(CTS_ROOT_BUF) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(MACRO_ADVANCE_NS) $(MACRO_ADVANCE_FAST_NS) $(CTS_REPAIR_TNS_PCT) $(CTS_REPAIR_MAX_PASSES) $(HOLD_MARGIN_NS) $(HOLD_MAX_BUFFER_PCT) "$(REPAIR_MODES)" "$(SETUP_MODES)" "$(HOLD_MODES)" "$(SINGLE_CORNER_MODES)")
 
 $(B)/6_cts.odb: $(STAMPS)/cts
 	@mkdir -p $(LOGS) $(REPORTS)
-	/usr/bin/time -f "cts_shift: %e s elapsed, %M kB" $(OPENROAD) flow/cts_shift.tcl 2>&1 | tee $(LOGS)/6_0_shift_tree.log
-	/usr/bin/time -f "cts: %e s elapsed, %M kB" $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/6_1_cts.log
+	/usr/bin/time -f "cts: %e s elapsed, %M kB" $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/6_0_cts.log
+	/usr/bin/time -f "cts_shift: %e s elapsed, %M kB" $(OPENROAD) flow/cts_shift.tcl 2>&1 | tee $(LOGS)/6_1_shift_tree.log
 	cp $(B)/6_1_cts.odb $(B)/6_2_modes.odb
 	for mode in $(REPAIR_MODES); do \
-	  MODE=$$mode /usr/bin/time -f "repair_mode $$mode: %e s elapsed, %M kB" $(OPENROAD) flow/repair_mode.tcl 2>&1 | tee $(LOGS)/6_2_$$mode.log; \
+	  sessions="slow_fast"; \
+	  if [[ " $(SINGLE_CORNER_MODES) " == *" $$mode "* ]]; then sessions="fast slow"; fi; \
+	  for corners in $$sessions; do \
+	    MODE=$$mode CORNERS="$${corners/_/ }" /usr/bin/time -f "repair_mode $$mode $$corners: %e s elapsed, %M kB" \
+	      $(OPENROAD) flow/repair_mode.tcl 2>&1 | tee $(LOGS)/6_2_$${mode}_$$corners.log; \
+	  done; \
 	done
 	mv $(B)/6_2_modes.odb $@
 	$(call report_stage,cts,$@)
