@@ -149,9 +149,9 @@ save_image -width 900 -display_option {Nets/* false} -display_option {Layers/* f
   -display_option {Layers/Metal1 true} $reports/place_full.png
 exec convert $reports/place_full.png -resize 640x -colors 16 -strip PNG8:$reports/place.png
 
-# Judge the milestone target
-if { $worst_setup < $::env(WNS_TARGET_NS) } {
-  puts "place: setup WNS [format %.3f $worst_setup] ns misses the target of $::env(WNS_TARGET_NS) ns"
+# Judge the target with the macro clock advance modelled, as the clock tree will build it
+if { $advanced_setup < $::env(WNS_TARGET_NS) } {
+  puts "place: setup WNS [format %.3f $advanced_setup] ns with the macro advance misses the target of $::env(WNS_TARGET_NS) ns"
 } else {
-  puts "place: setup WNS [format %.3f $worst_setup] ns meets the target of $::env(WNS_TARGET_NS) ns"
+  puts "place: setup WNS [format %.3f $advanced_setup] ns with the macro advance meets the target of $::env(WNS_TARGET_NS) ns"
 }

@@ -192,6 +192,15 @@ Run table
      - 
      - 
      - copy of run F, grid and router layers changed
+   * - :doc:`placed_timing_1e23f2e` K
+     - placement
+     - -0.216 (advance)
+     - -31
+     - -0.420
+     - 
+     - 0
+     - 938,580
+     - 1e23f2e, from an empty folder
 
 From run G on, the WNS column gives the figure with the macro advance modelled, while TNS and hold are still
 with ideal clocks. From run E on, the records also give the setup figure with the specified macro clock advance of 0.85 ns,
