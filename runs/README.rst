@@ -192,6 +192,15 @@ Run table
      - 
      - 
      - copy of run F, grid and router layers changed
+   * - :doc:`clock_tree_0593dc1` run 3
+     - clock tree
+     - -0.867
+     - -133
+     - 0.031
+     - 
+     - 
+     - 
+     - copy of run I, flow of 0593dc1
    * - :doc:`placed_timing_1e23f2e` K
      - placement
      - -0.216 (advance)
