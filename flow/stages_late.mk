@@ -30,7 +30,9 @@ HOLD_MAX_BUFFER_PCT := 10
 # Routing
 MIN_ROUTING_LAYER := Metal2
 MAX_ROUTING_LAYER := Metal5
-ROUTING_ADJUSTMENTS := Metal2 0.35 Metal3 0.25 Metal4 0.1 Metal5 0.1
+# Keep more of Metal2 for pin access, because half of the detailed router's first-pass violations were Metal2
+# shorts and spacing while Metal5 was only a fifth used
+ROUTING_ADJUSTMENTS := Metal2 0.45 Metal3 0.3 Metal4 0.15 Metal5 0.1
 DETAILED_ROUTE_ITERATIONS := 64
 
 # Finish
