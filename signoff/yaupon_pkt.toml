@@ -2,6 +2,8 @@
 
 include = "signoff/yaupon_pkt.limits.toml"
 design = "design.json"
+# Allow the full-size layout three times the tools' default time-outs
+patience = 3
 
 [files]
 synth = "build/flow/1_synth.v"
