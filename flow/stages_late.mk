@@ -9,9 +9,10 @@ CHECK_MODES := func mbist scan_shift scan_capture
 REPAIR_MODES := func mbist scan_capture scan_shift
 SETUP_MODES := func scan_capture scan_shift
 HOLD_MODES := func mbist scan_capture scan_shift
-# Repair the scan modes one corner at a time, because with both corners loaded the shift clocks take the slow
-# corner's latency up to their stagger gates at the fast corner too, which shows hold misses that are not there
-SINGLE_CORNER_MODES := scan_capture scan_shift
+# Repair every mode one corner at a time, as sign-off times it. With both corners loaded the shift clocks take the
+# slow corner's latency up to their stagger gates at the fast corner too, and in func the port budgets follow the
+# slow arrival, which hid fast-corner hold misses at the timestamp inputs.
+SINGLE_CORNER_MODES := func mbist scan_capture scan_shift
 
 # Clock tree
 # Keep leaves and the root within the Liberty fanout limit of 8
