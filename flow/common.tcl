@@ -27,3 +27,19 @@ proc connect_supplies { stage } {
     exit 1
   }
 }
+
+# Route signals and clocks from the lowest signal layer up to the layer above the top one, with no capacity there
+# Given only the top signal layer, the global router copies the macros' obstructions from the layer below onto it
+# and leaves almost no east-west track over the macros. Adjustments reserve capacity on the crowded lower layers.
+proc set_global_routing_layers {} {
+  set tech [ord::get_db_tech]
+  set max_level [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+  set cap_layer [[$tech findRoutingLayer [expr {$max_level + 1}]] getName]
+  set layers $::env(MIN_ROUTING_LAYER)-$cap_layer
+  set_routing_layers -signal $layers -clock $layers
+  set_global_routing_layer_adjustment $cap_layer 1.0
+  foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  return $max_level
+}

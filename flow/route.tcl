@@ -17,20 +17,8 @@ read_sdc $::env(FUNC_SDC)
 
 # Route signals and clocks from Metal2 to Metal5
 # TopMetal1 carries the block grid and TopMetal2 belongs to the chip, so neither takes signals.
-# Give the global router TopMetal1 as its top layer, with no capacity. With Metal5 on top, it copies
-# the macros' Metal4 obstructions onto Metal5 and leaves almost no east-west track over the macros.
-set tech [ord::get_db_tech]
-set max_level [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
-set cap_layer [[$tech findRoutingLayer [expr {$max_level + 1}]] getName]
-set layers $::env(MIN_ROUTING_LAYER)-$cap_layer
-set_routing_layers -signal $layers -clock $layers
-set_global_routing_layer_adjustment $cap_layer 1.0
-
-# Reserve capacity on the crowded lower layers
-# Leave Metal2 mostly to pin access, because crowding it slows detailed routing most
-foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+source [file join [file dirname [info script]] common.tcl]
+set max_level [set_global_routing_layers]
 
 # Route globally, stopping on any overflow
 global_route -congestion_report_file $reports/global_route_congestion.rpt -verbose
@@ -54,7 +42,6 @@ puts "route: no guide above $::env(MAX_ROUTING_LAYER)"
 # Protect long nets with diodes ahead of detailed routing
 # Every later round of repair costs another detailed route, so the rule gets a margin here.
 repair_antennas $::env(ANTENNA_CELL) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN_PCT)
-source [file join [file dirname [info script]] common.tcl]
 connect_supplies route
 puts "route: antennas repaired at [expr {[clock seconds] - $start}] s"
 

@@ -36,6 +36,10 @@ MAX_ROUTING_LAYER := Metal5
 ROUTING_ADJUSTMENTS := Metal2 0.45 Metal3 0.3 Metal4 0.15 Metal5 0.1
 DETAILED_ROUTE_ITERATIONS := 64
 
+# Hold ECO, as MODE:CORNER sessions
+ECO_SESSIONS := func:fast
+FINISH_INPUT = $(B)/7_eco.odb
+
 # Finish
 ANTENNA_CELL := sg13g2_antennanp
 ANTENNA_ITERATIONS := 5
@@ -52,11 +56,11 @@ HOLD_BUFFER_LIMIT_PCT := 10
 export FAST_LIB MACRO_FAST_LIB SHIFT_SDC HOLD_MODES CTS_BUF_LIST CTS_ROOT_BUF CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
 export CTS_BUF_DISTANCE MACRO_ADVANCE_NS MACRO_ADVANCE_FAST_NS SETUP_MODES CTS_REPAIR_TNS_PCT CTS_REPAIR_MAX_PASSES HOLD_MARGIN_NS HOLD_MAX_BUFFER_PCT
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENTS DETAILED_ROUTE_ITERATIONS
-export ANTENNA_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN_PCT FILL_CELLS RCX_RULES STDCELL_GDS MACRO_GDS LAYER_MAP REPORTS
+export FINISH_INPUT ANTENNA_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN_PCT FILL_CELLS RCX_RULES STDCELL_GDS MACRO_GDS LAYER_MAP REPORTS
 
 CONSTRAINT_FILES = $(wildcard constraints/*.sdc constraints/*.tcl)
 
-.PHONY: cts route finish gds
+.PHONY: cts route eco finish gds
 
 # Report a stage's timing in every mode at both corners
 define report_stage
@@ -104,11 +108,25 @@ $(B)/7_route.odb: $(STAMPS)/route
 	$(call report_stage,global_route,$(B)/7_1_global_route.odb)
 	$(call report_stage,route,$@)
 
+# 7 hold ECO on the routed database, one session for each mode and corner listed
+eco: $(B)/7_eco.odb
+
+$(STAMPS)/eco: $(B)/7_route.odb FORCE
+	$(call stamp,$(B)/7_route.odb flow/eco.tcl flow/common.tcl $(CONSTRAINT_FILES),"$(ECO_SESSIONS)" $(HOLD_MARGIN_NS) $(HOLD_MAX_BUFFER_PCT) $(DETAILED_ROUTE_ITERATIONS) "$(ROUTING_ADJUSTMENTS)")
+
+$(B)/7_eco.odb: $(STAMPS)/eco
+	cp $(B)/7_route.odb $(B)/7_eco_work.odb
+	for session in $(ECO_SESSIONS); do \
+	  MODE=$${session%:*} CORNER=$${session#*:} ECO_INPUT=$(B)/7_eco_work.odb ECO_OUTPUT=$(B)/7_eco_work.odb \
+	    /usr/bin/time -f "eco $$session: %e s elapsed, %M kB" $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/7_eco_$${session/:/_}.log; \
+	done
+	mv $(B)/7_eco_work.odb $@
+
 # 8 antennas, fill and final views
 finish: $(B)/final.odb
 
-$(STAMPS)/finish: $(B)/7_route.odb FORCE
-	$(call stamp,$(B)/7_route.odb flow/finish.tcl flow/common.tcl,$(ANTENNA_CELL) $(ANTENNA_ITERATIONS) "$(FILL_CELLS)")
+$(STAMPS)/finish: $(B)/7_eco.odb FORCE
+	$(call stamp,$(B)/7_eco.odb flow/finish.tcl flow/common.tcl,$(ANTENNA_CELL) $(ANTENNA_ITERATIONS) "$(FILL_CELLS)")
 
 $(B)/final.odb: $(STAMPS)/finish
 	/usr/bin/time -f "finish: %e s elapsed, %M kB" $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/8_finish.log

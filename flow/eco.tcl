@@ -1,0 +1,76 @@
+# Hold ECO on the routed database
+set start [clock seconds]
+set_thread_count $::env(NUM_THREADS)
+set build $::env(BUILD_DIR)
+set reports $::env(REPORTS)
+set mode $::env(MODE)
+set corner $::env(CORNER)
+source [file join [file dirname [info script]] common.tcl]
+
+# Read the routed database with this corner alone and this mode's constraints
+read_db $::env(ECO_INPUT)
+set prefix [string toupper $corner]
+read_liberty $::env(${prefix}_LIB)
+read_liberty $::env(MACRO_${prefix}_LIB)
+source $::env(SET_RC_TCL)
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+set_dont_use $::env(PLACE_DONT_USE)
+
+# Extract the routed wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+puts "eco $mode $corner: before"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# Note every instance's master and place before the change
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repair hold with the router's incremental mode open
+set max_level [set_global_routing_layers]
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PCT)
+detailed_placement
+connect_supplies eco
+
+# Strip the wires of every net on a new, resized or moved instance, so that the router builds them again
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set stripped 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr stripped
+  }
+}
+puts "eco $mode $corner: [dict size $touched] nets touched, $stripped wires stripped"
+
+# Route the touched nets
+global_route -end_incremental -congestion_report_file $reports/eco_${mode}_${corner}_congestion.rpt
+set layers Metal1-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $layers -clock $layers
+detailed_route -output_drc $reports/eco_${mode}_${corner}_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1
+
+# Write the database before extraction, which drops the router's patches, then time the result
+write_db $::env(ECO_OUTPUT)
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+puts "eco $mode $corner: after"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+puts "eco $mode $corner: done in [expr {[clock seconds] - $start}] s"
