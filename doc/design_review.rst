@@ -124,8 +124,9 @@ flow and sign-off runs are recorded in ``runs/``, and the project's own checks a
      - Bench run ``parity``, model self-check.
    * - R16
      - In scan capture the macros are held idle, so their read data is whatever they held at power-up. The
-       flops behind the macro outputs captured unknown values (192 flops with one load pattern, 440 with
-       another, in the gate-level scan simulation of the placed database).
+       flops behind the macro outputs captured unknown values in the gate-level scan simulation: 192 and 440
+       flops with two load patterns on the placement of commit 842fd90, and 540 on run K's placement (commit
+       1e23f2e).
      - Medium
      - None in the RTL, because a test-mode gate on the macro read data would sit in the read path that
        limits the lane. :doc:`integration` asks for the macro outputs to be treated as unknown in pattern

@@ -140,9 +140,9 @@ test_mode is static during a test and selects every register's shift clock. Scan
 scan_out is low in functional mode. The macros are held idle while test_mode is high, so scan reaches no memory.
 Test them with the BIST. Their read data is unknown in test mode, so the flops behind the macro outputs (the read
 words with their parity folds, and the BIST compare flags) capture an unknown value. Treat the macro outputs as
-unknown in pattern generation and mask those flops at unload. The gate-level scan simulation of the placed
-database found 192 such flops with one load pattern and 440 with another, because the loaded values decide how
-far the unknown spreads (``runs/full_pass.rst``).
+unknown in pattern generation and mask those flops at unload. The gate-level scan simulation of run K's placed
+database (``runs/placed_timing_1e23f2e.rst``) found 540 such flops. The count depends on the loaded pattern,
+which decides how far the unknown spreads.
 
 Memory BIST
 -----------
