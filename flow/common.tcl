@@ -41,5 +41,19 @@ proc set_global_routing_layers {} {
   foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
   }
+
+  # Reserve the top signal layer over the macros
+  # The stacked vias from each macro's Metal4 supply pins to the TopMetal1 straps leave pads across about half of
+  # its tracks there, in short pieces that the router's edge capacity does not count, so the detailed router met
+  # thousands of shorts on those tracks.
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set area [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    set_global_routing_region_adjustment $area -layer $::env(MAX_ROUTING_LAYER) -adjustment $::env(MACRO_TOP_LAYER_ADJUSTMENT)
+  }
   return $max_level
 }

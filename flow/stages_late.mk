@@ -31,9 +31,8 @@ HOLD_MAX_BUFFER_PCT := 10
 # Routing
 MIN_ROUTING_LAYER := Metal2
 MAX_ROUTING_LAYER := Metal5
-# Keep more of Metal2 for pin access, because half of the detailed router's first-pass violations were Metal2
-# shorts and spacing while Metal5 was only a fifth used
-ROUTING_ADJUSTMENTS := Metal2 0.45 Metal3 0.3 Metal4 0.15 Metal5 0.1
+ROUTING_ADJUSTMENTS := Metal2 0.35 Metal3 0.25 Metal4 0.1 Metal5 0.1
+MACRO_TOP_LAYER_ADJUSTMENT := 0.55
 DETAILED_ROUTE_ITERATIONS := 64
 
 # Hold ECO, as MODE:CORNER sessions
@@ -55,7 +54,7 @@ HOLD_BUFFER_LIMIT_PCT := 10
 
 export FAST_LIB MACRO_FAST_LIB SHIFT_SDC HOLD_MODES CTS_BUF_LIST CTS_ROOT_BUF CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
 export CTS_BUF_DISTANCE MACRO_ADVANCE_NS MACRO_ADVANCE_FAST_NS SETUP_MODES CTS_REPAIR_TNS_PCT CTS_REPAIR_MAX_PASSES HOLD_MARGIN_NS HOLD_MAX_BUFFER_PCT
-export MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENTS DETAILED_ROUTE_ITERATIONS
+export MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENTS MACRO_TOP_LAYER_ADJUSTMENT DETAILED_ROUTE_ITERATIONS
 export FINISH_INPUT ANTENNA_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN_PCT FILL_CELLS RCX_RULES STDCELL_GDS MACRO_GDS LAYER_MAP REPORTS
 
 CONSTRAINT_FILES = $(wildcard constraints/*.sdc constraints/*.tcl)
@@ -101,7 +100,7 @@ $(B)/6_cts.odb: $(STAMPS)/cts
 route: $(B)/7_route.odb
 
 $(STAMPS)/route: $(B)/6_cts.odb FORCE
-	$(call stamp,$(B)/6_cts.odb flow/route.tcl flow/common.tcl,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) "$(ROUTING_ADJUSTMENTS)" $(DETAILED_ROUTE_ITERATIONS) $(ANTENNA_CELL) $(ANTENNA_ITERATIONS) $(ANTENNA_MARGIN_PCT))
+	$(call stamp,$(B)/6_cts.odb flow/route.tcl flow/common.tcl,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) "$(ROUTING_ADJUSTMENTS)" $(DETAILED_ROUTE_ITERATIONS) $(ANTENNA_CELL) $(ANTENNA_ITERATIONS) $(ANTENNA_MARGIN_PCT) $(MACRO_TOP_LAYER_ADJUSTMENT))
 
 $(B)/7_route.odb: $(STAMPS)/route
 	/usr/bin/time -f "route: %e s elapsed, %M kB" $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/7_route.log
@@ -112,7 +111,7 @@ $(B)/7_route.odb: $(STAMPS)/route
 eco: $(B)/7_eco.odb
 
 $(STAMPS)/eco: $(B)/7_route.odb FORCE
-	$(call stamp,$(B)/7_route.odb flow/eco.tcl flow/common.tcl $(CONSTRAINT_FILES),"$(ECO_SESSIONS)" $(HOLD_MARGIN_NS) $(HOLD_MAX_BUFFER_PCT) $(DETAILED_ROUTE_ITERATIONS) "$(ROUTING_ADJUSTMENTS)")
+	$(call stamp,$(B)/7_route.odb flow/eco.tcl flow/common.tcl $(CONSTRAINT_FILES),"$(ECO_SESSIONS)" $(HOLD_MARGIN_NS) $(HOLD_MAX_BUFFER_PCT) $(DETAILED_ROUTE_ITERATIONS) "$(ROUTING_ADJUSTMENTS)" $(MACRO_TOP_LAYER_ADJUSTMENT))
 
 $(B)/7_eco.odb: $(STAMPS)/eco
 	cp $(B)/7_route.odb $(B)/7_eco_work.odb
