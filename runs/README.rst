@@ -201,6 +201,15 @@ Run table
      - 
      - 
      - copy of run I, flow of 0593dc1
+   * - :doc:`first_route_564412c`
+     - detailed route, stopped
+     - -1.107 (tree)
+     - -239
+     - 0.012
+     - 0
+     - 2,155 router violations
+     - 
+     - copy of run I, flow of 564412c
    * - :doc:`placed_timing_1e23f2e` K
      - placement
      - -0.216 (advance)
