@@ -453,6 +453,12 @@ advance of 0.85 to 0.9 ns becomes about 0.37 to 0.40 ns, which meets the fast fl
 miss it, and a larger one only deepens the register tree, which adds derate and clock power. The address and
 write paths lose the advance but keep about 6 ns for WEN and MEN.
 
+The advance is built by the tree's structure. Each lane's macro clock mux takes its functional clock from a tree
+net upstream of the register branches, so no delay sits on the registers' clock. A tap one level higher moves
+the advance by 0.2 to 0.4 ns, and with taps the ratio of the fast to the slow advance is 0.38 to 0.48 rather
+than 0.44. The fast floor of 0.35 ns binds, so the slow advance comes out at 0.93 to 1.20 ns in the runs of
+``runs/clock_tree_0593dc1.rst``. The clock-tree stage stops if any lane falls under 0.85 ns slow or 0.35 ns fast.
+
 Where the advance falls short, one ``sg13g2_dlygate4sd3_1`` (16.3 um2) is placed on each DIN and ADDR pin. For
 B_DIN and B_ADDR alone that is 640 cells and about 10,500 um2 (1.7% of 0.6 mm2), and with A_ADDR it is 768 cells
 and about 12,500 um2 (2.1%). Both lie within the hold-buffer budget of 10% of cell area.
