@@ -42,18 +42,58 @@ proc set_global_routing_layers {} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
 
-  # Reserve the top signal layer over the macros
-  # The stacked vias from each macro's Metal4 supply pins to the TopMetal1 straps leave pads across about half of
-  # its tracks there, in short pieces that the router's edge capacity does not count, so the detailed router met
-  # thousands of shorts on those tracks.
+  return $max_level
+}
+
+# Turn a point of a master by an orientation, about the origin
+proc orient_point {orient x y} {
+  switch $orient {
+    R0 { return [list $x $y] }
+    R90 { return [list [expr {-$y}] $x] }
+    R180 { return [list [expr {-$x}] [expr {-$y}]] }
+    R270 { return [list $y [expr {-$x}]] }
+    MX { return [list $x [expr {-$y}]] }
+    MY { return [list [expr {-$x}] $y] }
+    MXR90 { return [list $y $x] }
+    MYR90 { return [list [expr {-$y}] [expr {-$x}]] }
+  }
+  error "unknown orientation $orient"
+}
+
+# Block the top signal layer along each macro's supply pin rows
+# The stacked vias from a turned macro's Metal4 supply pins to the TopMetal1 straps leave a Metal5 pad on every
+# pin row at every strap. The global router's edge capacity does not count such short pieces, so it sent more
+# nets along those rows than the detailed router could pass. An obstruction over the whole row is counted.
+proc block_macro_supply_rows {} {
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
+  set layer [[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)]
+  set obstructions {}
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    set area [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
-      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
-    set_global_routing_region_adjustment $area -layer $::env(MAX_ROUTING_LAYER) -adjustment $::env(MACRO_TOP_LAYER_ADJUSTMENT)
+    set orient [$inst getOrient]
+    set master [$inst getMaster]
+    set placed [$inst getBBox]
+    lassign [orient_point $orient 0 0] ax ay
+    lassign [orient_point $orient [$master getWidth] [$master getHeight]] bx by
+    set dx [expr {[$placed xMin] - min($ax, $bx)}]
+    set dy [expr {[$placed yMin] - min($ay, $by)}]
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} continue
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          if {[[$box getTechLayer] getName] ne "Metal4"} continue
+          lassign [orient_point $orient [$box xMin] [$box yMin]] x1 y1
+          lassign [orient_point $orient [$box xMax] [$box yMax]] x2 y2
+          lappend obstructions [odb::dbObstruction_create $block $layer [expr {min($x1, $x2) + $dx}] \
+            [expr {min($y1, $y2) + $dy}] [expr {max($x1, $x2) + $dx}] [expr {max($y1, $y2) + $dy}]]
+        }
+      }
+    }
   }
-  return $max_level
+  if {![llength $obstructions]} {
+    puts "route: ERROR no macro supply pin found on Metal4"
+    exit 1
+  }
+  puts "route: [llength $obstructions] macro supply pin rows blocked on $::env(MAX_ROUTING_LAYER)"
+  return $obstructions
 }

@@ -19,6 +19,7 @@ read_sdc $::env(FUNC_SDC)
 # TopMetal1 carries the block grid and TopMetal2 belongs to the chip, so neither takes signals.
 source [file join [file dirname [info script]] common.tcl]
 set max_level [set_global_routing_layers]
+set supply_rows [block_macro_supply_rows]
 
 # Route globally, stopping on any overflow
 global_route -congestion_report_file $reports/global_route_congestion.rpt -verbose
@@ -57,6 +58,11 @@ set layers Metal1-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $layers -clock $layers
 detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1
 puts "route: detailed route done at [expr {[clock seconds] - $start}] s"
+
+# Lift the pin-row obstructions, which only guided the routers
+foreach obstruction $supply_rows {
+  odb::dbObstruction_destroy $obstruction
+}
 
 # Count the router's markers
 set markers 0
