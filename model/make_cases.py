@@ -14,6 +14,7 @@ from yaupon_model import (
     OPCODE_ZONE_END,
     PIXELS,
     REGISTER_ADDRESS,
+    SLOTS,
     PeakTrackerModel,
     arrival_update,
     control_beat,
@@ -472,6 +473,26 @@ def build_parity(seed=1004):
         builder.lane_arrival(lane, 71, 1760)
         builder.nop(gap=4)
 
+    # poison slots from the last one up, then inject once more into slot 2 or 3
+    # An injection into a poisoned slot writes the empty word, so these sets hold an empty slot after two or
+    # three poisoned ones. Pixels 90 and 91 are read by the next sweep, pixels 92 and 93 by an arrival.
+    layouts = {90: ((3, 2, 1), 3), 91: ((3, 2, 1, 0), 3), 92: ((3, 2, 1, 0), 3), 93: ((3, 2, 1, 0), 2)}
+    for pixel in layouts:
+        prepare(pixel, 1300 + 100 * (pixel - 90), (6, 4, 3, 2))
+    builder.nop(gap=4)
+    for lane in range(LANES):
+        for pixel, (poisoned_slots, cleared_slot) in layouts.items():
+            base = 1300 + 100 * (pixel - 90)
+            for slot in poisoned_slots + (cleared_slot,):
+                builder.inject(lane, slot)
+                builder.lane_arrival(lane, pixel, base + lane, gap=4)
+
+            # compact the set, then refill it with two candidates
+            if pixel >= 92:
+                builder.lane_arrival(lane, pixel, base + lane, gap=4)
+                for bin_value in (base + 30, base + 30, base + 30, base + 80, base + 80):
+                    builder.lane_arrival(lane, pixel, bin_value + lane)
+
     # let sweeps read poisoned slots from the macro and through the bypass
     prepare(0, 200, (4, 3))
     prepare(1, 240, (4, 3))
@@ -485,6 +506,10 @@ def build_parity(seed=1004):
     builder.lane_arrival(0, 1, 240)
     builder.mark()
     builder.arrivals([(1, 240 + lane) for lane in range(LANES)], gap=4)
+
+    # refill the swept pixel 91 with two candidates
+    for bin_value in (1430, 1430, 1430, 1480, 1480):
+        builder.arrivals([(91, bin_value + lane) for lane in range(LANES)])
 
     # let a sweep write carry the injection, one lane and slot per mark
     for victim_lane, slot in ((1, 0), (2, 1), (3, 3), (0, 2)):
@@ -552,7 +577,25 @@ def build_configuration(seed=1005):
         for count in (1, 3, 17, 130):
             base = rng.randrange(200, 1800)
             scenario([[base + 5 * lane] * (count + lane) for lane in range(LANES)])
+
+        # fill slots 0 to j with counts of 16 or more, one probe pixel for each slot j
+        # Every slot keeps its own copy of the aging shift, so each slot's aged count is lifted to the peak
+        # after the sweep, where the result word shows it.
+        probes = []
+        for slot in range(SLOTS):
+            base = rng.randrange(200, 1800 - 50 * slot)
+            counts = [16 + 3 * (slot - rank) for rank in range(slot + 1)]
+            pixel = scenario([
+                [base + 50 * rank + lane for rank, count in enumerate(counts) for _ in range(count)]
+                for lane in range(LANES)
+            ])
+            aged = [count - (count >> value) if value else count for count in counts]
+            probes.append((pixel, base + 50 * slot, aged[0] - aged[slot] + 1))
         builder.mark()
+
+        # raise each probed slot one count above the aged peak
+        for pixel, bin_value, lifts in probes:
+            lanes_to_beats(builder, [[(pixel, bin_value + lane)] * lifts for lane in range(LANES)])
 
     # saturate a count and a merged sum
     builder.config("aging", 0)
