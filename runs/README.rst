@@ -219,10 +219,20 @@ Run table
      - 0
      - 938,580
      - 1e23f2e, from an empty folder
+   * - :doc:`routed_l_0570fa4` L
+     - global route, not finished
+     - -0.274 (tree)
+     - -21
+     - -0.130 (fast)
+     - 
+     - 
+     - 
+     - run K, trees of 0593dc1, routing of 0570fa4
 
-From run G on, the WNS column gives the figure with the macro advance modelled, while TNS and hold are still
-with ideal clocks. From run E on, the records also give the setup figure with the specified macro clock advance of 0.85 ns,
-modelled as a negative latency on the macro clock pins. The overflow is global placement's final density
-overflow. Placement violations are those that ``check_placement`` finds after legalization. No run has reached
-routing, so there is no DRC count yet. Hold is the worst hold slack with ideal clocks, which the clock tree and
-hold repair will change.
+From run G on, the WNS column of a placement gives the figure with the macro advance modelled, while TNS and
+hold are still with ideal clocks. From run E on, the records also give the setup figure with the specified macro
+clock advance of 0.85 ns, modelled as a negative latency on the macro clock pins. For clock-tree and routing
+rows, WNS, TNS and hold are after the tree with placement parasitics, and hold is the worst of both corners.
+The overflow is global placement's final density overflow, or for routing rows the global router's overflowed
+edges. Placement violations are those that ``check_placement`` finds after legalization, and for the first
+detailed route the router's own violation count. No run has reached a GDS yet.
