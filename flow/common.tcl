@@ -97,3 +97,31 @@ proc block_macro_supply_rows {} {
   puts "route: [llength $obstructions] macro supply pin rows blocked on $::env(MAX_ROUTING_LAYER)"
   return $obstructions
 }
+
+# Collect the register and macro clock pins below a clock net
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^sg13g2_(buf|dlygate|slgcp)} [[$inst getMaster] getName]]} {
+      foreach term [$inst getITerms] {
+        if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+          lappend sinks {*}[clock_sinks [$term getNet]]
+        }
+      }
+    } else {
+      lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $sinks
+}
+
+# Average the arrival at clock pins, late (slow corner) or early (fast corner)
+proc mean_arrival {pins side} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property [get_pins $pin] arrival_${side}_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}

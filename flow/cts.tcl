@@ -11,6 +11,7 @@ read_liberty -corner slow $::env(MACRO_SLOW_LIB)
 read_liberty -corner fast $::env(FAST_LIB)
 read_liberty -corner fast $::env(MACRO_FAST_LIB)
 source $::env(SET_RC_TCL)
+source [file join [file dirname [info script]] common.tcl]
 read_sdc $::env(FUNC_SDC)
 set_dont_use $::env(PLACE_DONT_USE)
 estimate_parasitics -placement
@@ -68,34 +69,6 @@ foreach port {core_clk result_clk} {
 # Time the trees
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-# Collect the register and macro clock pins below a clock net
-proc clock_sinks {net} {
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    if {[regexp {^sg13g2_(buf|dlygate|slgcp)} [[$inst getMaster] getName]]} {
-      foreach term [$inst getITerms] {
-        if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
-          lappend sinks {*}[clock_sinks [$term getNet]]
-        }
-      }
-    } else {
-      lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
-    }
-  }
-  return $sinks
-}
-
-# Average the arrival at clock pins, late (slow corner) or early (fast corner)
-proc mean_arrival {pins side} {
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [get_property [get_pins $pin] arrival_${side}_rise]}]
-  }
-  return [expr {$total / [llength $pins]}]
-}
 
 # Trace a clock net back through the tree's buffers to its port
 proc clock_source {net} {
