@@ -220,11 +220,11 @@ Run table
      - 938,580
      - 1e23f2e, from an empty folder
    * - :doc:`routed_l_0570fa4` L
-     - global route, not finished
+     - global route, stopped on congestion
      - -0.274 (tree)
      - -21
      - -0.130 (fast)
-     - 
+     - 530 edges
      - 
      - 
      - run K, trees of 0593dc1, routing of 0570fa4

@@ -46,7 +46,23 @@ router more capacity over the macros, not less. Commit 0570fa4 instead blocks Me
 supply pin rows while routing, which takes Metal5 from 1,253,013 to 1,082,853 tracks before derating (945,265
 after) and lifts the obstructions after detailed routing.
 
-With the pin rows blocked, global routing was still in its extra iterations to remove overflow after 35
-iterations and 33 minutes, against 17 iterations and 21 minutes in the first route, and had not finished when
-this record was written. Detailed routing, the hold ECO, antenna repair, fill, the GDS and sign-off of this run
-are not done. The placement picture is that of run K (:doc:`placed_timing_1e23f2e`).
+With the pin rows blocked, global routing ran all 50 extra iterations in 53 minutes and stopped with
+GRT-0116, congestion left on 530 edges::
+
+   Layer     Resource   Demand   Usage (%)   Max H / Max V / Total Overflow
+   Metal2      503680   313884     62.32%       0 /  1 /   2
+   Metal3      737609   407909     55.30%       3 /  0 / 108
+   Metal4      715613   346844     48.47%       0 /  2 / 184
+   Metal5      945265   272737     28.85%       4 /  1 / 236
+   Total      2902167  1341374     46.22%       7 /  4 / 530
+   Total wirelength: 11710123 um
+
+The first route had no overflow at 38.7% usage and 10.13 m of wire. Of the 430 congested cells in the report,
+384 lie east of x = 1,000 um and most between y = 400 and 1,200 um, around the mid channel of lanes 2 and 3
+and the east strip. Each overflow is one or two tracks. The Metal5 obstructions moved traffic that had crossed
+the macros onto longer paths through the channels, which added 16% of wire. The next run can let detailed
+routing take this small overflow (``global_route -allow_congestion``, with the flow still stopping on
+guides above Metal5), or keep the obstructions only where the pads are, at the strap crossings.
+
+Detailed routing, the hold ECO, antenna repair, fill, the GDS and sign-off of this run were not reached. The
+placement picture is that of run K (:doc:`placed_timing_1e23f2e`).

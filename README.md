@@ -22,8 +22,8 @@ testbench, the model, the constraints for all four modes and the flow from synth
 views are in place, and `make ci` passes from a clean checkout (80f7b95). Placement meets its timing target
 (run K), and the clock trees keep the macro advance, balance the shift clocks and leave hold met in the scan
 modes (run L). The first detailed route stopped on Metal5 shorts over the macros
-(`runs/first_route_564412c.rst`). Run L routes with the macros' supply pin rows blocked on Metal5 and had not
-finished when this README was written (`runs/routed_l_0570fa4.rst`). Antenna repair, fill, the GDS, DRC, LVS,
+(`runs/first_route_564412c.rst`). Run L blocked Metal5 along the macros' supply pin rows, and its global route
+then ended with 530 overflowed edges around the east half of the mid channel (`runs/routed_l_0570fa4.rst`). Antenna repair, fill, the GDS, DRC, LVS,
 the views, the gate-level simulations of the final netlist and the full sign-off run are open, and
 `signoff/pending` lists each open item with its figure.
 
@@ -46,7 +46,7 @@ the views, the gate-level simulations of the final netlist and the full sign-off
 | Static IR drop 1.6% at the load (2% at 1.25 times) | 0.55% on each rail, estimate with a default activity | `make ir-estimate`, run K | estimate only; the workload's load needs the final netlist |
 | Shift-load IR drop 1.6% at the load (2% at 1.25 times) | worst quarter 49.5 mW, VSS 0.614% at the load and 0.768% at 1.25 times | `scripts/shift_ir.py` on run K's placed database | met at placement (wires estimated, no clock tree) |
 | Signals on Metal1 to Metal5, TopMetal2 empty | global routing gives TopMetal1 no capacity and stops on any guide above Metal5 | first route, 564412c | held at global route; detailed route not finished |
-| DRC and LVS clean, GDS | first detailed route stopped at 2,155 router violations, all but a few Metal5 shorts | first route, 564412c | open |
+| DRC and LVS clean, GDS | first detailed route stopped at 2,155 router violations, all but a few Metal5 shorts; run L's global route left 530 overflowed edges | first route, 564412c; run L, 0570fa4 | open |
 
 Run K placed the RTL of 1e23f2e with the flow of that commit. Run L continued from it with the clock tree of
 commit 0593dc1 (repairing func and mbist with both corners in one session) and the routing, ECO and finish
