@@ -36,6 +36,16 @@ budgets follow the slow arrival, so the repair did not see them. Commit 75acaf9 
 per session, and the hold ECO stage of commit 583433e repairs them on the routed database. Neither has run on
 this database.
 
+The clock-tree stage of commit 0f0e24b, which repairs every mode one corner per session and shares its
+clock-pin procedures through ``flow/common.tcl``, was run once more on run K's placement on 3 threads (``make
+cts NUM_THREADS=3 -o build/flow/5_place.odb`` in a checkout of 0f0e24b). The trees came out identical, with
+the same advance in every lane. The fast-corner hold misses are gone, at some cost in slow setup::
+
+   cts  func          slow  setup wns   -0.424 tns  -22.041 failing 195  hold wns  0.192
+   cts  func          fast  setup wns    1.339                           hold wns  0.027
+   cts  scan_capture  fast  setup wns    1.826                           hold wns  0.021
+   repair_mode scan_shift: hold buffers 8158 um2, 0.81% of cell area
+
 Global route
 ------------
 

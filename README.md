@@ -41,8 +41,8 @@ the views, the gate-level simulations of the final netlist and the full sign-off
 | Scan shift through every chain, one capture, stagger timing, no macro enable | every check passes, 540 flops capture unknown macro data | `scripts/scan_sim.sh` on run K's placed database | met on the placed netlist; final netlist not yet |
 | Placed WNS at 7.5 ns, slow corner, 5% OCV, at least -0.375 ns | -0.216 ns with the 0.85 ns macro advance modelled | placement, run K, 1e23f2e | met |
 | Macro clock advance 0.85 ns slow, 0.35 ns fast | 1.006 to 1.135 ns slow, 0.415 to 0.460 ns fast | clock tree, run L | met |
-| Every mode closes at both corners | after the tree: func and mbist setup -0.274 ns (slow), hold -0.130 ns on six timestamp inputs (fast); scan modes met, placement parasitics | clock tree, run L | open |
-| Hold buffers under 10% of cell area, all modes | 0.80% | clock tree, run L | met before routing |
+| Every mode closes at both corners | after the tree, placement parasitics: func and mbist setup -0.274 ns (slow) and hold -0.130 ns on six timestamp inputs (fast) in run L; with every mode repaired one corner per session (0f0e24b), setup -0.424 ns and hold met; scan modes met in both | clock tree, run L | open |
+| Hold buffers under 10% of cell area, all modes | 0.80% (run L), 0.81% (0f0e24b) | clock tree, run L | met before routing |
 | Static IR drop 1.6% at the load (2% at 1.25 times) | 0.55% on each rail, estimate with a default activity | `make ir-estimate`, run K | estimate only; the workload's load needs the final netlist |
 | Shift-load IR drop 1.6% at the load (2% at 1.25 times) | worst quarter 49.5 mW, VSS 0.614% at the load and 0.768% at 1.25 times | `scripts/shift_ir.py` on run K's placed database | met at placement (wires estimated, no clock tree) |
 | Signals on Metal1 to Metal5, TopMetal2 empty | global routing gives TopMetal1 no capacity and stops on any guide above Metal5 | first route, 564412c | held at global route; detailed route not finished |
@@ -90,8 +90,8 @@ folder.
 - In scan capture the macros are held idle, so the flops behind their outputs capture unknown data (540 in the
   simulation of run K). Pattern generation must treat the macro outputs as unknown (`doc/design_review.rst`,
   R16).
-- The hold ECO stage (`make eco`) and the per-corner repair of func and mbist (commit 75acaf9) have not run on
-  a full database yet.
+- The hold ECO stage (`make eco`) has not run yet. The per-corner repair of func and mbist has run only in the
+  clock-tree stage on run K's placement (`runs/routed_l_0570fa4.rst`).
 - The hand-off views were tried only on a placed database with placement parasitics.
 
 ## Where things are
