@@ -64,7 +64,7 @@ proc orient_point {orient x y} {
 # The stacked vias from a turned macro's Metal4 supply pins to the TopMetal1 straps leave a Metal5 pad on every
 # pin row at every strap. The global router's edge capacity does not count such short pieces, so it sent more
 # nets along those rows than the detailed router could pass. An obstruction over the whole row is counted.
-proc block_macro_supply_rows {} {
+proc block_macro_supply_rows {stage} {
   set block [ord::get_db_block]
   set layer [[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)]
   set obstructions {}
@@ -91,11 +91,18 @@ proc block_macro_supply_rows {} {
     }
   }
   if {![llength $obstructions]} {
-    puts "route: ERROR no macro supply pin found on Metal4"
+    puts "$stage: ERROR no macro supply pin found on Metal4"
     exit 1
   }
-  puts "route: [llength $obstructions] macro supply pin rows blocked on $::env(MAX_ROUTING_LAYER)"
+  puts "$stage: [llength $obstructions] macro supply pin rows blocked on $::env(MAX_ROUTING_LAYER)"
   return $obstructions
+}
+
+# Lift the pin-row obstructions once detailed routing is done, because they only guide the routers
+proc lift_macro_supply_rows {obstructions} {
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
 }
 
 # Collect the register and macro clock pins below a clock net

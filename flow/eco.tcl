@@ -1,7 +1,6 @@
 # Hold ECO on the routed database
 set start [clock seconds]
 set_thread_count $::env(NUM_THREADS)
-set build $::env(BUILD_DIR)
 set reports $::env(REPORTS)
 set mode $::env(MODE)
 set corner $::env(CORNER)
@@ -31,8 +30,9 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair hold with the router's incremental mode open
-set max_level [set_global_routing_layers]
+# Repair hold with the router's incremental mode open, on the same layers and blockages as the first route
+set_global_routing_layers
+set supply_rows [block_macro_supply_rows eco]
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PCT)
 detailed_placement
@@ -66,6 +66,7 @@ global_route -end_incremental -congestion_report_file $reports/eco_${mode}_${cor
 set layers Metal1-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $layers -clock $layers
 detailed_route -output_drc $reports/eco_${mode}_${corner}_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1
+lift_macro_supply_rows $supply_rows
 
 # Write the database before extraction, which drops the router's patches, then time the result
 write_db $::env(ECO_OUTPUT)

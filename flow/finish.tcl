@@ -4,12 +4,8 @@ set_thread_count $::env(NUM_THREADS)
 set build $::env(BUILD_DIR)
 set reports $::env(REPORTS)
 
-# Read the routed database, after the ECO where there is one
-set input $build/7_route.odb
-if {[info exists ::env(FINISH_INPUT)]} {
-  set input $::env(FINISH_INPUT)
-}
-read_db $input
+# Read the routed database after the hold ECO
+read_db $build/7_eco.odb
 read_liberty $::env(SLOW_LIB)
 read_liberty $::env(MACRO_SLOW_LIB)
 source $::env(SET_RC_TCL)

@@ -19,7 +19,7 @@ read_sdc $::env(FUNC_SDC)
 # TopMetal1 carries the block grid and TopMetal2 belongs to the chip, so neither takes signals.
 source [file join [file dirname [info script]] common.tcl]
 set max_level [set_global_routing_layers]
-set supply_rows [block_macro_supply_rows]
+set supply_rows [block_macro_supply_rows route]
 
 # Route globally, stopping on any overflow
 global_route -congestion_report_file $reports/global_route_congestion.rpt -verbose
@@ -59,10 +59,7 @@ set_routing_layers -signal $layers -clock $layers
 detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1
 puts "route: detailed route done at [expr {[clock seconds] - $start}] s"
 
-# Lift the pin-row obstructions, which only guided the routers
-foreach obstruction $supply_rows {
-  odb::dbObstruction_destroy $obstruction
-}
+lift_macro_supply_rows $supply_rows
 
 # Count the router's markers
 set markers 0
