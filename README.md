@@ -49,9 +49,9 @@ the views, the gate-level simulations of the final netlist and the full sign-off
 | DRC and LVS clean, GDS | first detailed route stopped at 2,155 router violations, all but a few Metal5 shorts; run L's global route left 530 overflowed edges | first route, 564412c; run L, 0570fa4 | open |
 
 Run K placed the RTL of 1e23f2e with the flow of that commit. Run L continued from it with the clock tree of
-commit 0593dc1 (repairing func and mbist with both corners in one session) and the routing, ECO and finish
-stages of commit 8063cb5, on 6 threads up to the clock tree and 12 from routing on. `runs/README.rst` lists
-every run.
+commit 0593dc1 (repairing func and mbist with both corners in one session) on 6 threads, and the routing stage
+of commit 0570fa4 on 12 threads, which stopped in global routing; the ECO and finish stages did not run.
+`runs/README.rst` lists every run.
 
 The RTL of commit 1e23f2e is ready to freeze. Its floorplan (run K) gives a die of 2,550.24 x 1,852.20 um and a
 core of 2,530.08 x 1,685.88 um at a measured starting utilization of 53.03%, so that outline can join the
