@@ -132,3 +132,61 @@ proc mean_arrival {pins side} {
   }
   return [expr {$total / [llength $pins]}]
 }
+
+# Share the loads of a clock buffer over the fanout limit with copies of it beside it
+# The tree builder can give a root buffer more children than the Liberty fanout limit allows. Each copy takes
+# the same input and a run of the loads sorted along the wider side of their spread, so every load keeps one
+# buffer above it. Returns the names of the nets whose pins changed.
+proc split_clock_fanout {stage limit} {
+  set block [ord::get_db_block]
+  set changed {}
+  set copies 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match clkbuf_* $name] && ![string match *_trunk* $name]} continue
+    set input [$inst findITerm A]
+    set output [$inst findITerm X]
+    if {$input eq "NULL" || $output eq "NULL"} continue
+    set net [$output getNet]
+    if {$net eq "NULL" || [$input getNet] eq "NULL"} continue
+    set loads {}
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] ok x y
+      lappend loads [list $iterm $x $y]
+      lappend xs $x
+      lappend ys $y
+    }
+    set count [llength $loads]
+    if {$count <= $limit} continue
+    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= \
+      ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+    set loads [lsort -integer -index $axis $loads]
+    set parts [expr {($count + $limit - 1) / $limit}]
+    set size [expr {($count + $parts - 1) / $parts}]
+    lassign [$inst getLocation] x0 y0
+    for {set part 1} {$part < $parts} {incr part} {
+      set copy [odb::dbInst_create $block [$inst getMaster] "${name}_split$part"]
+      $copy setLocation $x0 $y0
+      $copy setOrient [$inst getOrient]
+      $copy setPlacementStatus PLACED
+      set copy_net [odb::dbNet_create $block "[$net getName]_split$part"]
+      $copy_net setSigType CLOCK
+      [$copy findITerm A] connect [$input getNet]
+      [$copy findITerm X] connect $copy_net
+      foreach load [lrange $loads [expr {$part * $size}] [expr {($part + 1) * $size - 1}]] {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      lappend changed [$copy_net getName]
+      incr copies
+    }
+    lappend changed [$net getName] [[$input getNet] getName]
+    puts "$stage: $name drove $count loads, now shared with [expr {$parts - 1}] copies"
+  }
+  puts "$stage: $copies clock buffer copies made for a fanout limit of $limit"
+  return [lsort -unique $changed]
+}

@@ -1,4 +1,6 @@
-# Hold ECO on the routed database
+# Timing ECO on the routed database, one mode and corner a session
+# At the slow corner the session shares clock buffers over the fanout limit, repairs slew, capacitance and
+# fanout, and repairs setup. At the fast corner it repairs hold. The touched nets are then routed again.
 set start [clock seconds]
 set_thread_count $::env(NUM_THREADS)
 set reports $::env(REPORTS)
@@ -22,6 +24,7 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 puts "eco $mode $corner: before"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+report_tns -digits 3
 
 # Note every instance's master and place before the change
 set block [ord::get_db_block]
@@ -30,23 +33,34 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair hold with the router's incremental mode open, on the same layers and blockages as the first route
+# Repair with the router's incremental mode open
+# The incremental global route runs without the Metal5 pin-row obstructions: with them the loaded guides keep
+# the first route's congestion, and the incremental router gives up after about thirty passes (GRT-0232). The
+# obstructions return for detailed routing, which keeps the new wires off the pin rows.
 set_global_routing_layers
-set supply_rows [block_macro_supply_rows eco]
-global_route -start_incremental
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PCT)
+global_route -start_incremental -allow_congestion -congestion_iterations $::env(GLOBAL_ROUTE_ITERATIONS)
+set touched [dict create]
+if {$corner eq "slow"} {
+  foreach name [split_clock_fanout "eco $mode $corner" $::env(CLOCK_MAX_FANOUT)] {
+    dict set touched $name [$block findNet $name]
+  }
+  repair_design
+  repair_timing -setup -repair_tns $::env(ECO_SETUP_TNS_PCT) -max_utilization $::env(PLACE_MAX_UTILIZATION) \
+    -max_passes $::env(CTS_REPAIR_MAX_PASSES) -skip_last_gasp
+} else {
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PCT)
+}
 detailed_placement
 connect_supplies eco
 
 # Strip the wires of every net on a new, resized or moved instance, so that the router builds them again
-set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] [$inst getLocation]]
   if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
       dict set touched [$net getName] $net
     }
   }
@@ -62,7 +76,9 @@ dict for {name net} $touched {
 puts "eco $mode $corner: [dict size $touched] nets touched, $stripped wires stripped"
 
 # Route the touched nets
-global_route -end_incremental -congestion_report_file $reports/eco_${mode}_${corner}_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/eco_${mode}_${corner}_congestion.rpt \
+  -allow_congestion -congestion_iterations $::env(GLOBAL_ROUTE_ITERATIONS)
+set supply_rows [block_macro_supply_rows eco]
 set layers Metal1-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $layers -clock $layers
 detailed_route -output_drc $reports/eco_${mode}_${corner}_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1
@@ -74,4 +90,5 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 puts "eco $mode $corner: after"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+report_tns -digits 3
 puts "eco $mode $corner: done in [expr {[clock seconds] - $start}] s"

@@ -13,10 +13,19 @@ set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $layers -clock $layers
 
 # Repair antennas, then route the touched nets again
+# The diodes' nets are routed globally without the Metal5 pin-row obstructions and with congestion allowed, as
+# in the timing ECO, because the guides of the first route keep its congestion. Detailed routing has them back.
+source [file join [file dirname [info script]] common.tcl]
 if {[check_antennas -report_file $reports/antenna_routed.rpt]} {
+  set_global_routing_layers
+  grt::set_allow_congestion 1
+  grt::set_congestion_iterations $::env(GLOBAL_ROUTE_ITERATIONS)
   repair_antennas $::env(ANTENNA_CELL) -iterations $::env(ANTENNA_ITERATIONS)
+  connect_supplies finish
+  set supply_rows [block_macro_supply_rows finish]
   set_routing_layers -signal Metal1-$::env(MAX_ROUTING_LAYER) -clock Metal1-$::env(MAX_ROUTING_LAYER)
   detailed_route -output_drc $reports/finish_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1
+  lift_macro_supply_rows $supply_rows
   puts "finish: antennas repaired and rerouted at [expr {[clock seconds] - $start}] s"
 }
 check_antennas -report_file $reports/antenna_final.rpt
@@ -26,7 +35,6 @@ check_antennas -report_file $reports/antenna_final.rpt
 filler_placement $::env(FILL_CELLS)
 
 # Join the supply pins of diodes and fill
-source [file join [file dirname [info script]] common.tcl]
 connect_supplies finish
 check_placement
 

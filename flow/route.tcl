@@ -21,8 +21,31 @@ source [file join [file dirname [info script]] common.tcl]
 set max_level [set_global_routing_layers]
 set supply_rows [block_macro_supply_rows route]
 
-# Route globally, stopping on any overflow
-global_route -congestion_report_file $reports/global_route_congestion.rpt -verbose
+# Route globally, stopping on any overflow unless a limit is given
+# With GLOBAL_ROUTE_OVERFLOW_LIMIT above zero the global router hands up to that many congested edges to the
+# detailed router, after GLOBAL_ROUTE_ITERATIONS extra iterations, and stops on more.
+set overflow_limit $::env(GLOBAL_ROUTE_OVERFLOW_LIMIT)
+set congestion_report $reports/global_route_congestion.rpt
+file delete -force $congestion_report
+if {$overflow_limit > 0} {
+  global_route -congestion_report_file $congestion_report -verbose -allow_congestion \
+    -congestion_iterations $::env(GLOBAL_ROUTE_ITERATIONS)
+  set overflowed 0
+  if {[file exists $congestion_report]} {
+    set report [open $congestion_report]
+    while {[gets $report line] >= 0} {
+      if {[string match "violation type:*" $line]} { incr overflowed }
+    }
+    close $report
+  }
+  puts "route: $overflowed congested edges left to detailed routing, limit $overflow_limit"
+  if {$overflowed > $overflow_limit} {
+    puts "route: ERROR $overflowed congested edges exceed the limit of $overflow_limit"
+    exit 1
+  }
+} else {
+  global_route -congestion_report_file $congestion_report -verbose
+}
 puts "route: global route done at [expr {[clock seconds] - $start}] s"
 
 # Stop if any guide lies above the signal layers
@@ -41,10 +64,16 @@ if {$guides_above > 0} {
 puts "route: no guide above $::env(MAX_ROUTING_LAYER)"
 
 # Protect long nets with diodes ahead of detailed routing
-# Every later round of repair costs another detailed route, so the rule gets a margin here.
-repair_antennas $::env(ANTENNA_CELL) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN_PCT)
-connect_supplies route
-puts "route: antennas repaired at [expr {[clock seconds] - $start}] s"
+# Every later round of repair costs another detailed route, so the rule gets a margin here. With congestion
+# left, each round's incremental global route reroutes for the whole overflow again, for about a minute a
+# pass over many passes, so the diodes then wait for the finish stage, after detailed routing.
+if {$overflow_limit > 0} {
+  puts "route: antenna repair left to the finish stage, because global routing left congestion"
+} else {
+  repair_antennas $::env(ANTENNA_CELL) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN_PCT)
+  connect_supplies route
+  puts "route: antennas repaired at [expr {[clock seconds] - $start}] s"
+}
 
 # Judge timing at global route
 estimate_parasitics -global_routing

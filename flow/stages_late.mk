@@ -31,11 +31,19 @@ HOLD_MAX_BUFFER_PCT := 10
 # Routing
 MIN_ROUTING_LAYER := Metal2
 MAX_ROUTING_LAYER := Metal5
-ROUTING_ADJUSTMENTS := Metal2 0.35 Metal3 0.25 Metal4 0.1 Metal5 0.1
+# Metal4 and Metal5 keep their whole capacity: over the turned macros Metal5 is blocked along the supply pin rows,
+# and the rest of the overflow of runs L and A lay there and in the channels beside them
+ROUTING_ADJUSTMENTS := Metal2 0.35 Metal3 0.15 Metal4 0 Metal5 0
 DETAILED_ROUTE_ITERATIONS := 64
+# Congested edges that global routing may leave to detailed routing, 0 for none, and its extra iterations
+# Fifty extra iterations of run A took the overflow only from 369 to 154 cells, all beside or over the macros
+GLOBAL_ROUTE_OVERFLOW_LIMIT := 600
+GLOBAL_ROUTE_ITERATIONS := 12
 
-# Hold ECO, as MODE:CORNER sessions
-ECO_SESSIONS := func:fast
+# Timing ECO, as MODE:CORNER sessions: setup, design rules and clock fanout at slow, hold at fast
+ECO_SESSIONS := func:slow func:fast
+ECO_SETUP_TNS_PCT := 0
+CLOCK_MAX_FANOUT := 8
 
 # Finish
 ANTENNA_CELL := sg13g2_antennanp
@@ -52,8 +60,8 @@ HOLD_BUFFER_LIMIT_PCT := 10
 
 export FAST_LIB MACRO_FAST_LIB SHIFT_SDC HOLD_MODES CTS_BUF_LIST CTS_ROOT_BUF CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
 export CTS_BUF_DISTANCE MACRO_ADVANCE_NS MACRO_ADVANCE_FAST_NS SETUP_MODES CTS_REPAIR_TNS_PCT CTS_REPAIR_MAX_PASSES HOLD_MARGIN_NS HOLD_MAX_BUFFER_PCT
-export MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENTS DETAILED_ROUTE_ITERATIONS
-export ANTENNA_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN_PCT FILL_CELLS RCX_RULES STDCELL_GDS MACRO_GDS LAYER_MAP REPORTS
+export MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENTS DETAILED_ROUTE_ITERATIONS GLOBAL_ROUTE_OVERFLOW_LIMIT GLOBAL_ROUTE_ITERATIONS
+export ECO_SETUP_TNS_PCT CLOCK_MAX_FANOUT ANTENNA_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN_PCT FILL_CELLS RCX_RULES STDCELL_GDS MACRO_GDS LAYER_MAP REPORTS
 
 CONSTRAINT_FILES = $(wildcard constraints/*.sdc constraints/*.tcl)
 
@@ -98,18 +106,19 @@ $(B)/6_cts.odb: $(STAMPS)/cts
 route: $(B)/7_route.odb
 
 $(STAMPS)/route: $(B)/6_cts.odb FORCE
-	$(call stamp,$(B)/6_cts.odb flow/route.tcl flow/common.tcl,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) "$(ROUTING_ADJUSTMENTS)" $(DETAILED_ROUTE_ITERATIONS) $(ANTENNA_CELL) $(ANTENNA_ITERATIONS) $(ANTENNA_MARGIN_PCT))
+	$(call stamp,$(B)/6_cts.odb flow/route.tcl flow/common.tcl,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) "$(ROUTING_ADJUSTMENTS)" $(DETAILED_ROUTE_ITERATIONS) $(GLOBAL_ROUTE_OVERFLOW_LIMIT) $(GLOBAL_ROUTE_ITERATIONS) $(ANTENNA_CELL) $(ANTENNA_ITERATIONS) $(ANTENNA_MARGIN_PCT))
 
 $(B)/7_route.odb: $(STAMPS)/route
+	@mkdir -p $(LOGS) $(REPORTS)
 	/usr/bin/time -f "route: %e s elapsed, %M kB" $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/7_route.log
 	$(call report_stage,global_route,$(B)/7_1_global_route.odb)
 	$(call report_stage,route,$@)
 
-# 7 hold ECO on the routed database, one session for each mode and corner listed
+# 7 timing ECO on the routed database, one session for each mode and corner listed
 eco: $(B)/7_eco.odb
 
 $(STAMPS)/eco: $(B)/7_route.odb FORCE
-	$(call stamp,$(B)/7_route.odb flow/eco.tcl flow/common.tcl $(CONSTRAINT_FILES),"$(ECO_SESSIONS)" $(HOLD_MARGIN_NS) $(HOLD_MAX_BUFFER_PCT) $(DETAILED_ROUTE_ITERATIONS) "$(ROUTING_ADJUSTMENTS)")
+	$(call stamp,$(B)/7_route.odb flow/eco.tcl flow/common.tcl $(CONSTRAINT_FILES),"$(ECO_SESSIONS)" $(ECO_SETUP_TNS_PCT) $(CLOCK_MAX_FANOUT) $(PLACE_MAX_UTILIZATION) $(CTS_REPAIR_MAX_PASSES) $(HOLD_MARGIN_NS) $(HOLD_MAX_BUFFER_PCT) $(DETAILED_ROUTE_ITERATIONS) "$(ROUTING_ADJUSTMENTS)" $(GLOBAL_ROUTE_ITERATIONS))
 
 $(B)/7_eco.odb: $(STAMPS)/eco
 	cp $(B)/7_route.odb $(B)/7_eco_work.odb
@@ -123,7 +132,7 @@ $(B)/7_eco.odb: $(STAMPS)/eco
 finish: $(B)/final.odb
 
 $(STAMPS)/finish: $(B)/7_eco.odb FORCE
-	$(call stamp,$(B)/7_eco.odb flow/finish.tcl flow/common.tcl,$(ANTENNA_CELL) $(ANTENNA_ITERATIONS) "$(FILL_CELLS)")
+	$(call stamp,$(B)/7_eco.odb flow/finish.tcl flow/common.tcl,$(ANTENNA_CELL) $(ANTENNA_ITERATIONS) "$(FILL_CELLS)" "$(ROUTING_ADJUSTMENTS)" $(GLOBAL_ROUTE_ITERATIONS) $(DETAILED_ROUTE_ITERATIONS))
 
 $(B)/final.odb: $(STAMPS)/finish
 	/usr/bin/time -f "finish: %e s elapsed, %M kB" $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/8_finish.log
