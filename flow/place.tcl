@@ -11,6 +11,40 @@ source $::env(SET_RC_TCL)
 read_sdc $::env(FUNC_SDC)
 set_dont_use $::env(PLACE_DONT_USE)
 
+# Put each tie cell at the pins it drives
+# Global placement leaves the ties of the macros' constant pins (bit masks, BIST bit masks and the read port's
+# data) hundreds of microns from their pins: in run K 2,624 such nets had a median length of about 570 um,
+# 1.42 m of wire in all, much of it across the macro columns. Each tie moves to the mean of its loads, and
+# legalization below finds it a free site beside them.
+set tie_cells [list [lindex $::env(TIEHI_CELL) 0] [lindex $::env(TIELO_CELL) 0]]
+set moved_ties 0
+set core [[ord::get_db_block] getCoreArea]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ni $tie_cells} continue
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isOutputSignal]} continue
+      lassign [$load getAvgXY] ok x y
+      if {$ok} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+  }
+  if {![llength $xs]} continue
+  set master [$inst getMaster]
+  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]) - [$master getWidth] / 2.0)}]
+  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]) - [$master getHeight] / 2.0)}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  incr moved_ties
+}
+puts "place: $moved_ties tie cells moved to their loads"
+
 # Clock the macros early by the specified advance
 # The clock tree is not built yet, so repair sees the advance as a negative latency on the macro clock pins;
 # without it, repair spends its effort on macro read paths that the tree fixes and misses paths into the macros.
