@@ -18,9 +18,8 @@ set_routing_layers -signal $layers -clock $layers
 source [file join [file dirname [info script]] common.tcl]
 if {[check_antennas -report_file $reports/antenna_routed.rpt]} {
   set_global_routing_layers
-  grt::set_allow_congestion 1
   grt::set_congestion_iterations $::env(GLOBAL_ROUTE_ITERATIONS)
-  repair_antennas $::env(ANTENNA_CELL) -iterations $::env(ANTENNA_ITERATIONS)
+  repair_antennas $::env(ANTENNA_CELL) -iterations $::env(ANTENNA_ITERATIONS) -allow_congestion
   connect_supplies finish
   set supply_rows [block_macro_supply_rows finish]
   set_routing_layers -signal Metal1-$::env(MAX_ROUTING_LAYER) -clock Metal1-$::env(MAX_ROUTING_LAYER)
