@@ -15,8 +15,13 @@ set_routing_layers -signal $layers -clock $layers
 # Repair antennas, then route the touched nets again
 # The diodes' nets are routed globally without the Metal5 pin-row obstructions and with congestion allowed, as
 # in the timing ECO, because the guides of the first route keep its congestion. Detailed routing has them back.
+# FINISH_ANTENNA_REPAIR set to 0 leaves the violations in place and says so, for a first pass whose detailed
+# route has not converged, since each repair reruns detailed routing over the whole block.
 source [file join [file dirname [info script]] common.tcl]
-if {[check_antennas -report_file $reports/antenna_routed.rpt]} {
+set antenna_violations [check_antennas -report_file $reports/antenna_routed.rpt]
+if {$antenna_violations && !$::env(FINISH_ANTENNA_REPAIR)} {
+  puts "finish: antenna repair skipped (FINISH_ANTENNA_REPAIR = 0), $antenna_violations nets left in violation"
+} elseif {$antenna_violations} {
   set_global_routing_layers
   grt::set_congestion_iterations $::env(GLOBAL_ROUTE_ITERATIONS)
   repair_antennas $::env(ANTENNA_CELL) -iterations $::env(ANTENNA_ITERATIONS) -allow_congestion
