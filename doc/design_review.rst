@@ -106,8 +106,9 @@ flow and sign-off runs are recorded in ``runs/``, and the project's own checks a
        shift clocks for a whole frame after every change. The scan constraints time the retimed enable over
        that frame.
      - Assertions ``gates_closed_on_change`` and ``shift_quiet_after_change`` in the stagger unit, exercised by
-       bench run ``scan`` (ten scan_en changes on every phase). The gate-level scan simulation on the routed
-       netlist is still to be written.
+       bench run ``scan`` (ten scan_en changes on every phase), and ``scripts/scan_sim.sh`` on the final
+       netlist of run M (shift, capture with the stagger unit's own timing, and unload, in Icarus and
+       Verilator).
    * - R14
      - A sweep deeper than two stages wrote its last pixel on the same edge as the first timestamp after it,
        and had no finished set ready for that timestamp's bypass.
@@ -126,7 +127,7 @@ flow and sign-off runs are recorded in ``runs/``, and the project's own checks a
      - In scan capture the macros are held idle, so their read data is whatever they held at power-up. The
        flops behind the macro outputs captured unknown values in the gate-level scan simulation: 192 and 440
        flops with two load patterns on the placement of commit 842fd90, and 540 on run K's placement (commit
-       1e23f2e).
+       1e23f2e) and on run M's final netlist.
      - Medium
      - None in the RTL, because a test-mode gate on the macro read data would sit in the read path that
        limits the lane. :doc:`integration` asks for the macro outputs to be treated as unknown in pattern

@@ -228,6 +228,51 @@ Run table
      - 
      - 
      - run K, trees of 0593dc1, routing of 0570fa4
+   * - :doc:`route_trials_623c4d2` A
+     - global route, stopped on congestion
+     - -0.424 (tree)
+     - -22
+     - 0.021 (fast)
+     - 154
+     - 
+     - 
+     - run K, trees of 0f0e24b, routing of 7c18c02 with new adjustments
+   * - :doc:`route_trials_623c4d2` B
+     - antenna repair at global route, stopped
+     - -0.424 (tree)
+     - -22
+     - 0.021 (fast)
+     - 369 (199 cells)
+     - 
+     - 
+     - as run A, congestion handed on after 12 iterations
+   * - :doc:`route_trials_623c4d2` C
+     - detailed route, stopped in its second pass
+     - -0.424 (tree)
+     - -22
+     - 0.021 (fast)
+     - 369 (199 cells)
+     - 64,292 router violations after the first pass
+     - 
+     - run K, trees of 0f0e24b, routing of 623c4d2
+   * - :doc:`routed_m_8bf6043` M, placed
+     - placement
+     - -0.038 (advance)
+     - -0.2
+     - -0.420
+     - 
+     - 0
+     - 938,404
+     - run K's stitched netlist, placement of 8bf6043
+   * - :doc:`routed_m_8bf6043` M, routed
+     - GDS and full sign-off run, no ECO, no antenna repair
+     - -4.746 (extracted)
+     - -602
+     - -0.470 (scan_capture, slow)
+     - 51 (33 cells)
+     - 772 router markers
+     - 1,010,073
+     - run M's placement, trees and routing of 623c4d2, finish of 675aaae
 
 From run G on, the WNS column of a placement gives the figure with the macro advance modelled, while TNS and
 hold are still with ideal clocks. From run E on, the records also give the setup figure with the specified macro
@@ -235,4 +280,6 @@ clock advance of 0.85 ns, modelled as a negative latency on the macro clock pins
 rows, WNS, TNS and hold are after the tree with placement parasitics, and hold is the worst of both corners.
 The overflow is global placement's final density overflow, or for routing rows the global router's overflowed
 edges. Placement violations are those that ``check_placement`` finds after legalization, and for the first
-detailed route the router's own violation count. No run has reached a GDS yet.
+detailed route the router's own violation count. Run M's routed row gives extracted timing of the final
+database, one corner a session, and its cell area leaves out the fill cells. Run M is the first to reach a
+GDS.

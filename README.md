@@ -9,49 +9,52 @@ measurement" (mert-dToF), sections IV-C to IV-E and V-B. The block has full scan
 clocks and a memory BIST, and it is implemented flat as one sign-off level, `yaupon_pkt`, so its sign-off
 timing is already flat timing.
 
-![Placed block](runs/placed_timing_1e23f2e.png)
+![Routed block](runs/routed_m_final.png)
 
-The picture is the placed block of run K (RTL of commit 1e23f2e, `runs/placed_timing_1e23f2e.rst`): four lane
-columns of four turned macros, the mid channel between the north and south halves, the ingress strip on the
-west edge and the result and test strip on the east edge.
+The picture is the final database of run M (RTL of commit 1e23f2e, `runs/routed_m_8bf6043.rst`): four lane
+columns of four turned macros, the mid channel between the north and south halves, the ingress pins on the west
+edge and the result and test pins on the east edge, with the TopMetal1 grid over all.
 
 ## Status
 
-The block is **not signed off**, and no full `signoff run` on a routed database exists yet. The RTL, the
-testbench, the model, the constraints for all four modes and the flow from synthesis to the GDS and hand-off
-views are in place, and `make ci` passes from a clean checkout (80f7b95). Placement meets its timing target
-(run K), and the clock trees keep the macro advance, balance the shift clocks and leave hold met in the scan
-modes (run L). The first detailed route stopped on Metal5 shorts over the macros
-(`runs/first_route_564412c.rst`). Run L blocked Metal5 along the macros' supply pin rows, and its global route
-then ended with 530 overflowed edges around the east half of the mid channel (`runs/routed_l_0570fa4.rst`). Antenna repair, fill, the GDS, DRC, LVS,
-the views, the gate-level simulations of the final netlist and the full sign-off run are open, and
-`signoff/pending` lists each open item with its figure.
+The block is **not signed off**. Run M is the first pass from placement to a GDS and a `signoff run` of every
+check in every mode (all but DRC had reported when this was committed), and it is dirty: detailed routing ended with 772 router markers over the macro columns, the timing ECO and antenna
+repair did not run, and func setup misses by 4.7 ns after routing in the flow's report (5.5 ns in sign-off's). `signoff/pending` lists every failing check
+with its figure, and `runs/routed_m_8bf6043.rst` says what the run showed. Run M placed run K's stitched
+netlist with the tie cells moved to their pins (commit 8bf6043), and routed with the stages of 623c4d2; its
+finish stage (commit 675aaae) ran without the ECO and without antenna repair, as its record says. `make ci`
+passes from a clean checkout at 4000112.
+
+Run M's `signoff run --record`, read from its printed lines: design, size, bench, coverage and mutants pass; the netlist
+checks (gatesim on both netlists, equivalence, RTL match, structure, crossings), placement, macros, grid,
+parasitics, corners, power, functional IR, constraints and exceptions pass on the final database; antenna,
+routing, LVS (52 shorts), slack, electrical and clock slew fail with the figures in `signoff/pending`.
+DRC was still running its extra rule decks (two of them, after 50 minutes) when this state was committed, so the
+run has no verdict line, no `report.json` and no `runs/signoff.csv` yet; its DRC is open, and the GDS carries
+the router markers that the routing and LVS checks found.
 
 | Target (specification) | Measured | Run, commit | State |
 |---|---|---|---|
-| Stream efficiency at least 98% | 100.03% | bench workload, CI run at 80f7b95 | met |
-| Intake lost at a mark at most 257 cycles | 257 | bench workload, 80f7b95 | met |
-| Intake lost at a configuration write at most 1 cycle | 1 | bench workload, 80f7b95 | met |
-| Bench runs pass, mutants caught (85% and 70%) | 11 of 11 runs, 27 of 30 (90%) and 19 of 20 (95%) | `make ci`, 80f7b95 | met; after new cases 29 of 30 and 20 of 20 (mutants run at 900f437), one survivor listed below |
-| Coverage 90% of lines and branches | 100% lines (862 of 862), 99.7% branches (325 of 326) | signoff coverage, 900f437 | met |
-| No unknown control output after reset (four-state) | none | `scripts/reset_xcheck.sh`, `make ci` at 80f7b95 | met |
+| Stream efficiency at least 98% | 100.03% | bench workload, sign-off run of run M | met |
+| Intake lost at a mark at most 257 cycles | 257 | bench workload, sign-off run of run M | met |
+| Intake lost at a configuration write at most 1 cycle | 1 | bench workload, sign-off run of run M | met |
+| Bench runs pass, mutants caught (85% and 70%) | 16 of 16 bench items; 29 of 30 and 20 of 20 mutants | sign-off runs at 4000112 and 900f437 | met; one survivor listed below |
+| Coverage 90% of lines and branches | 100% lines (862 of 862), 99.7% branches (325 of 326) | signoff coverage, sign-off run of run M | met |
+| No unknown control output after reset (four-state) | none | `scripts/reset_xcheck.sh`, `make ci` at 4000112 | met |
 | About 31,000 cells, at most 93,000 | 48,426 without buffers and ties | synthesis, run K, 1e23f2e | within bound, 1.6 times the estimate |
 | Outline 3:2, long edges north and south, 53% starting utilization | die 2,550.24 x 1,852.20 um, core 2,530.08 x 1,685.88 um, 53.03% | floorplan, run K, 1e23f2e | met |
-| Sixteen chains, four per group, lengths within 5% | 354 to 359 flops (1.4%) | placement, run K, 1e23f2e | met |
-| Scan shift through every chain, one capture, stagger timing, no macro enable | every check passes, 540 flops capture unknown macro data | `scripts/scan_sim.sh` on run K's placed database | met on the placed netlist; final netlist not yet |
-| Placed WNS at 7.5 ns, slow corner, 5% OCV, at least -0.375 ns | -0.216 ns with the 0.85 ns macro advance modelled | placement, run K, 1e23f2e | met |
-| Macro clock advance 0.85 ns slow, 0.35 ns fast | 1.006 to 1.135 ns slow, 0.415 to 0.460 ns fast | clock tree, run L | met |
-| Every mode closes at both corners | after the tree, placement parasitics: func and mbist setup -0.274 ns (slow) and hold -0.130 ns on six timestamp inputs (fast) in run L; with every mode repaired one corner per session (0f0e24b), setup -0.424 ns and hold met; scan modes met in both | clock tree, run L | open |
-| Hold buffers under 10% of cell area, all modes | 0.80% (run L), 0.81% (0f0e24b) | clock tree, run L | met before routing |
-| Static IR drop 1.6% at the load (2% at 1.25 times) | 0.55% on each rail, estimate with a default activity | `make ir-estimate`, run K | estimate only; the workload's load needs the final netlist |
-| Shift-load IR drop 1.6% at the load (2% at 1.25 times) | worst quarter 49.5 mW, VSS 0.614% at the load and 0.768% at 1.25 times | `scripts/shift_ir.py` on run K's placed database | met at placement (wires estimated, no clock tree) |
-| Signals on Metal1 to Metal5, TopMetal2 empty | global routing gives TopMetal1 no capacity and stops on any guide above Metal5 | first route, 564412c | held at global route; detailed route not finished |
-| DRC and LVS clean, GDS | first detailed route stopped at 2,155 router violations, all but a few Metal5 shorts; run L's global route left 530 overflowed edges | first route, 564412c; run L, 0570fa4 | open |
+| Sixteen chains, four per group, lengths within 5% | 354 to 359 flops (1.4%) | `scripts/scan_chains.py` on run M's final database | met |
+| Scan shift through every chain, one capture, stagger timing, no macro enable | every check passes; flops behind the macros capture unknown data | `scripts/scan_sim.sh` on run M's final netlist | met |
+| Placed WNS at 7.5 ns, slow corner, 5% OCV, at least -0.375 ns | -0.038 ns with the 0.85 ns macro advance modelled | placement, run M, 8bf6043 | met |
+| Macro clock advance 0.85 ns slow, 0.35 ns fast | 1.006 to 1.135 ns slow, 0.415 to 0.460 ns fast | clock tree, run M | met |
+| Every mode closes at both corners | final, extracted, no ECO: func and mbist setup -4.746 ns (slow), hold -0.292 ns (slow) and -0.169 ns (fast); scan_shift setup met, hold -0.292 ns; scan_capture hold -0.470 ns | run M, 675aaae | open |
+| Hold buffers under 10% of cell area, all modes | 0.81% (8,158 um2 of 1,010,073 um2) | `scripts/hold_buffer_area.py` on run M's final database | met |
+| Static IR drop 1.6% at the load (2% at 1.25 times) | VDD 0.42%, VSS 0.40% at 168 mW from the workload's peak window; static drop is linear in the load, so about 0.53% at 1.25 times | signoff ir on run M's final database | met on a layout that still has the router's shorts |
+| Shift-load IR drop 1.6% at the load (2% at 1.25 times) | worst quarter 59.95 mW; VDD 0.567% at the load and 0.708% at 1.25 times, VSS 0.352% and 0.439% | `scripts/shift_ir.py` on run M's final database | met |
+| Signals on Metal1 to Metal5, TopMetal2 empty | global routing gives TopMetal1 no capacity and stops on any guide above Metal5 | run M | held: global and detailed routing of run M were given Metal1 to Metal5 for signals; see the sign-off routing items below |
+| DRC and LVS clean, GDS | GDS streamed; 772 router markers; LVS 52 shorts; DRC not finished at commit time | run M, 675aaae | open |
 
-Run K placed the RTL of 1e23f2e with the flow of that commit. Run L continued from it with the clock tree of
-commit 0593dc1 (repairing func and mbist with both corners in one session) on 6 threads, and the routing stage
-of commit 0570fa4 on 12 threads, which stopped in global routing; the ECO and finish stages did not run.
-`runs/README.rst` lists every run.
+Run M's record gives each command and thread count. `runs/README.rst` lists every run.
 
 The RTL of commit 1e23f2e is ready to freeze. Its floorplan (run K) gives a die of 2,550.24 x 1,852.20 um and a
 core of 2,530.08 x 1,685.88 um at a measured starting utilization of 53.03%, so that outline can join the
@@ -72,7 +75,7 @@ the project's sign-off and a required tool. Only a `signoff run` that ends in SI
 | `make ci` | The test command: the bench with mutants, the model self-checks, the four-state reset check, the flow through global placement with its checks, and `signoff run --early` |
 | `make synth`, `floorplan`, `scan`, `pdn`, `global-place`, `place`, `report` | The flow up to placement, each stage saving a database under `build/flow/` |
 | `make ir-estimate` | The early static IR estimate on the placed database |
-| `make cts`, `route`, `eco`, `finish`, `gds` | Clock trees with per-mode repair, routing, the hold ECO on the routed database, antennas and fill, and the GDS |
+| `make cts`, `route`, `eco`, `finish`, `gds` | Clock trees with per-mode repair, routing, the timing ECO on the routed database (clock fanout, design rules and setup at the slow corner, hold at the fast one), antennas and fill, and the GDS |
 | `make views` | The hand-off views: abstract LEF, Liberty per corner, netlists, SPEF per corner and SDC (`doc/integration.rst`) |
 | `make scan-chains`, `scan-sim`, `shift-ir`, `hold-buffers`, `floorplan-targets`, `reset-xcheck` | The project's own checks on the final database; `make own-checks` runs them all |
 | `make signoff` | Everything from a clean checkout to the GDS and views, then `signoff run --record` and the own checks; it takes hours |
@@ -88,11 +91,20 @@ folder.
   Its effect is one cycle of the flush handshake after a core reset, which no port shows by analysis; this is
   not proved.
 - In scan capture the macros are held idle, so the flops behind their outputs capture unknown data (540 in the
-  simulation of run K). Pattern generation must treat the macro outputs as unknown (`doc/design_review.rst`,
-  R16).
-- The hold ECO stage (`make eco`) has not run yet. The per-corner repair of func and mbist has run only in the
-  clock-tree stage on run K's placement (`runs/routed_l_0570fa4.rst`).
-- The hand-off views were tried only on a placed database with placement parasitics.
+  simulation of run K and of run M's final netlist). Pattern generation must treat the macro outputs as
+  unknown (`doc/design_review.rst`, R16).
+- Detailed routing does not converge over the macro columns. Global routing blocks Metal5 along the turned
+  macros' supply pin rows, which leaves only the gaps between rows for nets that cross a macro column, and
+  about 43 um from the pin edge the VDD! and VSS! rows together leave almost none. Run M stalled at 772
+  markers, 495 of them over lane 3's right-hand column, crossed by the nets of the east strip. The next step
+  is to keep cells out of the east strip, or to block Metal5 only at the supply via pads.
+- The timing ECO stage (`make eco`) has not run on a routed database: in run M each ECO session and antenna
+  repair would have rerun the stalled detailed route. Run M's routed timing is therefore unrepaired.
+- The timestamp inputs have little room between setup and hold. The ingress group clocks are balanced to
+  the core mean at the slow corner with `buf_2` cells behind a long wire, so at the fast corner an ingress
+  register can be clocked 0.44 ns after the input budget's reference register (`runs/routed_m_8bf6043.rst`);
+  hold buffers on those inputs then cost setup at the slow corner (-0.437 ns after the tree).
+- The hand-off views were built on run M's final database, which still has router shorts.
 
 ## Where things are
 
