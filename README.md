@@ -38,7 +38,7 @@ the router markers that the routing and LVS checks found.
 | Stream efficiency at least 98% | 100.03% | bench workload, sign-off run of run M | met |
 | Intake lost at a mark at most 257 cycles | 257 | bench workload, sign-off run of run M | met |
 | Intake lost at a configuration write at most 1 cycle | 1 | bench workload, sign-off run of run M | met |
-| Bench runs pass, mutants caught (85% and 70%) | 16 of 16 bench items; 29 of 30 and 20 of 20 mutants | sign-off runs at 4000112 and 900f437 | met; one survivor listed below |
+| Bench runs pass, mutants caught (85% and 70%) | 16 of 16 bench items, mutants pass; 29 of 30 (96.7%) and 20 of 20 mutants caught | sign-off run of run M at 675aaae; the counts from `signoff run --only bench,coverage,mutants` at 7c18c02 (same RTL) | met; one survivor listed below |
 | Coverage 90% of lines and branches | 100% lines (862 of 862), 99.7% branches (325 of 326) | signoff coverage, sign-off run of run M | met |
 | No unknown control output after reset (four-state) | none | `scripts/reset_xcheck.sh`, `make ci` at 4000112 | met |
 | About 31,000 cells, at most 93,000 | 48,426 without buffers and ties | synthesis, run K, 1e23f2e | within bound, 1.6 times the estimate |
@@ -51,7 +51,7 @@ the router markers that the routing and LVS checks found.
 | Hold buffers under 10% of cell area, all modes | 0.81% (8,158 um2 of 1,010,073 um2) | `scripts/hold_buffer_area.py` on run M's final database | met |
 | Static IR drop 1.6% at the load (2% at 1.25 times) | VDD 0.42%, VSS 0.40% at 168 mW from the workload's peak window; static drop is linear in the load, so about 0.53% at 1.25 times | signoff ir on run M's final database | met on a layout that still has the router's shorts |
 | Shift-load IR drop 1.6% at the load (2% at 1.25 times) | worst quarter 59.95 mW; VDD 0.567% at the load and 0.708% at 1.25 times, VSS 0.352% and 0.439% | `scripts/shift_ir.py` on run M's final database | met |
-| Signals on Metal1 to Metal5, TopMetal2 empty | global routing gives TopMetal1 no capacity and stops on any guide above Metal5 | run M | held: global and detailed routing of run M were given Metal1 to Metal5 for signals; see the sign-off routing items below |
+| Signals on Metal1 to Metal5, TopMetal2 empty | global routing gives TopMetal1 no capacity and stops on any guide above Metal5; detailed routing is given Metal1 to Metal5 | run M, 623c4d2 | held by the flow's settings; sign-off's own layer item is in the report.json that run M had not yet written |
 | DRC and LVS clean, GDS | GDS streamed; 772 router markers; LVS 52 shorts; DRC not finished at commit time | run M, 675aaae | open |
 
 Run M's record gives each command and thread count. `runs/README.rst` lists every run.
