@@ -521,6 +521,10 @@ neighbouring lanes stand back to back about 20 um apart under a placement blocka
      - about 85 in all
      - Edge bars of the power grid, north and south
 
+Each side strip is open to placement only from 60 um south of its first pin to 60 um north of its last pin, and
+blocked north and south of that, so that its own logic stays beside its pins and no lane's logic spreads into it
+across the lane's outer macro column (the floorplan check ``side strips`` reads this on the final database).
+
 The columns fit the derived width with about 15 um to spare, so the macros rather than the cells set the
 width. At 3 : 2 the smallest outline is therefore about 2,446 x 1,631 um (3.99 mm2), which reaches 53% with
 0.575 mm2 of cells. If the first synthesis gives less cell area than that, the outline stays at this size and

@@ -3,6 +3,7 @@ import os
 import re
 import sys
 
+import odb
 import openroad
 
 USAGE = """usage: openroad -python -exit flow/pins.py [INPUT_ODB OUTPUT_ODB]
@@ -18,6 +19,8 @@ PIN_LAYER = "Metal3"
 PIN_PITCH = 5.04
 GROUP_GAP = 2
 PIN_SIZE = (1.0, 0.2)
+# Reach of placement in a side strip beyond the strip's first and last pin
+STRIP_MARGIN = 60.0
 
 
 def fail(message):
@@ -162,6 +165,22 @@ print(f"pins: west edge {len([n for n in west if n])} pins from {west_span[0]:.2
 print(f"pins: east edge {len([n for n in east if n])} pins from {east_span[0]:.2f} to {east_span[1]:.2f} um")
 if west_span[0] < channel_low - WEST_REACH or west_span[1] > channel_high + WEST_REACH:
     fail(f"west pins reach beyond {WEST_REACH:.0f} um of the mid channel")
+
+# Open the side strips to placement only along their pins
+# Global placement spreads a lane's logic into the strip beside it: run M put 653 cells of lane 3 into the east
+# strip, across the lane's east macro column from the macro pins they serve, and 495 of that run's 772 router
+# markers lay over that column, whose Metal5 tracks those nets had to share with the supply pin rows. The strips'
+# own logic (ingress and dispatch in the west, readout, FIFO and test control in the east) serves the pins, which
+# lie within the reach of the mid channel; the rest of each strip is blocked.
+macro_west = min(inst.getBBox().xMin() for inst in macros)
+macro_east = max(inst.getBBox().xMax() for inst in macros)
+strips = [("west", core.xMin(), macro_west, west_span), ("east", macro_east, core.xMax(), east_span)]
+for side, x_low, x_high, span in strips:
+    low = max(core.yMin(), round((span[0] - STRIP_MARGIN) * dbu))
+    high = min(core.yMax(), round((span[1] + STRIP_MARGIN) * dbu))
+    odb.dbBlockage_create(block, x_low, core.yMin(), x_high, low)
+    odb.dbBlockage_create(block, x_low, high, x_high, core.yMax())
+    print(f"pins: {side} strip open to placement from {low / dbu:.2f} to {high / dbu:.2f} um, blocked north and south")
 
 # Check that every signal port is placed
 unplaced = [bterm.getName() for bterm in block.getBTerms()

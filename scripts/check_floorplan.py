@@ -11,6 +11,7 @@ USAGE = """openroad -python -exit scripts/check_floorplan.py [options]
   --placed ODB     placed database (default $BUILD_DIR/5_2_stitch.odb)
   --settings FILE  flow settings with MIN_ROUTING_LAYER and MAX_ROUTING_LAYER (default flow/settings.mk)
   --chains FILE    chain table from scan stitching (default $BUILD_DIR/chains.txt)
+  --legal ODB      legalized database for the side-strip check (skipped without it)
   environment: BUILD_DIR, MACRO_NAME
 Exits non-zero when any check fails or any input is missing."""
 
@@ -32,6 +33,9 @@ SOUTH_PADS = [1 / 3, 2 / 3]
 CHAIN_GROUPS = 4
 CHAINS_PER_GROUP = 4
 CHAIN_SPREAD = 0.05
+
+# Margin of this floorplan: a side strip is open to placement only this far beyond its first and last pin
+STRIP_MARGIN = 60.0
 
 failures = []
 
@@ -227,6 +231,50 @@ def check_keepouts(block, placement):
             gaps += 1
     report("keep-outs", not problems, f"halos on all macros, rows cut around them, {gaps} back-to-back gaps "
            "blocked and without rows" if not problems else "; ".join(problems[:6]))
+
+
+def check_strips(block, placement):
+    # Every standard cell in a side strip, fill aside, lies along that strip's pins, so that no lane's logic sits
+    # across the lane's outer macro column from the pins it serves. Global placement reaches a little into the
+    # blocked parts, so this reads a legalized database.
+    dbu = block.getDbUnitsPerMicron()
+    core = block.getCoreArea()
+    die = block.getDieArea()
+    macro_west = min(inst.getBBox().xMin() for inst in placement.values())
+    macro_east = max(inst.getBBox().xMax() for inst in placement.values())
+    spans = {"west": [], "east": []}
+    for bterm in block.getBTerms():
+        box = pin_box(bterm)
+        if bterm.getSigType() in ("POWER", "GROUND") or box is None:
+            continue
+        if box.xMin() == die.xMin():
+            spans["west"].append((box.yMin() + box.yMax()) / 2)
+        elif box.xMax() == die.xMax():
+            spans["east"].append((box.yMin() + box.yMax()) / 2)
+    problems = []
+    inside = {"west": 0, "east": 0}
+    for side in ("west", "east"):
+        if not spans[side]:
+            problems.append(f"no signal pin on the {side} edge")
+    if not problems:
+        windows = {side: (min(ys) - STRIP_MARGIN * dbu, max(ys) + STRIP_MARGIN * dbu) for side, ys in spans.items()}
+        for inst in block.getInsts():
+            if inst.getMaster().isBlock() or inst.getMaster().isFiller() or not inst.isPlaced():
+                continue
+            box = inst.getBBox()
+            x = (box.xMin() + box.xMax()) / 2
+            y = (box.yMin() + box.yMax()) / 2
+            side = "west" if core.xMin() <= x < macro_west else "east" if macro_east < x <= core.xMax() else None
+            if side is None:
+                continue
+            inside[side] += 1
+            low, high = windows[side]
+            if not low <= y <= high:
+                problems.append(f"{inst.getName()} at ({x / dbu:.1f}, {y / dbu:.1f}) um lies in the {side} strip "
+                                f"beyond {STRIP_MARGIN:.0f} um of its pins")
+    report("side strips", not problems, f"{inside['west']} cells in the west strip and {inside['east']} in the east "
+           f"strip, all within {STRIP_MARGIN:.0f} um of their pins" if not problems
+           else f"{len(problems)} problems: " + "; ".join(problems[:4]))
 
 
 def pin_box(bterm):
@@ -478,6 +526,7 @@ def main():
     parser.add_argument("--placed", default=f"{build_dir}/5_2_stitch.odb")
     parser.add_argument("--settings", default="flow/settings.mk")
     parser.add_argument("--chains", default=f"{build_dir}/chains.txt")
+    parser.add_argument("--legal", help="legalized database for the side-strip check, which is skipped without it")
     args = parser.parse_args()
     macro_name = os.environ.get("MACRO_NAME")
     if not macro_name:
@@ -501,6 +550,16 @@ def main():
         check_supply_pins(block)
         check_layers(block, args.settings)
         check_chains(block, args.chains)
+
+    # Legalized design
+    if args.legal is None:
+        print("check side strips             SKIP  no legalized database given (--legal)")
+    else:
+        block = read_block(args.legal, "legalized database")
+        if block is not None:
+            placement = find_macros(block, macro_name)
+            if placement is not None:
+                check_strips(block, placement)
     finish()
 
 
