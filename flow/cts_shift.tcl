@@ -105,44 +105,12 @@ proc register_latency {entries side} {
   return [expr {$total / $count}]
 }
 
-# Balance every register branch to the latest one at the fast corner
-# All four groups capture on one edge in scan_capture and shift hold binds at the fast corner, so the registers
-# of every group are brought to one latency there ahead of hold repair.
-set target 0.0
-foreach entry $register_muxes {
-  lassign $entry inst sinks
-  set target [expr {max($target, [shift_latency $inst $sinks min])}]
-}
-puts [format "cts_shift: register branches balanced to %.3f ns at the fast corner" $target]
-set balance_cells 0
-for {set round 1} {$round <= 12} {incr round} {
-  set inserted 0
-  foreach entry $register_muxes {
-    lassign $entry inst sinks
-    set need [expr {$target - [shift_latency $inst $sinks min]}]
-    if {$need >= 0.3} {
-      set cell sg13g2_dlygate4sd3_1
-    } elseif {$need >= 0.13} {
-      set cell sg13g2_dlygate4sd1_1
-    } elseif {$need >= 0.06} {
-      set cell sg13g2_buf_2
-    } else {
-      continue
-    }
-    delay_shift_input $inst $cell
-    incr inserted
-  }
-  incr balance_cells $inserted
-  if {$inserted == 0} break
-  estimate_parasitics -placement
-}
-
 # Keep each lane's macros ahead of its registers in the test modes too
 # The macros' input hold needs the same advance as in functional mode, at both corners.
 set advance $::env(MACRO_ADVANCE_NS)
 set floor_slow $::env(MACRO_CLOCK_ADVANCE_NS)
 set floor_fast $::env(MACRO_ADVANCE_FAST_NS)
-set lane_advance {}
+set lane_macros {}
 foreach entry $macro_muxes {
   lassign $entry inst macro_pins
   if {![regexp {^g_lane\\?\[(\d+)\\?\]} [$inst getName] -> lane]} {
@@ -155,6 +123,64 @@ foreach entry $macro_muxes {
       lappend lane_muxes $register_entry
     }
   }
+  lappend lane_macros [list $lane $inst $macro_pins $lane_muxes]
+}
+
+# Balance every register branch to one latency at the fast corner
+# All four groups capture on one edge in scan_capture and shift hold binds at the fast corner, so the registers
+# of every group are brought to one latency there ahead of hold repair. The latency is the latest register
+# branch's, or more where a lane's macro branch would otherwise lead its registers by less than the floor: the
+# macro branch can be delayed below, but not hastened. With run N's placement the register branches came out
+# 0.18 ns faster than run M's and three lanes' macros led by only 0.19 to 0.33 ns at the fast corner.
+set target 0.0
+foreach entry $register_muxes {
+  lassign $entry inst sinks
+  set target [expr {max($target, [shift_latency $inst $sinks min])}]
+}
+foreach entry $lane_macros {
+  lassign $entry lane inst macro_pins lane_muxes
+  set target [expr {max($target, [shift_latency $inst $macro_pins min] + $floor_fast + 0.03)}]
+}
+set balance_cells 0
+for {set raise 1} {$raise <= 4} {incr raise} {
+  puts [format "cts_shift: register branches balanced to %.3f ns at the fast corner" $target]
+  for {set round 1} {$round <= 12} {incr round} {
+    set inserted 0
+    foreach entry $register_muxes {
+      lassign $entry inst sinks
+      set need [expr {$target - [shift_latency $inst $sinks min]}]
+      if {$need >= 0.3} {
+        set cell sg13g2_dlygate4sd3_1
+      } elseif {$need >= 0.13} {
+        set cell sg13g2_dlygate4sd1_1
+      } elseif {$need >= 0.06} {
+        set cell sg13g2_buf_2
+      } else {
+        continue
+      }
+      delay_shift_input $inst $cell
+      incr inserted
+    }
+    incr balance_cells $inserted
+    if {$inserted == 0} break
+    estimate_parasitics -placement
+  }
+  # Raise the latency again by half the largest shortfall at the slow corner, since the delay cells give about
+  # twice as much delay there as at the fast corner
+  set shortfall 0.0
+  foreach entry $lane_macros {
+    lassign $entry lane inst macro_pins lane_muxes
+    set slow [expr {[register_latency $lane_muxes max] - [shift_latency $inst $macro_pins max]}]
+    set shortfall [expr {max($shortfall, $floor_slow + 0.03 - $slow)}]
+  }
+  if {$shortfall <= 0} break
+  set target [expr {$target + $shortfall / 2}]
+}
+
+# Delay each lane's macro branch where it leads by more than needed
+set lane_advance {}
+foreach entry $lane_macros {
+  lassign $entry lane inst macro_pins lane_muxes
   for {set round 1} {$round <= 12} {incr round} {
     set slow [expr {[register_latency $lane_muxes max] - [shift_latency $inst $macro_pins max]}]
     set fast [expr {[register_latency $lane_muxes min] - [shift_latency $inst $macro_pins min]}]
