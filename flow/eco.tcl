@@ -1,6 +1,7 @@
 # Timing ECO on the routed database, one mode and corner a session
 # At the slow corner the session shares clock buffers over the fanout limit, repairs slew, capacitance and
-# fanout, and repairs setup. At the fast corner it repairs hold. The touched nets are then routed again.
+# fanout, setup, and then hold at that corner. At the fast corner it repairs hold. The touched nets are then
+# routed again.
 set start [clock seconds]
 set_thread_count $::env(NUM_THREADS)
 set reports $::env(REPORTS)
@@ -47,6 +48,9 @@ if {$corner eq "slow"} {
   repair_design
   repair_timing -setup -repair_tns $::env(ECO_SETUP_TNS_PCT) -max_utilization $::env(PLACE_MAX_UTILIZATION) \
     -max_passes $::env(CTS_REPAIR_MAX_PASSES) -skip_last_gasp
+  # Hold at this corner too: routing skews the clock trees, and run M missed hold by 0.29 ns at the slow corner
+  # alone (result FIFO, scan data pins), which the fast session does not see
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PCT)
 } else {
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PCT)
 }

@@ -34,7 +34,9 @@ MAX_ROUTING_LAYER := Metal5
 # Metal4 and Metal5 keep their whole capacity: over the turned macros Metal5 is blocked along the supply pin rows,
 # and the rest of the overflow of runs L and A lay there and in the channels beside them
 ROUTING_ADJUSTMENTS := Metal2 0.35 Metal3 0.15 Metal4 0 Metal5 0
-DETAILED_ROUTE_ITERATIONS := 64
+# Passes of detailed routing, bounded: run M's route took 20 to 40 markers off a pass after its fourth, so markers
+# left after this many are a listed miss rather than hours more of routing
+DETAILED_ROUTE_ITERATIONS := 24
 # Congested edges that global routing may leave to detailed routing, 0 for none, and its extra iterations
 # Fifty extra iterations of run A took the overflow only from 369 to 154 cells, all beside or over the macros
 GLOBAL_ROUTE_OVERFLOW_LIMIT := 600
@@ -176,9 +178,9 @@ hold-buffers: $(B)/final.odb
 	$(PYTHON) scripts/hold_buffer_area.py $(REPORTS)/final_cells.tsv --limit-pct $(HOLD_BUFFER_LIMIT_PCT) \
 	  2>&1 | tee $(REPORTS)/hold_buffer_area.txt
 
-# Utilization, outline, keep-outs, pin sides, layers and chains
+# Utilization, outline, keep-outs, pin sides, side strips, layers and chains
 floorplan-targets: $(B)/final.odb
-	$(OPENROAD_PY) scripts/check_floorplan.py 2>&1 | tee $(LOGS)/11_floorplan.log
+	$(OPENROAD_PY) scripts/check_floorplan.py --legal $(B)/final.odb 2>&1 | tee $(LOGS)/11_floorplan.log
 
 # No control output unknown after reset
 reset-xcheck:
