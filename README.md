@@ -25,13 +25,13 @@ netlist with the tie cells moved to their pins (commit 8bf6043), and routed with
 finish stage (commit 675aaae) ran without the ECO and without antenna repair, as its record says. `make ci`
 passes from a clean checkout at 4000112.
 
-Run M's `signoff run --record`, read from its printed lines: design, size, bench, coverage and mutants pass; the netlist
-checks (gatesim on both netlists, equivalence, RTL match, structure, crossings), placement, macros, grid,
-parasitics, corners, power, functional IR, constraints and exceptions pass on the final database; antenna,
-routing, LVS (52 shorts), slack, electrical and clock slew fail with the figures in `signoff/pending`.
-DRC was still running its extra rule decks (two of them, after 50 minutes) when this state was committed, so the
-run has no verdict line, no `report.json` and no `runs/signoff.csv` yet; its DRC is open, and the GDS carries
-the router markers that the routing and LVS checks found.
+Run M's `signoff run signoff/yaupon_pkt.toml -j 6 --record` (at 08c7c0a, whose flow equals 675aaae's; 94
+minutes, most of it DRC) ended in **SIGNOFF FAIL**: 21 checks passed (design, size, bench, coverage, mutants,
+structure, equiv, gatesim, rtl, crossings, placement, macros, grid, parasitics, corners, power, ir,
+constrained, exceptions, sdc, goals); routing, antenna, DRC (46 markers), LVS (52 shorts), slack, clocks and
+electrical are open with the figures in `signoff/pending`; record failed only on a pending row that this commit
+removes. Its figures are in `runs/signoff.csv`. The lock item printed N/A, because that checkout had no lock to
+compare with.
 
 | Target (specification) | Measured | Run, commit | State |
 |---|---|---|---|
