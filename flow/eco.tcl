@@ -9,6 +9,86 @@ set mode $::env(MODE)
 set corner $::env(CORNER)
 source [file join [file dirname [info script]] common.tcl]
 
+# Give the far loads of a widely spread clock net a copy of its buffer beside them
+# The tree builder can leave a leaf net with a few registers hundreds of microns apart: in runs M and N the mbist
+# registers' leaf reached one register 300 to 600 um from the rest, and sign-off read 194 ps of clock slew at the
+# typical corner there against 150 ps. Where the loads' spread (width plus height) exceeds the limit, the loads
+# are split at the widest gap along the wider side, and the group away from the buffer gets a copy at its centre,
+# fed from the same input net. Returns the names of the nets whose pins changed.
+proc split_clock_span {stage max_span_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set changed {}
+  set copies 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match clkbuf_* $name] && ![string match *_trunk* $name]} continue
+    set input [$inst findITerm A]
+    set output [$inst findITerm X]
+    if {$input eq "NULL" || $output eq "NULL"} continue
+    set net [$output getNet]
+    if {$net eq "NULL" || [$input getNet] eq "NULL"} continue
+    # Leaf nets only: a net that feeds further tree cells is left to the tree's balance
+    set loads {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[regexp {^sg13g2_(buf|inv|mux|dlygate|lgcp|slgcp)} [[[$iterm getInst] getMaster] getName]]} {
+        set leaf 0
+        break
+      }
+      lassign [$iterm getAvgXY] ok x y
+      lappend loads [list $iterm $x $y]
+    }
+    if {!$leaf || [llength $loads] < 2} continue
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$width + $height <= $max_span_um * $dbu} continue
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set loads [lsort -integer -index $axis $loads]
+    set cut 1
+    set widest -1
+    for {set i 1} {$i < [llength $loads]} {incr i} {
+      set gap [expr {[lindex $loads $i $axis] - [lindex $loads [expr {$i - 1}] $axis]}]
+      if {$gap > $widest} {
+        set widest $gap
+        set cut $i
+      }
+    }
+    set low [lrange $loads 0 [expr {$cut - 1}]]
+    set high [lrange $loads $cut end]
+    lassign [$inst getLocation] x0 y0
+    set position [expr {$axis == 1 ? $x0 : $y0}]
+    set low_mean [expr {[tcl::mathop::+ {*}[lmap load $low {lindex $load $axis}]] / double([llength $low])}]
+    set high_mean [expr {[tcl::mathop::+ {*}[lmap load $high {lindex $load $axis}]] / double([llength $high])}]
+    set far [expr {abs($low_mean - $position) > abs($high_mean - $position) ? $low : $high}]
+    set cx [expr {round([tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / double([llength $far]))}]
+    set cy [expr {round([tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / double([llength $far]))}]
+    set copy [odb::dbInst_create $block [$inst getMaster] "${name}_near"]
+    $copy setLocation $cx $cy
+    $copy setOrient [$inst getOrient]
+    $copy setPlacementStatus PLACED
+    set copy_net [odb::dbNet_create $block "[$net getName]_near"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [$input getNet]
+    [$copy findITerm X] connect $copy_net
+    foreach load $far {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    lappend changed [$copy_net getName] [$net getName] [[$input getNet] getName]
+    incr copies
+    puts [format "%s: %s spread its %d loads over %.0f um; %d of them now hang from a copy at (%.1f, %.1f)" \
+      $stage $name [llength $loads] [expr {($width + $height) / double($dbu)}] [llength $far] \
+      [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}]]
+  }
+  puts "$stage: $copies clock buffer copies made for a spread limit of $max_span_um um"
+  return [lsort -unique $changed]
+}
+
 # Read the routed database with this corner alone and this mode's constraints
 read_db $::env(ECO_INPUT)
 set prefix [string toupper $corner]
@@ -43,6 +123,9 @@ global_route -start_incremental -allow_congestion -congestion_iterations $::env(
 set touched [dict create]
 if {$corner eq "slow"} {
   foreach name [split_clock_fanout "eco $mode $corner" $::env(CLOCK_MAX_FANOUT)] {
+    dict set touched $name [$block findNet $name]
+  }
+  foreach name [split_clock_span "eco $mode $corner" $::env(CLOCK_MAX_SPAN_UM)] {
     dict set touched $name [$block findNet $name]
   }
   repair_design
@@ -85,7 +168,7 @@ global_route -end_incremental -congestion_report_file $reports/eco_${mode}_${cor
 set supply_rows [block_macro_supply_rows eco]
 set layers Metal1-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $layers -clock $layers
-detailed_route -output_drc $reports/eco_${mode}_${corner}_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1
+detailed_route -output_drc $reports/eco_${mode}_${corner}_drc.rpt -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
 lift_macro_supply_rows $supply_rows
 
 # Write the database before extraction, which drops the router's patches, then time the result

@@ -28,7 +28,7 @@ if {$antenna_violations && !$::env(FINISH_ANTENNA_REPAIR)} {
   connect_supplies finish
   set supply_rows [block_macro_supply_rows finish]
   set_routing_layers -signal Metal1-$::env(MAX_ROUTING_LAYER) -clock Metal1-$::env(MAX_ROUTING_LAYER)
-  detailed_route -output_drc $reports/finish_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1
+  detailed_route -output_drc $reports/finish_drc.rpt -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
   lift_macro_supply_rows $supply_rows
   puts "finish: antennas repaired and rerouted at [expr {[clock seconds] - $start}] s"
 }

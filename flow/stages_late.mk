@@ -37,6 +37,9 @@ ROUTING_ADJUSTMENTS := Metal2 0.35 Metal3 0.15 Metal4 0 Metal5 0
 # Passes of detailed routing, bounded: run M's route took 20 to 40 markers off a pass after its fourth, so markers
 # left after this many are a listed miss rather than hours more of routing
 DETAILED_ROUTE_ITERATIONS := 24
+# Passes of the detailed routes that follow an ECO or antenna repair on the routed database. Each later pass
+# works on the markers left, 1 to 3 minutes a pass at run N's 800 markers, so a few serve for the new wires.
+ECO_ROUTE_ITERATIONS := 6
 # Congested edges that global routing may leave to detailed routing, 0 for none, and its extra iterations
 # Fifty extra iterations of run A took the overflow only from 369 to 154 cells, all beside or over the macros
 GLOBAL_ROUTE_OVERFLOW_LIMIT := 600
@@ -46,6 +49,8 @@ GLOBAL_ROUTE_ITERATIONS := 12
 ECO_SESSIONS := func:slow func:fast
 ECO_SETUP_TNS_PCT := 0
 CLOCK_MAX_FANOUT := 8
+# Widest spread (width plus height) of a clock buffer's loads before the far ones get a copy of the buffer
+CLOCK_MAX_SPAN_UM := 300
 
 # Finish
 ANTENNA_CELL := sg13g2_antennanp
@@ -64,8 +69,8 @@ HOLD_BUFFER_LIMIT_PCT := 10
 
 export FAST_LIB MACRO_FAST_LIB SHIFT_SDC HOLD_MODES CTS_BUF_LIST CTS_ROOT_BUF CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
 export CTS_BUF_DISTANCE MACRO_ADVANCE_NS MACRO_ADVANCE_FAST_NS SETUP_MODES CTS_REPAIR_TNS_PCT CTS_REPAIR_MAX_PASSES HOLD_MARGIN_NS HOLD_MAX_BUFFER_PCT
-export MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENTS DETAILED_ROUTE_ITERATIONS GLOBAL_ROUTE_OVERFLOW_LIMIT GLOBAL_ROUTE_ITERATIONS
-export ECO_SETUP_TNS_PCT CLOCK_MAX_FANOUT FINISH_ANTENNA_REPAIR ANTENNA_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN_PCT FILL_CELLS RCX_RULES STDCELL_GDS MACRO_GDS LAYER_MAP REPORTS
+export MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENTS DETAILED_ROUTE_ITERATIONS ECO_ROUTE_ITERATIONS GLOBAL_ROUTE_OVERFLOW_LIMIT GLOBAL_ROUTE_ITERATIONS
+export ECO_SETUP_TNS_PCT CLOCK_MAX_FANOUT CLOCK_MAX_SPAN_UM FINISH_ANTENNA_REPAIR ANTENNA_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN_PCT FILL_CELLS RCX_RULES STDCELL_GDS MACRO_GDS LAYER_MAP REPORTS
 
 CONSTRAINT_FILES = $(wildcard constraints/*.sdc constraints/*.tcl)
 
@@ -122,7 +127,7 @@ $(B)/7_route.odb: $(STAMPS)/route
 eco: $(B)/7_eco.odb
 
 $(STAMPS)/eco: $(B)/7_route.odb FORCE
-	$(call stamp,$(B)/7_route.odb flow/eco.tcl flow/common.tcl $(CONSTRAINT_FILES),"$(ECO_SESSIONS)" $(ECO_SETUP_TNS_PCT) $(CLOCK_MAX_FANOUT) $(PLACE_MAX_UTILIZATION) $(CTS_REPAIR_MAX_PASSES) $(HOLD_MARGIN_NS) $(HOLD_MAX_BUFFER_PCT) $(DETAILED_ROUTE_ITERATIONS) "$(ROUTING_ADJUSTMENTS)" $(GLOBAL_ROUTE_ITERATIONS))
+	$(call stamp,$(B)/7_route.odb flow/eco.tcl flow/common.tcl $(CONSTRAINT_FILES),"$(ECO_SESSIONS)" $(ECO_SETUP_TNS_PCT) $(CLOCK_MAX_FANOUT) $(CLOCK_MAX_SPAN_UM) $(PLACE_MAX_UTILIZATION) $(CTS_REPAIR_MAX_PASSES) $(HOLD_MARGIN_NS) $(HOLD_MAX_BUFFER_PCT) $(ECO_ROUTE_ITERATIONS) "$(ROUTING_ADJUSTMENTS)" $(GLOBAL_ROUTE_ITERATIONS))
 
 $(B)/7_eco.odb: $(STAMPS)/eco
 	cp $(B)/7_route.odb $(B)/7_eco_work.odb
@@ -136,7 +141,7 @@ $(B)/7_eco.odb: $(STAMPS)/eco
 finish: $(B)/final.odb
 
 $(STAMPS)/finish: $(B)/7_eco.odb FORCE
-	$(call stamp,$(B)/7_eco.odb flow/finish.tcl flow/common.tcl,$(ANTENNA_CELL) $(ANTENNA_ITERATIONS) "$(FILL_CELLS)" "$(ROUTING_ADJUSTMENTS)" $(GLOBAL_ROUTE_ITERATIONS) $(DETAILED_ROUTE_ITERATIONS) $(FINISH_ANTENNA_REPAIR))
+	$(call stamp,$(B)/7_eco.odb flow/finish.tcl flow/common.tcl,$(ANTENNA_CELL) $(ANTENNA_ITERATIONS) "$(FILL_CELLS)" "$(ROUTING_ADJUSTMENTS)" $(GLOBAL_ROUTE_ITERATIONS) $(ECO_ROUTE_ITERATIONS) $(FINISH_ANTENNA_REPAIR))
 
 $(B)/final.odb: $(STAMPS)/finish
 	/usr/bin/time -f "finish: %e s elapsed, %M kB" $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/8_finish.log
