@@ -100,8 +100,15 @@ read_sdc constraints/$mode.sdc
 set_dont_use $::env(PLACE_DONT_USE)
 
 # Extract the routed wires
+# The timer sees extracted parasitics only once they are read back as SPEF: without that, a session of an
+# earlier version timed run M's routed database at +0.33 ns of setup slack against -4.75 ns extracted, and found
+# nothing to repair. Nets that the repair adds or changes are then estimated.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $reports/eco_${mode}_${corner}_before.spef
+write_spef $spef
+read_spef $spef
+file delete $spef
 puts "eco $mode $corner: before"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -174,6 +181,10 @@ lift_macro_supply_rows $supply_rows
 # Write the database before extraction, which drops the router's patches, then time the result
 write_db $::env(ECO_OUTPUT)
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $reports/eco_${mode}_${corner}_after.spef
+write_spef $spef
+read_spef $spef
+file delete $spef
 puts "eco $mode $corner: after"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

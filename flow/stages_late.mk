@@ -47,7 +47,7 @@ GLOBAL_ROUTE_ITERATIONS := 12
 
 # Timing ECO, as MODE:CORNER sessions: setup, design rules and clock fanout at slow, hold at fast
 ECO_SESSIONS := func:slow func:fast
-ECO_SETUP_TNS_PCT := 0
+ECO_SETUP_TNS_PCT := 100
 CLOCK_MAX_FANOUT := 8
 # Widest spread (width plus height) of a clock buffer's loads before the far ones get a copy of the buffer
 CLOCK_MAX_SPAN_UM := 300
