@@ -8,7 +8,6 @@ set reports $::env(REPORTS)
 set mode $::env(MODE)
 set corner $::env(CORNER)
 source [file join [file dirname [info script]] common.tcl]
-source [file join [file dirname [info script]] reroute.tcl]
 
 # Give the far loads of a widely spread clock net a copy of its buffer beside them
 # The tree builder can leave a leaf net with a few registers hundreds of microns apart: in runs M and N the mbist
@@ -173,7 +172,6 @@ puts "eco $mode $corner: [dict size $touched] nets touched, $stripped wires stri
 # Route the touched nets
 global_route -end_incremental -congestion_report_file $reports/eco_${mode}_${corner}_congestion.rpt \
   -allow_congestion -congestion_iterations $::env(GLOBAL_ROUTE_ITERATIONS)
-strip_extended_wires "eco $mode $corner"
 set supply_rows [block_macro_supply_rows eco]
 set layers Metal1-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $layers -clock $layers

@@ -18,7 +18,6 @@ set_routing_layers -signal $layers -clock $layers
 # FINISH_ANTENNA_REPAIR set to 0 leaves the violations in place and says so, for a first pass whose detailed
 # route has not converged, since each repair reruns detailed routing over the whole block.
 source [file join [file dirname [info script]] common.tcl]
-source [file join [file dirname [info script]] reroute.tcl]
 set antenna_violations [check_antennas -report_file $reports/antenna_routed.rpt]
 if {$antenna_violations && !$::env(FINISH_ANTENNA_REPAIR)} {
   puts "finish: antenna repair skipped (FINISH_ANTENNA_REPAIR = 0), $antenna_violations nets left in violation"
@@ -27,7 +26,6 @@ if {$antenna_violations && !$::env(FINISH_ANTENNA_REPAIR)} {
   grt::set_congestion_iterations $::env(GLOBAL_ROUTE_ITERATIONS)
   repair_antennas $::env(ANTENNA_CELL) -iterations $::env(ANTENNA_ITERATIONS) -allow_congestion
   connect_supplies finish
-  strip_extended_wires finish
   set supply_rows [block_macro_supply_rows finish]
   set_routing_layers -signal Metal1-$::env(MAX_ROUTING_LAYER) -clock Metal1-$::env(MAX_ROUTING_LAYER)
   detailed_route -output_drc $reports/finish_drc.rpt -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
