@@ -46,7 +46,11 @@ GLOBAL_ROUTE_OVERFLOW_LIMIT := 600
 GLOBAL_ROUTE_ITERATIONS := 12
 
 # Timing ECO, as MODE:CORNER sessions: setup, design rules and clock fanout at slow, hold at fast
-ECO_SESSIONS := func:slow func:fast
+# Off until detailed routing on a routed database works: the router, reading run M's routed database back, stops
+# at its first pass with DRT-1010 (a non-orthogonal wire) on 64 nets, and with those nets stripped it ended its
+# first pass at over a million violations (runs/eco_trial_m_0ecd2d5.rst). ECO_SESSIONS = func:slow func:fast
+# runs the sessions.
+ECO_SESSIONS :=
 ECO_SETUP_TNS_PCT := 100
 CLOCK_MAX_FANOUT := 8
 # Widest spread (width plus height) of a clock buffer's loads before the far ones get a copy of the buffer
@@ -56,8 +60,9 @@ CLOCK_MAX_SPAN_UM := 300
 ANTENNA_CELL := sg13g2_antennanp
 ANTENNA_ITERATIONS := 5
 ANTENNA_MARGIN_PCT := 30
-# Repair antennas after detailed routing, with another detailed route; 0 leaves them as a listed miss
-FINISH_ANTENNA_REPAIR := 1
+# Repair antennas after detailed routing, with another detailed route; 0 leaves them as a listed miss. Off for the
+# same reason as the ECO: its detailed route reads the routed database back.
+FINISH_ANTENNA_REPAIR := 0
 FILL_CELLS := sg13g2_fill_2 sg13g2_fill_1
 RCX_RULES := $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 STDCELL_GDS := $(STDCELL_DIR)/gds/sg13g2_stdcell.gds
