@@ -273,6 +273,33 @@ Run table
      - 772 router markers
      - 1,010,073
      - run M's placement, trees and routing of 623c4d2, finish of 675aaae
+   * - :doc:`routed_n_ff60c3b` N, placed
+     - placement
+     - -0.356 (advance)
+     - -0.5
+     - -0.362
+     - 
+     - 0
+     - 945,184
+     - run K's synthesis, floorplan and placement of dee1d42
+   * - :doc:`routed_n_ff60c3b` N, routed
+     - clock trees and routing
+     - -0.949 (tree)
+     - -89
+     - 0.030 (fast)
+     - 29 (18 edges)
+     - 264 router violations after 21 of 24 passes
+     - 
+     - run N's placement, trees of 45741e5, routing of ff60c3b
+   * - :doc:`eco_trial_m_0ecd2d5`
+     - ECO session func:slow on run M's routed database
+     - -3.179 (repair's estimate)
+     - -765
+     - 0.038 (slow)
+     - 
+     - stopped: DRT-1010, then 1,042,638 router violations
+     - 
+     - run M's 7_route.odb, eco.tcl of 0ecd2d5 and 205cd31
 
 From run G on, the WNS column of a placement gives the figure with the macro advance modelled, while TNS and
 hold are still with ideal clocks. From run E on, the records also give the setup figure with the specified macro

@@ -17,21 +17,37 @@ edge and the result and test pins on the east edge, with the TopMetal1 grid over
 
 ## Status
 
-The block is **not signed off**. Run M is the first pass from placement to a GDS and a `signoff run` of every
-check in every mode (all but DRC had reported when this was committed), and it is dirty: detailed routing ended with 772 router markers over the macro columns, the timing ECO and antenna
-repair did not run, and func setup misses by 4.7 ns after routing in the flow's report (5.5 ns in sign-off's). `signoff/pending` lists every failing check
-with its figure, and `runs/routed_m_8bf6043.rst` says what the run showed. Run M placed run K's stitched
-netlist with the tie cells moved to their pins (commit 8bf6043), and routed with the stages of 623c4d2; its
-finish stage (commit 675aaae) ran without the ECO and without antenna repair, as its record says. `make ci`
-passes from a clean checkout at 4000112.
+The block is **not signed off**. Run M is the first pass from placement to a GDS and a complete `signoff run`
+of every check in every mode, and it is dirty: detailed routing ended with 772 router markers over the macro
+columns, the timing ECO and antenna repair did not run, and func setup misses by 4.7 ns after routing in the
+flow's report (5.5 ns in sign-off's). `signoff/pending` lists every failing check of that run with its figure,
+and `runs/routed_m_8bf6043.rst` says what the run showed. Run M placed run K's stitched netlist with the tie
+cells moved to their pins (commit 8bf6043), routed with the stages of 623c4d2 and finished at 675aaae without
+the ECO and without antenna repair. `make ci` passes from a clean checkout at a0ffcac (`.ci/run` with an empty
+HOME).
 
 Run M's `signoff run signoff/yaupon_pkt.toml -j 6 --record` (at 08c7c0a, whose flow equals 675aaae's; 94
 minutes, most of it DRC) ended in **SIGNOFF FAIL**: 21 checks passed (design, size, bench, coverage, mutants,
 structure, equiv, gatesim, rtl, crossings, placement, macros, grid, parasitics, corners, power, ir,
 constrained, exceptions, sdc, goals); routing, antenna, DRC (46 markers), LVS (52 shorts), slack, clocks and
-electrical are open with the figures in `signoff/pending`; record failed only on a pending row that this commit
-removes. Its figures are in `runs/signoff.csv`. The lock item printed N/A, because that checkout had no lock to
+electrical are open with the figures in `signoff/pending`; record failed only on a stale pending row, since
+removed (0ada11b). Its figures are in `runs/signoff.csv`. The lock item printed N/A, because that checkout had no lock to
 compare with.
+
+Run N (`runs/routed_n_ff60c3b.rst`) placed again with each side strip open only along its pins (dee1d42), after
+run M's placement had spread 653 cells of lane 3 into the east strip, across the lane's east macro column.
+Global routing left 29 overflow on 18 edges (run M: 51 on 33), and detailed routing came down to 264
+violations after 21 of its 24 passes (run M: 772 after 11), but it does not converge. Run N also showed that global placement puts
+the ingress, control, readout, result FIFO and stagger logic along the north edge rows, up to 1.2 mm from their
+pins, in runs M and N alike; fencing them where the floorplan puts them is the next step.
+
+The timing ECO does not work on a routed database yet (`runs/eco_trial_m_0ecd2d5.rst`). Once its timer read the
+extracted SPEF, its slow session took run M's setup from -4.746 to -3.179 ns and the failing endpoints from
+1,173 to 49 by sizing alone, but the detailed router then stopped with DRT-1010 (a non-orthogonal wire) on 64
+nets whose wires are orthogonal, and with those nets stripped its first pass ended at over a million
+violations. The ECO sessions and the antenna repair after routing, which reroutes the same way, are therefore
+off by default, so that `make` rebuilds every result without them; the slack, electrical and antenna misses of
+`signoff/pending` stand.
 
 | Target (specification) | Measured | Run, commit | State |
 |---|---|---|---|
@@ -47,12 +63,12 @@ compare with.
 | Scan shift through every chain, one capture, stagger timing, no macro enable | every check passes; flops behind the macros capture unknown data | `scripts/scan_sim.sh` on run M's final netlist | met |
 | Placed WNS at 7.5 ns, slow corner, 5% OCV, at least -0.375 ns | -0.038 ns with the 0.85 ns macro advance modelled | placement, run M, 8bf6043 | met |
 | Macro clock advance 0.85 ns slow, 0.35 ns fast | 1.006 to 1.135 ns slow, 0.415 to 0.460 ns fast | clock tree, run M | met |
-| Every mode closes at both corners | final, extracted, no ECO: func and mbist setup -4.746 ns (slow), hold -0.292 ns (slow) and -0.169 ns (fast); scan_shift setup met, hold -0.292 ns; scan_capture hold -0.470 ns | run M, 675aaae | open |
+| Every mode closes at both corners | final, extracted, no ECO: func and mbist setup -4.746 ns (slow), hold -0.292 ns (slow) and -0.169 ns (fast); scan_shift setup met, hold -0.292 ns; scan_capture hold -0.470 ns; sign-off: func setup -5.53 ns | run M, 675aaae; sign-off run at 08c7c0a | open; an ECO trial reached -3.179 ns by sizing before its route failed |
 | Hold buffers under 10% of cell area, all modes | 0.81% (8,158 um2 of 1,010,073 um2) | `scripts/hold_buffer_area.py` on run M's final database | met |
 | Static IR drop 1.6% at the load (2% at 1.25 times) | VDD 0.42%, VSS 0.40% at 168 mW from the workload's peak window; static drop is linear in the load, so about 0.53% at 1.25 times | signoff ir on run M's final database | met on a layout that still has the router's shorts |
 | Shift-load IR drop 1.6% at the load (2% at 1.25 times) | worst quarter 59.95 mW; VDD 0.567% at the load and 0.708% at 1.25 times, VSS 0.352% and 0.439% | `scripts/shift_ir.py` on run M's final database | met |
-| Signals on Metal1 to Metal5, TopMetal2 empty | global routing gives TopMetal1 no capacity and stops on any guide above Metal5; detailed routing is given Metal1 to Metal5 | run M, 623c4d2 | held by the flow's settings; sign-off's own layer item is in the report.json that run M had not yet written |
-| DRC and LVS clean, GDS | GDS streamed; 772 router markers; LVS 52 shorts; DRC not finished at commit time | run M, 675aaae | open |
+| Signals on Metal1 to Metal5, TopMetal2 empty | sign-off routing items: 0 nets above Metal5, 0 supply nets above TopMetal1 | sign-off run of run M, 08c7c0a | met |
+| DRC and LVS clean, GDS | GDS streamed; 772 router markers; sign-off DRC 46 markers, LVS 52 shorts | run M, sign-off run at 08c7c0a | open |
 
 Run M's record gives each command and thread count. `runs/README.rst` lists every run.
 
@@ -75,7 +91,7 @@ the project's sign-off and a required tool. Only a `signoff run` that ends in SI
 | `make ci` | The test command: the bench with mutants, the model self-checks, the four-state reset check, the flow through global placement with its checks, and `signoff run --early` |
 | `make synth`, `floorplan`, `scan`, `pdn`, `global-place`, `place`, `report` | The flow up to placement, each stage saving a database under `build/flow/` |
 | `make ir-estimate` | The early static IR estimate on the placed database |
-| `make cts`, `route`, `eco`, `finish`, `gds` | Clock trees with per-mode repair, routing, the timing ECO on the routed database (clock fanout, design rules and setup at the slow corner, hold at the fast one), antennas and fill, and the GDS |
+| `make cts`, `route`, `eco`, `finish`, `gds` | Clock trees with per-mode repair, routing, the timing ECO on the routed database (clock fanout and spread, design rules, setup and hold at the slow corner, hold at the fast one; off by default, see below), antennas and fill, and the GDS |
 | `make views` | The hand-off views: abstract LEF, Liberty per corner, netlists, SPEF per corner and SDC (`doc/integration.rst`) |
 | `make scan-chains`, `scan-sim`, `shift-ir`, `hold-buffers`, `floorplan-targets`, `reset-xcheck` | The project's own checks on the final database; `make own-checks` runs them all |
 | `make signoff` | Everything from a clean checkout to the GDS and views, then `signoff run --record` and the own checks; it takes hours |
@@ -93,13 +109,22 @@ folder.
 - In scan capture the macros are held idle, so the flops behind their outputs capture unknown data (540 in the
   simulation of run K and of run M's final netlist). Pattern generation must treat the macro outputs as
   unknown (`doc/design_review.rst`, R16).
-- Detailed routing does not converge over the macro columns. Global routing blocks Metal5 along the turned
-  macros' supply pin rows, which leaves only the gaps between rows for nets that cross a macro column, and
-  about 43 um from the pin edge the VDD! and VSS! rows together leave almost none. Run M stalled at 772
-  markers, 495 of them over lane 3's right-hand column, crossed by the nets of the east strip. The next step
-  is to keep cells out of the east strip, or to block Metal5 only at the supply via pads.
-- The timing ECO stage (`make eco`) has not run on a routed database: in run M each ECO session and antenna
-  repair would have rerun the stalled detailed route. Run M's routed timing is therefore unrepaired.
+- Detailed routing does not converge over the macro columns. A net that crosses a turned macro has only Metal5,
+  and only the gaps between the macro's supply pin rows, which the flow blocks on Metal5 because every row
+  carries a via stack at each TopMetal1 strap of its net. Run M stalled at 772 markers, 495 of them over lane
+  3's east column; run N, with the strips closed to the lanes' logic, came down to 264 violations after 21 of 24 passes.
+- Global placement puts the ingress, control, readout, result FIFO and stagger logic along the north edge rows
+  and in the north lane channels, 300 um to 1.2 mm from their pins (the timestamp input registers about
+  1.2 mm from their input buffers), with or without timing-driven placement and with a wider east window. The
+  combinational cells of a flat netlist carry no module name, so fencing these modules needs a module
+  assignment by connectivity or synthesis that keeps them apart; not done.
+- The timing ECO and the antenna repair after routing are off by default: the detailed router cannot route a
+  routed database again (DRT-1010, `runs/eco_trial_m_0ecd2d5.rst`). Where the ECO's repair did run, every
+  rebuffering attempt failed (RSZ-0075), so the detoured nets of the macro columns kept their drivers.
+- The clock-tree stage names its balance and trunk buffers and their nets with one prefix, so nets share names
+  with instances. The finish stage renames them, but a SPEF written before that (the flow's report and ECO
+  sessions) names pins such as `shift_balance30582:10` that the timer cannot find, and the parasitics of those
+  clock nets are then not annotated; the effect on the timing figures was not measured.
 - The timestamp inputs have little room between setup and hold. The ingress group clocks are balanced to
   the core mean at the slow corner with `buf_2` cells behind a long wire, so at the fast corner an ingress
   register can be clocked 0.44 ns after the input budget's reference register (`runs/routed_m_8bf6043.rst`);
