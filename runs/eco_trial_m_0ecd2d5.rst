@@ -74,8 +74,9 @@ start, but its first pass took 37 minutes and ended at::
    Min Area       Metal2 180315  Metal3 36731  Metal4 12725
 
 against 48,716 after the first pass of run M's whole route. The trial was stopped and the change reverted
-(fcdcba1). Why the router did so much worse than on an empty database was not found; whether the stripped
-nets still had their global-route guides was not checked.
+(fcdcba1). Why the router did so much worse than on an empty database was not found. Run M's routed database holds
+global-route guides for all of its 73,047 signal nets (read afterwards), so the stripped nets did not lack
+guides in the database; whether the ECO session's incremental global route changed them was not checked.
 
 What follows
 ------------
