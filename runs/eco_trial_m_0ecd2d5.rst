@@ -78,6 +78,16 @@ against 48,716 after the first pass of run M's whole route. The trial was stoppe
 global-route guides for all of its 73,047 signal nets (read afterwards), so the stripped nets did not lack
 guides in the database; whether the ECO session's incremental global route changed them was not checked.
 
+Trial 5: the same database routed again unchanged
+-------------------------------------------------
+
+A scratch session read run M's ``7_route.odb``, blocked the Metal5 pin rows as the flow does, and ran
+``detailed_route -droute_end_iter 1`` on 6 threads with nothing changed and nothing stripped. It raised no
+DRT-1010 and ended with 771 violations (772 before) in under seven minutes. The error of trial 3 therefore
+comes from what the ECO session changes before its route (the incremental global route, the clock and repair
+buffers, the legalization, or the stripping of the touched nets), not from the routed database alone; which of
+these was not found.
+
 What follows
 ------------
 
