@@ -89,6 +89,16 @@ proc split_clock_span {stage max_span_um} {
   return [lsort -unique $changed]
 }
 
+# Extract the routed wires in a session of their own
+# The timer sees extracted parasitics only once they are read as SPEF: without that, a session of an earlier
+# version timed run M's routed database at +0.33 ns of setup slack against -4.75 ns extracted. With the extraction
+# in this session the detailed route below stopped at once with DRT-1010 (a non-orthogonal wire) on 64 nets;
+# with it in a session of its own it did not.
+set spef $reports/eco_${mode}_${corner}_before.spef
+set ::env(EXTRACT_INPUT) $::env(ECO_INPUT)
+set ::env(EXTRACT_SPEF) $spef
+exec openroad -no_init -no_splash -exit [file join [file dirname [info script]] extract.tcl] >@ stdout 2>@ stderr
+
 # Read the routed database with this corner alone and this mode's constraints
 read_db $::env(ECO_INPUT)
 set prefix [string toupper $corner]
@@ -98,15 +108,6 @@ source $::env(SET_RC_TCL)
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set_dont_use $::env(PLACE_DONT_USE)
-
-# Extract the routed wires
-# The timer sees extracted parasitics only once they are read back as SPEF: without that, a session of an
-# earlier version timed run M's routed database at +0.33 ns of setup slack against -4.75 ns extracted, and found
-# nothing to repair. Nets that the repair adds or changes are then estimated.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $reports/eco_${mode}_${corner}_before.spef
-write_spef $spef
 read_spef $spef
 file delete $spef
 puts "eco $mode $corner: before"
@@ -114,11 +115,21 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 
-# Note every instance's master and place before the change
+# Note every instance's master, place, orientation and pin connections before the change
+# Pin swaps in setup repair change which net meets which pin without moving the cell, so the connections count.
+proc instance_signature {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend pins [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $pins]
+}
+
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set before [$inst getName] [instance_signature $inst]
 }
 
 # Repair with the router's incremental mode open
@@ -147,15 +158,26 @@ if {$corner eq "slow"} {
 detailed_placement
 connect_supplies eco
 
-# Strip the wires of every net on a new, resized or moved instance, so that the router builds them again
+# Strip the wires of every net on a new, resized, moved, turned or rewired instance, so that the router builds
+# them again
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation]]
+  set now [instance_signature $inst]
   if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
       dict set touched [$net getName] $net
+    }
+  }
+}
+# A removed buffer leaves its nets merged into one, whose wire still runs to the buffer's pins
+dict for {name signature} $before {
+  if {[$block findInst $name] ne "NULL"} continue
+  foreach net_name [lindex $signature 3] {
+    set net [$block findNet $net_name]
+    if {$net_name ne "" && $net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set touched $net_name $net
     }
   }
 }

@@ -132,7 +132,7 @@ $(B)/7_route.odb: $(STAMPS)/route
 eco: $(B)/7_eco.odb
 
 $(STAMPS)/eco: $(B)/7_route.odb FORCE
-	$(call stamp,$(B)/7_route.odb flow/eco.tcl flow/common.tcl $(CONSTRAINT_FILES),"$(ECO_SESSIONS)" $(ECO_SETUP_TNS_PCT) $(CLOCK_MAX_FANOUT) $(CLOCK_MAX_SPAN_UM) $(PLACE_MAX_UTILIZATION) $(CTS_REPAIR_MAX_PASSES) $(HOLD_MARGIN_NS) $(HOLD_MAX_BUFFER_PCT) $(ECO_ROUTE_ITERATIONS) "$(ROUTING_ADJUSTMENTS)" $(GLOBAL_ROUTE_ITERATIONS))
+	$(call stamp,$(B)/7_route.odb flow/eco.tcl flow/extract.tcl flow/common.tcl $(CONSTRAINT_FILES),"$(ECO_SESSIONS)" $(ECO_SETUP_TNS_PCT) $(CLOCK_MAX_FANOUT) $(CLOCK_MAX_SPAN_UM) $(PLACE_MAX_UTILIZATION) $(CTS_REPAIR_MAX_PASSES) $(HOLD_MARGIN_NS) $(HOLD_MAX_BUFFER_PCT) $(ECO_ROUTE_ITERATIONS) "$(ROUTING_ADJUSTMENTS)" $(GLOBAL_ROUTE_ITERATIONS))
 
 $(B)/7_eco.odb: $(STAMPS)/eco
 	cp $(B)/7_route.odb $(B)/7_eco_work.odb
