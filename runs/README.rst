@@ -284,11 +284,11 @@ Run table
      - run K's synthesis, floorplan and placement of dee1d42
    * - :doc:`routed_n_ff60c3b` N, routed
      - clock trees and routing
-     - -0.949 (tree)
-     - -89
-     - 0.030 (fast)
+     - -1.943 (extracted)
+     - -245
+     - -0.200 (scan_capture, slow)
      - 29 (18 edges)
-     - 264 router violations after 21 of 24 passes
+     - 73 router markers after 25 passes
      - 
      - run N's placement, trees of 45741e5, routing of ff60c3b
    * - :doc:`eco_trial_m_0ecd2d5`
@@ -297,9 +297,9 @@ Run table
      - -765
      - 0.038 (slow)
      - 
-     - stopped: DRT-1010, then 1,042,638 router violations
+     - DRT-1010, then 1,042,638 router violations; 21,233 after the first pass with extraction apart
      - 
-     - run M's 7_route.odb, eco.tcl of 0ecd2d5 and 205cd31
+     - run M's 7_route.odb, eco.tcl of 0ecd2d5, 205cd31 and 37a0aa3
 
 From run G on, the WNS column of a placement gives the figure with the macro advance modelled, while TNS and
 hold are still with ideal clocks. From run E on, the records also give the setup figure with the specified macro

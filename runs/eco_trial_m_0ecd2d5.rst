@@ -88,10 +88,27 @@ comes from what the ECO session changes before its route (the incremental global
 buffers, the legalization, or the stripping of the touched nets), not from the routed database alone; which of
 these was not found.
 
+Trial 6: rewired and removed cells counted too
+----------------------------------------------
+
+Setup repair swaps pins without moving a cell, and the session compared only master and place, so the nets of
+swapped pins kept wires that ran to the wrong pins. Counting each cell's orientation and pin connections, and
+the nets of removed cells, raised the touched nets from 3,342 to 6,730, but the router still stopped at the
+start of its first pass with DRT-1010 (``net28921`` and others at the east pins of lane 0's slot 1 macro).
+
+Trial 7: extraction in a session of its own (37a0aa3)
+-----------------------------------------------------
+
+Trial 5 routed without extracting first, trials 3 and 6 extracted in the same session. With the extraction
+moved into a child session (``flow/extract.tcl``) whose SPEF the ECO session reads, the router ran its first
+pass without DRT-1010 and ended it after 6 minutes at 21,233 violations, against 48,716 after the first pass
+of run M's whole route. It was still in its later passes when this record was written; whether it converges
+is not known.
+
 What follows
 ------------
 
-The ECO sessions and the antenna repair after routing (which reroutes the same way) are off by default until a
-detailed route on a routed database works. Run M's slack, electrical and antenna misses therefore stand as
+The ECO sessions and the antenna repair after routing (which reroutes the same way) stay off by default until
+an ECO route is seen to end clean. Run M's slack, electrical and antenna misses therefore stand as
 listed. What the trials did show: with the SPEF read and every endpoint repaired, sizing alone removes most of
 the failing endpoints but not the worst slack, which needs the detoured nets rebuffered or rerouted.

@@ -106,16 +106,31 @@ Detailed route
 Router violations after each pass, and minutes a pass on 8 threads (run M: 6 threads for its first ten passes,
 then again on 12 threads with the same counts)::
 
-   pass          0       1       2       3      4     5     6     7     8     9     10
-   run N    51,547  24,083  22,914   2,094    914   810   794   775   608   573   425
-   minutes      23      21      20      11      3     1     2     1     3     7    12
+   pass          0       1       2       3      4     5     6     7     8     9     10    11    12
+   run N    51,547  24,083  22,914   2,094    914   810   794   775   608   573   425   400   374
+   minutes      23      21      20      11      3     1     2     1     3     7    12     7     7
    run M    48,716  23,665  21,308   1,855    948   888   859   841   822   783   772 (end)
 
-   pass         11      12      13      14     15    16    17    18    19    20
-   run N       400     374     364     353    352   352   552   316   302   264
-   minutes       7       7       5      13     15    11     1    18    19    21
+   pass         13      14      15      16     17    18    19    20    21    22    23    24
+   run N       364     353     352     352    552   316   302   264   263   146    93    73
+   minutes       5      13      15      11      1    18    19    21    19     2     1     1
 
-Run N's route came down further than run M's, but not to zero, and its later passes took 10 to 20 minutes
-each.
-The stage was still routing its last passes when this record was written, so run N has no routed database,
-GDS or sign-off run yet.
+The route ended after its 25th pass at 73 markers, in 4 hours 11 minutes (``route: 73 router markers``, 15,058
+s), all of them Metal5 shorts between x = 1,600 and 1,900 um, over the back-to-back east column of lane 2 and
+west column of lane 3, where the crossings away from the mid channel had risen. Lane 3's east column, where
+run M left 495 of its 772 markers, has none.
+
+Timing of the routed database, extracted with the kit's rules, one corner a session (the route stage's
+report; run M's final database for comparison)::
+
+   route  func          slow  setup wns  -1.943  tns  -245.175  failing  805   hold wns   0.107
+   route  func          fast  setup wns   1.330                                hold wns   0.015
+   route  scan_shift    slow  setup wns  -0.214  tns    -0.442  failing    3   hold wns  -0.176  failing 13
+   route  scan_shift    fast                                                   hold wns  -0.126  failing 25
+   route  scan_capture  slow  setup wns  -0.214                                hold wns  -0.200  failing 21
+   route  scan_capture  fast                                                   hold wns  -0.126  failing 55
+   run M final  func    slow  setup wns  -4.746  tns  -601.814  failing 1176   hold wns  -0.292
+
+mbist reads as func. The routed database was kept; the flow did not go on to the finish stage, the GDS or a
+sign-off run in this state, because the ECO and antenna repair do not yet work on a routed database
+(:doc:`eco_trial_m_0ecd2d5`).

@@ -36,18 +36,22 @@ compare with.
 
 Run N (`runs/routed_n_ff60c3b.rst`) placed again with each side strip open only along its pins (dee1d42), after
 run M's placement had spread 653 cells of lane 3 into the east strip, across the lane's east macro column.
-Global routing left 29 overflow on 18 edges (run M: 51 on 33), and detailed routing came down to 264
-violations after 21 of its 24 passes (run M: 772 after 11), but it does not converge. Run N also showed that global placement puts
-the ingress, control, readout, result FIFO and stagger logic along the north edge rows, up to 1.2 mm from their
+Global routing left 29 overflow on 18 edges (run M: 51 on 33), and detailed routing ended at 73 markers after 25
+passes and 4 hours 11 minutes (run M: 772 after 11), all Metal5 shorts over the back-to-back columns of lanes 2
+and 3. Its routed database, extracted, misses func setup by 1.943 ns at the slow corner (805 endpoints; run M's
+final: 4.746 ns) and holds func hold at both corners; scan_shift and scan_capture miss setup by 0.214 ns and
+hold by up to 0.200 ns. Run N has no finish, GDS or sign-off run. It also showed that global placement puts the
+ingress, control, readout, result FIFO and stagger logic along the north edge rows, up to 1.2 mm from their
 pins, in runs M and N alike; fencing them where the floorplan puts them is the next step.
 
-The timing ECO does not work on a routed database yet (`runs/eco_trial_m_0ecd2d5.rst`). Once its timer read the
+The timing ECO does not yet work on a routed database (`runs/eco_trial_m_0ecd2d5.rst`). Once its timer read the
 extracted SPEF, its slow session took run M's setup from -4.746 to -3.179 ns and the failing endpoints from
-1,173 to 49 by sizing alone, but the detailed router then stopped with DRT-1010 (a non-orthogonal wire) on 64
-nets whose wires are orthogonal, and with those nets stripped its first pass ended at over a million
-violations. The ECO sessions and the antenna repair after routing, which reroutes the same way, are therefore
-off by default, so that `make` rebuilds every result without them; the slack, electrical and antenna misses of
-`signoff/pending` stand.
+1,173 to 49 by sizing alone, but the detailed router then stopped with DRT-1010 (a non-orthogonal wire) on
+nets whose wires are orthogonal. With the extraction moved into a session of its own (37a0aa3) the router ran
+its first pass, ending at 21,233 violations; whether it converges was not known when this was written. The ECO
+sessions and the antenna repair after routing, which reroutes the same way, are therefore off by default, so
+that `make` rebuilds every result without them; the slack, electrical and antenna misses of `signoff/pending`
+stand.
 
 | Target (specification) | Measured | Run, commit | State |
 |---|---|---|---|
@@ -112,14 +116,16 @@ folder.
 - Detailed routing does not converge over the macro columns. A net that crosses a turned macro has only Metal5,
   and only the gaps between the macro's supply pin rows, which the flow blocks on Metal5 because every row
   carries a via stack at each TopMetal1 strap of its net. Run M stalled at 772 markers, 495 of them over lane
-  3's east column; run N, with the strips closed to the lanes' logic, came down to 264 violations after 21 of 24 passes.
+  3's east column; run N, with the strips closed to the lanes' logic, ended at 73 Metal5 shorts over the
+  back-to-back columns of lanes 2 and 3 after 25 passes and 4 hours.
 - Global placement puts the ingress, control, readout, result FIFO and stagger logic along the north edge rows
   and in the north lane channels, 300 um to 1.2 mm from their pins (the timestamp input registers about
   1.2 mm from their input buffers), with or without timing-driven placement and with a wider east window. The
   combinational cells of a flat netlist carry no module name, so fencing these modules needs a module
   assignment by connectivity or synthesis that keeps them apart; not done.
-- The timing ECO and the antenna repair after routing are off by default: the detailed router cannot route a
-  routed database again (DRT-1010, `runs/eco_trial_m_0ecd2d5.rst`). Where the ECO's repair did run, every
+- The timing ECO and the antenna repair after routing are off by default: the ECO's detailed route stopped with
+  DRT-1010 until its extraction moved into a session of its own, and has not been seen to end clean since
+  (`runs/eco_trial_m_0ecd2d5.rst`). Where the ECO's repair did run, every
   rebuffering attempt failed (RSZ-0075), so the detoured nets of the macro columns kept their drivers.
 - The clock-tree stage names its balance and trunk buffers and their nets with one prefix, so nets share names
   with instances. The finish stage renames them, but a SPEF written before that (the flow's report and ECO
