@@ -4,8 +4,8 @@ Run N: side strips open only along their pins
 Run N took run K's synthesis (RTL of 1e23f2e) through the whole flow again from the floorplan, with three
 changes against run M: each side strip is open to placement only within 60 um of its first and last pin (commit
 dee1d42), the shift-mode register branches are balanced late enough for every lane's macro floor (45741e5), and
-detailed routing stops after 24 passes (ff60c3b). It ran on 8 threads: ``make report route NUM_THREADS=8`` in the
-working tree of ff60c3b, with ``build/`` a link to a cache folder that held run K's synthesis, whose stamp was
+detailed routing is bounded by DETAILED_ROUTE_ITERATIONS = 24 (ff60c3b). It ran on 8 threads: ``make report
+route NUM_THREADS=8`` in a working tree whose placement, clock-tree and routing files equal ff60c3b's, with ``build/`` a link to a cache folder that held run K's synthesis, whose stamp was
 unchanged.
 
 Why the strips
@@ -55,7 +55,8 @@ x = 973 to 2,146 um, and no cell of them lies in the east strip, whose window ho
 3, 283 tie cells, 2,225 unnamed logic cells, 615 placement buffers and lane 3's clock leaf buffers instead; the ingress registers of the timestamp inputs
 lie about 1.2 mm from their input buffers (``ts_valid[0]``: buffer at (11, 701), register at (284, 1,646)). A
 scratch global placement with the east window widened to 250 um each side of the pins (474 to 1,388 um) left the
-FIFO on the north edge as well (median (1,712, 1,720)). In run M the FIFO had 361 of its 684 cells in the east
+FIFO on the north edge as well (median (1,712, 1,720)), and a second one with that window and without
+timing-driven placement left it in the north half of lane 3's channel (median (2,013, 1,580)). In run M the FIFO had 361 of its 684 cells in the east
 strip, but north of the pins, and the ingress also lay north. What pulls these modules north was not found;
 the next step is to fence them (``odb::dbRegion``) where the floorplan puts them.
 
