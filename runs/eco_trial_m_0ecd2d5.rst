@@ -102,8 +102,8 @@ Trial 7: extraction in a session of its own (37a0aa3)
 Trial 5 routed without extracting first, trials 3 and 6 extracted in the same session. With the extraction
 moved into a child session (``flow/extract.tcl``) whose SPEF the ECO session reads, the router ran its first
 pass without DRT-1010 and ended it after 6 minutes at 21,233 violations, against 48,716 after the first pass
-of run M's whole route. It was still in its later passes when this record was written; whether it converges
-is not known.
+of run M's whole route; the next two passes ended at 4,450 and 821 (run M's route had left 772). It was
+still in its later passes when this record was written; whether it converges is not known.
 
 What follows
 ------------

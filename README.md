@@ -23,7 +23,7 @@ columns, the timing ECO and antenna repair did not run, and func setup misses by
 flow's report (5.5 ns in sign-off's). `signoff/pending` lists every failing check of that run with its figure,
 and `runs/routed_m_8bf6043.rst` says what the run showed. Run M placed run K's stitched netlist with the tie
 cells moved to their pins (commit 8bf6043), routed with the stages of 623c4d2 and finished at 675aaae without
-the ECO and without antenna repair. `make ci` passes from a clean checkout at a0ffcac (`.ci/run` with an empty
+the ECO and without antenna repair. `make ci` passes from a clean checkout at 14588f6 (`.ci/run` with an empty
 HOME).
 
 Run M's `signoff run signoff/yaupon_pkt.toml -j 6 --record` (at 08c7c0a, whose flow equals 675aaae's; 94
@@ -48,7 +48,8 @@ The timing ECO does not yet work on a routed database (`runs/eco_trial_m_0ecd2d5
 extracted SPEF, its slow session took run M's setup from -4.746 to -3.179 ns and the failing endpoints from
 1,173 to 49 by sizing alone, but the detailed router then stopped with DRT-1010 (a non-orthogonal wire) on
 nets whose wires are orthogonal. With the extraction moved into a session of its own (37a0aa3) the router ran
-its first pass, ending at 21,233 violations; whether it converges was not known when this was written. The ECO
+its first three passes, ending at 21,233, 4,450 and 821 violations (772 before the ECO); whether it converges
+was not known when this was written. The ECO
 sessions and the antenna repair after routing, which reroutes the same way, are therefore off by default, so
 that `make` rebuilds every result without them; the slack, electrical and antenna misses of `signoff/pending`
 stand.
