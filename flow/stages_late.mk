@@ -46,9 +46,9 @@ GLOBAL_ROUTE_OVERFLOW_LIMIT := 600
 GLOBAL_ROUTE_ITERATIONS := 12
 
 # Timing ECO, as MODE:CORNER sessions: setup, design rules and clock fanout at slow, hold at fast
-# Off until an ECO's detailed route is seen to end clean: on run M's routed database it stopped with DRT-1010 (a
-# non-orthogonal wire) until the extraction moved into a session of its own, and then ended its first pass at
-# 21,233 violations (runs/eco_trial_m_0ecd2d5.rst). ECO_SESSIONS = func:slow func:fast runs the sessions.
+# Off until both sessions and the finish stage have run through on one database: on run M's routed database the
+# route stopped with DRT-1010 (a non-orthogonal wire) until the extraction moved into a session of its own; then
+# the slow session ran through (runs/eco_trial_m_0ecd2d5.rst). ECO_SESSIONS = func:slow func:fast runs them.
 ECO_SESSIONS :=
 ECO_SETUP_TNS_PCT := 100
 CLOCK_MAX_FANOUT := 8

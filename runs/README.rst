@@ -293,11 +293,11 @@ Run table
      - run N's placement, trees of 45741e5, routing of ff60c3b
    * - :doc:`eco_trial_m_0ecd2d5`
      - ECO session func:slow on run M's routed database
-     - -3.179 (repair's estimate)
-     - -765
-     - 0.038 (slow)
+     - -3.326 (extracted, trial 7)
+     - -29
+     - 0.049 (slow)
      - 
-     - DRT-1010, then 1,042,638 router violations; 21,233 after the first pass with extraction apart
+     - DRT-1010, then 1,042,638 router violations; 810 markers with the extraction apart (trial 7)
      - 
      - run M's 7_route.odb, eco.tcl of 0ecd2d5, 205cd31 and 37a0aa3
 

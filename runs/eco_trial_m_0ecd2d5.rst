@@ -102,13 +102,21 @@ Trial 7: extraction in a session of its own (37a0aa3)
 Trial 5 routed without extracting first, trials 3 and 6 extracted in the same session. With the extraction
 moved into a child session (``flow/extract.tcl``) whose SPEF the ECO session reads, the router ran its first
 pass without DRT-1010 and ended it after 6 minutes at 21,233 violations, against 48,716 after the first pass
-of run M's whole route; the next two passes ended at 4,450 and 821 (run M's route had left 772). It was
-still in its later passes when this record was written; whether it converges is not known.
+of run M's whole route. The later passes ended at 4,450, 3,707, 909, 821, 813, 810 and 810 (run M's route
+had left 772; 707 shorts, 93 spacing and 10 cut-spacing markers at the end), and the session, 2,009 s in all,
+timed its own result from a fresh extraction::
+
+   eco func slow: before   worst slack max -4.746   worst slack min -0.292   tns max -601.482
+   eco func slow: after    worst slack max -3.326   worst slack min  0.049   tns max  -29.412
+
+The session wrote its database and then stopped on its last line with ``invalid command name "corner:"``;
+eco.tcl had been edited (comments only) while it ran, which is the likely cause, not confirmed. Only the
+func:slow session was tried; the fast session, the finish stage and sign-off were not run on the result.
 
 What follows
 ------------
 
 The ECO sessions and the antenna repair after routing (which reroutes the same way) stay off by default until
-an ECO route is seen to end clean. Run M's slack, electrical and antenna misses therefore stand as
+both ECO sessions and the finish stage have run through on one database. Run M's slack, electrical and antenna misses therefore stand as
 listed. What the trials did show: with the SPEF read and every endpoint repaired, sizing alone removes most of
 the failing endpoints but not the worst slack, which needs the detoured nets rebuffered or rerouted.

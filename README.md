@@ -47,9 +47,10 @@ pins, in runs M and N alike; fencing them where the floorplan puts them is the n
 The timing ECO does not yet work on a routed database (`runs/eco_trial_m_0ecd2d5.rst`). Once its timer read the
 extracted SPEF, its slow session took run M's setup from -4.746 to -3.179 ns and the failing endpoints from
 1,173 to 49 by sizing alone, but the detailed router then stopped with DRT-1010 (a non-orthogonal wire) on
-nets whose wires are orthogonal. With the extraction moved into a session of its own (37a0aa3) the router ran
-its first three passes, ending at 21,233, 4,450 and 821 violations (772 before the ECO); whether it converges
-was not known when this was written. The ECO
+nets whose wires are orthogonal. With the extraction moved into a session of its own (37a0aa3) the slow session
+ran through: its route ended at 810 markers (772 before), and the extracted result reads setup -3.326 ns with
+TNS -29.4 ns (from -4.746 and -601.5 ns) and hold +0.049 ns at the slow corner. The fast session, the finish
+stage and sign-off have not been run on that result. The ECO
 sessions and the antenna repair after routing, which reroutes the same way, are therefore off by default, so
 that `make` rebuilds every result without them; the slack, electrical and antenna misses of `signoff/pending`
 stand.
@@ -125,8 +126,8 @@ folder.
   combinational cells of a flat netlist carry no module name, so fencing these modules needs a module
   assignment by connectivity or synthesis that keeps them apart; not done.
 - The timing ECO and the antenna repair after routing are off by default: the ECO's detailed route stopped with
-  DRT-1010 until its extraction moved into a session of its own, and has not been seen to end clean since
-  (`runs/eco_trial_m_0ecd2d5.rst`). Where the ECO's repair did run, every
+  DRT-1010 until its extraction moved into a session of its own, and since then only the slow session has run
+  through, on run M's routed database (`runs/eco_trial_m_0ecd2d5.rst`). Where the ECO's repair did run, every
   rebuffering attempt failed (RSZ-0075), so the detoured nets of the macro columns kept their drivers.
 - The clock-tree stage names its balance and trunk buffers and their nets with one prefix, so nets share names
   with instances. The finish stage renames them, but a SPEF written before that (the flow's report and ECO
