@@ -94,10 +94,15 @@ proc split_clock_span {stage max_span_um} {
 # version timed run M's routed database at +0.33 ns of setup slack against -4.75 ns extracted. With the extraction
 # in this session the detailed route below stopped at once with DRT-1010 (a non-orthogonal wire) on 64 nets;
 # with it in a session of its own it did not.
+# The timing after the change is read the same way, from the written database.
+set extract_script [file join [file dirname [info script]] extract.tcl]
+proc extract_to_spef {database spef} {
+  set ::env(EXTRACT_INPUT) $database
+  set ::env(EXTRACT_SPEF) $spef
+  exec openroad -no_init -no_splash -exit $::extract_script >@ stdout 2>@ stderr
+}
 set spef $reports/eco_${mode}_${corner}_before.spef
-set ::env(EXTRACT_INPUT) $::env(ECO_INPUT)
-set ::env(EXTRACT_SPEF) $spef
-exec openroad -no_init -no_splash -exit [file join [file dirname [info script]] extract.tcl] >@ stdout 2>@ stderr
+extract_to_spef $::env(ECO_INPUT) $spef
 
 # Read the routed database with this corner alone and this mode's constraints
 read_db $::env(ECO_INPUT)
@@ -200,11 +205,10 @@ set_routing_layers -signal $layers -clock $layers
 detailed_route -output_drc $reports/eco_${mode}_${corner}_drc.rpt -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
 lift_macro_supply_rows $supply_rows
 
-# Write the database before extraction, which drops the router's patches, then time the result
+# Write the database, then time it from its own extraction
 write_db $::env(ECO_OUTPUT)
-extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $reports/eco_${mode}_${corner}_after.spef
-write_spef $spef
+extract_to_spef $::env(ECO_OUTPUT) $spef
 read_spef $spef
 file delete $spef
 puts "eco $mode $corner: after"
