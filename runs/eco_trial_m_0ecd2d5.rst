@@ -109,7 +109,9 @@ timed its own result from a fresh extraction::
    eco func slow: before   worst slack max -4.746   worst slack min -0.292   tns max -601.482
    eco func slow: after    worst slack max -3.326   worst slack min  0.049   tns max  -29.412
 
-The session wrote its database and then stopped on its last line with ``invalid command name "corner:"``;
+The after-figures come from an extraction in the same session, for which RCX defined its own corner
+(``MinMax0``) from the same model index 0 as the flow's corner ``X``; since 4defa27 the session reads them from
+the same child extraction as the before-figures. The session wrote its database and then stopped on its last line with ``invalid command name "corner:"``;
 eco.tcl had been edited (comments only) while it ran, which is the likely cause, not confirmed. Only the
 func:slow session was tried; the fast session, the finish stage and sign-off were not run on the result.
 
