@@ -23,7 +23,7 @@ columns, the timing ECO and antenna repair did not run, and func setup misses by
 flow's report (5.5 ns in sign-off's). `signoff/pending` lists every failing check of that run with its figure,
 and `runs/routed_m_8bf6043.rst` says what the run showed. Run M placed run K's stitched netlist with the tie
 cells moved to their pins (commit 8bf6043), routed with the stages of 623c4d2 and finished at 675aaae without
-the ECO and without antenna repair. `make ci` passes from a clean checkout at 14588f6 (`.ci/run` with an empty
+the ECO and without antenna repair. `make ci` passes from a clean checkout at 4defa27 (`.ci/run` with an empty
 HOME).
 
 Run M's `signoff run signoff/yaupon_pkt.toml -j 6 --record` (at 08c7c0a, whose flow equals 675aaae's; 94
