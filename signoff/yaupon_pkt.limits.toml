@@ -85,3 +85,10 @@ max = 257
 [[goal]]
 figure = "bench_config_gap_cycles"
 max = 1
+
+# outline at RTL freeze: 53% starting utilization of the 4,265,410 um2 core
+# gives a die of 4,723,554 um2 (2,550.24 x 1,852.20 um); the bound allows site
+# and row rounding when the die is reshaped to 3:2
+[[goal]]
+figure = "die_area_um2"
+max = 4750000
