@@ -27,7 +27,7 @@ export ABC_DRIVER_CELL ABC_LOAD_FF ABC_SCRIPT ADDER_MAP TIEHI_CELL TIELO_CELL LA
 export SYNTH_DONT_USE WRAPPER_MODULES
 export SCAN_CELL SCAN_GROUPS SCAN_CHAINS_PER_GROUP SCAN_LENGTH_SPREAD_PCT CLOCK_MUX_MODULE STAGGER_MODULE SYNC_MODULES
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER
-export PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN PLACE_DONT_USE CELL_PAD_SITES
+export REGION_MAX_UTILIZATION PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN PLACE_DONT_USE CELL_PAD_SITES
 export PLACE_REPAIR_TIMING PLACE_REPAIR_TNS_PCT PLACE_MAX_UTILIZATION
 export SETUP_DERATE_LATE SETUP_DERATE_EARLY WNS_TARGET_NS MACRO_CLOCK_ADVANCE_NS FUNC_SDC
 
@@ -95,7 +95,7 @@ $(B)/3_scan.odb: $(STAMPS)/scan
 pdn: $(B)/4_pdn.odb
 
 $(STAMPS)/pdn: $(B)/3_scan.odb FORCE
-	$(call stamp,$(B)/3_scan.odb $(wildcard flow/pdn.tcl),"$(PDN_CMD)")
+	$(call stamp,$(B)/3_scan.odb $(wildcard flow/pdn.tcl flow/common.tcl),"$(PDN_CMD)")
 
 $(B)/4_pdn.odb: $(STAMPS)/pdn
 	($(PDN_CMD)) 2>&1 | tee $(LOGS)/4_pdn.log
@@ -104,8 +104,15 @@ $(B)/4_pdn.odb: $(STAMPS)/pdn
 # 5 placement and scan stitching
 global-place: $(B)/5_2_stitch.odb
 
-$(STAMPS)/global_place: $(B)/4_pdn.odb FORCE
-	$(call stamp,$(B)/4_pdn.odb flow/global_place.tcl $(SDC_FILES),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(PLACE_DENSITY) $(GPL_TIMING_DRIVEN) $(GPL_ROUTABILITY_DRIVEN) "$(PLACE_DONT_USE)" $(CELL_PAD_SITES))
+$(STAMPS)/regions: $(B)/4_pdn.odb FORCE
+	$(call stamp,$(B)/4_pdn.odb flow/regions.py,$(REGION_MAX_UTILIZATION))
+
+$(B)/4_1_regions.odb: $(STAMPS)/regions
+	$(OPENROAD_PY) flow/regions.py create $(B)/4_pdn.odb $@ $(B)/4_1_blockages.tsv 2>&1 | tee $(LOGS)/4_1_regions.log
+	@test -s $@ || { echo "regions: $@ was not written"; exit 1; }
+
+$(STAMPS)/global_place: $(B)/4_1_regions.odb FORCE
+	$(call stamp,$(B)/4_1_regions.odb $(B)/4_1_blockages.tsv flow/global_place.tcl $(SDC_FILES),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(PLACE_DENSITY) $(GPL_TIMING_DRIVEN) $(GPL_ROUTABILITY_DRIVEN) "$(PLACE_DONT_USE)" $(CELL_PAD_SITES))
 
 $(B)/5_1_global.odb: $(STAMPS)/global_place
 	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(LOGS)/5_1_global.log

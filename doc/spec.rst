@@ -466,13 +466,17 @@ and about 12,500 um2 (2.1%). Both lie within the hold-buffer budget of 10% of ce
 Floorplan
 ---------
 
-The outline follows from the cell area:
+The outline follows from the cell area. The core holds the cells and macros at 53% utilization, and the die,
+which is the core with margins of 10 um east and west and 60.5 um north and south for the edge bars, is
+3 : 2 with the long edges north and south:
 
-   core area = (cell area + macro area) / 0.53, with width : height = 3 : 2 and the long edges north and south.
+   core width x core height = (cell area + macro area) / 0.53
 
-With 0.6 mm2 of cells and 16 x 96,266.6 um2 = 1.540 mm2 of macros, the core area is 4.04 mm2, which is about
-2,460 x 1,640 um. These figures are derived from the planned cell area, an estimate, until the first synthesis
-run in ``runs/`` replaces it. To redo them, put the synthesized cell area into the formula.
+   (core width + 2 x 10.08) : (core height + 2 x 60.48) = 3 : 2
+
+The margins are whole sites and rows. With the synthesized cell area of 0.722 mm2 and 16 x 96,266.6 um2 =
+1.540 mm2 of macros, the core is 2,613.60 x 1,632.96 um and the die 2,633.76 x 1,753.92 um (4.62 mm2,
+1.502 : 1). To redo them, put the synthesized cell area into the two equations.
 
 ::
 
@@ -480,7 +484,7 @@ run in ``runs/`` replaces it. To redo them, put the synthesized cell area into t
    +------+------------+------------+------------+------------+--------+
    | west | M0> L0 <M1 | M0> L1 <M1 | M0> L2 <M1 | M0> L3 <M1 |  east  |
    | strip|    lane    |    lane    |    lane    |    lane    |  strip |
-   |ingress==== mid channel: ingress bus, readout chain, BIST, control ====|
+   |ingress=== C0 =========== C1 =========== C2 ======= mid channel ===|
    | pins | M2> L0 <M3 | M2> L1 <M3 | M2> L2 <M3 | M2> L3 <M3 | result |
    |      |            |            |            |            | + test |
    +------+------------+------------+------------+------------+--------+
@@ -501,34 +505,70 @@ neighbouring lanes stand back to back about 20 um apart under a placement blocka
      - Holds
    * - West strip
      - 110
-     - Ingress and dispatch stages
+     - Ingress and dispatch stages, configuration, BIST controller, core reset synchronizer
    * - Lane (x4)
-     - 137 + 245 + 137
+     - 137 + 280 + 137
      - Two macro columns and the lane channel
    * - Gap between lanes (x3)
      - 20
      - Placement blockage
    * - East strip
-     - 200
-     - Readout, FIFO, AXI4-Stream register, stagger unit, BIST status
-   * - Width needed
-     - 2,446
-     - 110 + 4 x (137 + 245 + 137) + 3 x 20 + 200
+     - 228
+     - Lane 3's readout chain stage, readout, FIFO, AXI4-Stream register, stagger unit, result reset synchronizer
+   * - Core width
+     - 2,613.6
+     - 110 + 4 x (137 + 280 + 137) + 3 x 20 + 228
    * - Macro rows and mid channel
      - 2 x 703 + 150 = 1,556
      - Mid channel with the ingress bus, readout chain, BIST and configuration broadcasts, clock trunks
-   * - Height margins
-     - about 85 in all
-     - Edge bars of the power grid, north and south
+   * - Edge rows
+     - 2 x 38.6
+     - Rows above and below the macro columns
+   * - Margins north and south
+     - 2 x 60.5
+     - Two edge bars of the power grid on each side, outside the core
 
-Each side strip is open to placement only from 60 um south of its first pin to 60 um north of its last pin, and
-blocked north and south of that, so that its own logic stays beside its pins and no lane's logic spreads into it
-across the lane's outer macro column (the floorplan check ``side strips`` reads this on the final database).
+The lane channel and the east strip share what the macro columns, the west strip and the gaps leave of the
+core width in the ratio 245 : 245 : 245 : 245 : 200.
 
-The columns fit the derived width with about 15 um to spare, so the macros rather than the cells set the
-width. At 3 : 2 the smallest outline is therefore about 2,446 x 1,631 um (3.99 mm2), which reaches 53% with
-0.575 mm2 of cells. If the first synthesis gives less cell area than that, the outline stays at this size and
-starts below 53%.
+Module regions
+~~~~~~~~~~~~~~
+
+Every cell belongs to one module region, and global placement keeps it there. The synthesized netlist is flat,
+so registers carry their instance path but combinational cells do not. The flow gives each unnamed cell the
+module of its nearest named neighbours over nets of up to 16 pins, counting the cells that it drives twice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 40 35
+
+   * - Region
+     - Holds
+     - Area
+   * - Lane L (x4)
+     - The lane's logic
+     - The lane channel, full core height, 5 um off the macros
+   * - Chain hop C0 to C2
+     - The readout chain stage of lanes 0 to 2 and the muxes that feed it
+     - The mid channel from the lane's east macro column to the west macro column of the next lane
+   * - West
+     - ``u_ingress``, ``u_control``, ``u_mbist``, the core reset synchronizer
+     - The open part of the west strip
+   * - East
+     - Lane 3's chain stage, ``u_readout``, ``u_result_fifo``, ``u_scan_stagger``, the result reset
+       synchronizer
+     - The open part of the east strip
+
+Each hop of the readout chain (128 bits, the valid and the poisoned flags) therefore runs from one chain region
+to the next through the mid channel and crosses no macro, and lane 3's chain stage sits in the east strip
+beside the readout it feeds. Each side strip is open to placement from 250 um south of its first pin to 250 um
+north of its last pin and blocked beyond, which leaves about 105,000 um2 in the west and 208,000 um2 in the
+east. The regions are fences during global placement only. Repair buffers, tie cells and clock buffers are
+placed next to the cells they serve, and detailed placement moves no cell far.
+
+The floorplan check reads the regions on the final database: every cell lies within 20 um of its module's
+region, and every net whose cells all belong to one lane has its pins in that lane's channel or in the mid
+channel.
 
 Pins by edge
 ~~~~~~~~~~~~
@@ -563,11 +603,18 @@ The block grid uses Metal1 followpins, TopMetal1 straps running north-south and 
 Over the turned macros the Metal4 supply pins run east-west, so they are joined from the TopMetal1 straps by
 stacked vias. TopMetal2 belongs to the chip.
 
+Every stacked via leaves a Metal5 pad on its pin row, and over a turned macro Metal5 is the only signal layer
+that is not blocked. A row with a pad therefore closes its Metal5 tracks to any net that crosses the macro. Each
+band of pin rows (VDD!, VDDARRAY! and VSS!) is joined to the straps at every third row only, which leaves two
+thirds of the rows, and their Metal5 tracks, free. A macro draws about 6 mA at the functional load, and its own
+Metal4 joins its rows. The router is kept off Metal5 only along the rows that carry vias.
+
 The block's only supply pins are five TopMetal1 landing pads per rail, under the chip's TopMetal2 taps. Three lie
 on the north edge at 1/6, 1/2 and 5/6 of the width and two on the south edge at 1/3 and 2/3. For a width of
-about 2,450 um that is x = 408, 1,225 and 2,042 um north and x = 817 and 1,633 um south. Because the taps are
-points, edge bars about 30 um wide on TopMetal1 along the north and south take each tap's current sideways
-before the straps carry it inward. They may run over the macros, and the other rail's straps pass under them on
+2,633.76 um that is x = 439, 1,317 and 2,195 um north and x = 878 and 1,756 um south. Because the taps are
+points, edge bars 20 um wide on TopMetal1 along the north and south take each tap's current sideways before the
+straps carry it inward. A 20 um pad carries 300 mA in TopMetal1 and 1,000 mA in its 100 TopVia2 cuts, against
+47 mA a tap. They may run over the macros, and the other rail's straps pass under them on
 Metal5.
 
 The limit is 2% at 1.25 times the load. A static drop is linear in current, so this is 1.6% at the load itself,
@@ -592,7 +639,7 @@ and IR runs exist.
    * - Current per tap at 1.25 times the load
      - up to 47 mA (an even share would be 35 mA)
    * - Drop in the edge bars
-     - about 6 mV of 17.3 mV
+     - about 9 mV of 17.3 mV with 20 um bars (6 mV with 30 um bars)
 
 Each tap's pad and vias are sized for 47 mA. The functional load is expected to bind. The functional drop is
 measured by sign-off's IR check on the workload run's peak window (all lanes at full rate with same-pixel

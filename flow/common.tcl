@@ -60,14 +60,10 @@ proc orient_point {orient x y} {
   error "unknown orientation $orient"
 }
 
-# Block the top signal layer along each macro's supply pin rows
-# The stacked vias from a turned macro's Metal4 supply pins to the TopMetal1 straps leave a Metal5 pad on every
-# pin row at every strap. The global router's edge capacity does not count such short pieces, so it sent more
-# nets along those rows than the detailed router could pass. An obstruction over the whole row is counted.
-proc block_macro_supply_rows {stage} {
+# Find each macro's Metal4 supply pin rows in the block's coordinates, as {inst net xMin yMin xMax yMax}
+proc macro_supply_rows {} {
   set block [ord::get_db_block]
-  set layer [[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)]
-  set obstructions {}
+  set rows {}
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set orient [$inst getOrient]
@@ -77,24 +73,88 @@ proc block_macro_supply_rows {stage} {
     lassign [orient_point $orient [$master getWidth] [$master getHeight]] bx by
     set dx [expr {[$placed xMin] - min($ax, $bx)}]
     set dy [expr {[$placed yMin] - min($ay, $by)}]
-    foreach mterm [$master getMTerms] {
-      if {[$mterm getSigType] ni {POWER GROUND}} continue
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] ni {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
       foreach mpin [$mterm getMPins] {
         foreach box [$mpin getGeometry] {
           if {[[$box getTechLayer] getName] ne "Metal4"} continue
           lassign [orient_point $orient [$box xMin] [$box yMin]] x1 y1
           lassign [orient_point $orient [$box xMax] [$box yMax]] x2 y2
-          lappend obstructions [odb::dbObstruction_create $block $layer [expr {min($x1, $x2) + $dx}] \
-            [expr {min($y1, $y2) + $dy}] [expr {max($x1, $x2) + $dx}] [expr {max($y1, $y2) + $dy}]]
+          lappend rows [list $inst [$iterm getNet] [expr {min($x1, $x2) + $dx}] [expr {min($y1, $y2) + $dy}] \
+            [expr {max($x1, $x2) + $dx}] [expr {max($y1, $y2) + $dy}]]
         }
       }
     }
   }
+  return $rows
+}
+
+# Find the supply vias that land on each macro's pin rows, as {net box xMin yMin xMax yMax} lists by macro
+proc macro_row_vias {rows} {
+  set vias [dict create]
+  set boxes {}
+  foreach net [list [[ord::get_db_block] findNet VDD] [[ord::get_db_block] findNet VSS]] {
+    foreach wire [$net getSWires] {
+      foreach box [$wire getWires] {
+        if {[$box isVia]} {
+          lappend boxes [list $net $box [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  foreach row $rows {
+    set inst [lindex $row 0]
+    if {[dict exists $vias $inst]} continue
+    set placed [$inst getBBox]
+    set inside {}
+    foreach via $boxes {
+      lassign $via net box x1 y1 x2 y2
+      if {$x2 > [$placed xMin] && $x1 < [$placed xMax] && $y2 > [$placed yMin] && $y1 < [$placed yMax]} {
+        lappend inside $via
+      }
+    }
+    dict set vias $inst $inside
+  }
+  return $vias
+}
+
+# List the vias of one pin row: those of its net whose centre lies on the row
+proc row_vias {row vias} {
+  lassign $row inst net rx1 ry1 rx2 ry2
+  set found {}
+  foreach via [dict get $vias $inst] {
+    lassign $via via_net box x1 y1 x2 y2
+    set cx [expr {($x1 + $x2) / 2}]
+    set cy [expr {($y1 + $y2) / 2}]
+    if {$via_net eq $net && $cx >= $rx1 && $cx <= $rx2 && $cy >= $ry1 && $cy <= $ry2} {
+      lappend found $box
+    }
+  }
+  return $found
+}
+
+# Block the top signal layer along each macro supply pin row that carries vias
+# The stacked vias from a turned macro's Metal4 supply pins to the TopMetal1 straps leave a Metal5 pad on the
+# row at every strap they join. The global router's edge capacity does not count such short pieces, so it sent
+# more nets along those rows than the detailed router could pass. An obstruction over the whole row is counted.
+# Rows that the grid leaves without vias stay open.
+proc block_macro_supply_rows {stage} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)]
+  set rows [macro_supply_rows]
+  set vias [macro_row_vias $rows]
+  set obstructions {}
+  foreach row $rows {
+    if {![llength [row_vias $row $vias]]} continue
+    lassign $row inst net x1 y1 x2 y2
+    lappend obstructions [odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2]
+  }
   if {![llength $obstructions]} {
-    puts "$stage: ERROR no macro supply pin found on Metal4"
+    puts "$stage: ERROR no macro supply pin row with vias found on Metal4"
     exit 1
   }
-  puts "$stage: [llength $obstructions] macro supply pin rows blocked on $::env(MAX_ROUTING_LAYER)"
+  puts "$stage: [llength $obstructions] of [llength $rows] macro supply pin rows blocked on $::env(MAX_ROUTING_LAYER)"
   return $obstructions
 }
 

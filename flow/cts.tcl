@@ -50,7 +50,7 @@ foreach port {core_clk result_clk} {
     set x [expr {$pin_x + ($root_x - $pin_x) * $stage / $stages}]
     set y [expr {$pin_y + ($root_y - $pin_y) * $stage / $stages}]
     insert_buffer -net [get_nets [$net getName]] -buffer_cell $::env(CTS_ROOT_BUF) -location [list $x $y] \
-      -buffer_name ${port}_trunk -net_name ${port}_trunk
+      -buffer_name ${port}_trunk -net_name ${port}_trunk_net
     set net [$bterm getNet]
     set next $net
     while {$next ne ""} {
@@ -86,7 +86,7 @@ proc delay_input {inst pin cell name} {
   set location [$inst getLocation]
   insert_buffer -buffer_cell $cell -load_pins [get_pins "[$inst getName]/$pin"] \
     -location [list [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}]] \
-    -buffer_name $name -net_name $name
+    -buffer_name $name -net_name ${name}_net
 }
 
 # Sort the core clock muxes into register and macro branches, and the lanes' registers

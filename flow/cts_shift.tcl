@@ -80,7 +80,7 @@ proc delay_shift_input {inst cell} {
   set location [$inst getLocation]
   insert_buffer -buffer_cell $cell -load_pins [get_pins "[$inst getName]/A1"] \
     -location [list [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}]] \
-    -buffer_name shift_balance -net_name shift_balance
+    -buffer_name shift_balance -net_name shift_balance_net
 }
 
 # Measure the latency of clock pins from their group's stagger gate

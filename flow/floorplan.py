@@ -22,7 +22,7 @@ EAST_STRIP_SHARE = 200.0
 LANE_CHANNEL_SHARE = 245.0
 BACK_TO_BACK = 20.0
 MID_CHANNEL = 150.0
-EDGE_BAR_WIDTH = 30.0
+EDGE_BAR_WIDTH = 20.0
 
 # Margins of this floorplan
 BAR_GAP = 5.0
@@ -133,10 +133,14 @@ for inst in macros:
     placement[key] = inst
 print(f"floorplan: {len(placement)} macros assigned to lanes and slots")
 
-# Size the core
+# Size the core so that the die, with its margins for the edge bars, is 3 : 2
+core_lx = math.ceil(SIDE_MARGIN / site_width) * site_width
+core_ly = math.ceil((2 * EDGE_BAR_WIDTH + 4 * BAR_GAP) / row_height) * row_height
 core_area = (cell_area + macro_area) / UTILIZATION
-core_width = round(math.sqrt(core_area * ASPECT) / site_width) * site_width
-core_height = round(core_area / core_width / row_height) * row_height
+offset = 2 * ASPECT * core_ly - 2 * core_lx
+height = (-offset + math.sqrt(offset**2 + 4 * ASPECT * core_area)) / (2 * ASPECT)
+core_height = round(height / row_height) * row_height
+core_width = round(core_area / core_height / site_width) * site_width
 print(f"floorplan: core {core_width:.2f} x {core_height:.2f} um, "
       f"utilization {100 * (cell_area + macro_area) / (core_width * core_height):.2f}%")
 
@@ -156,11 +160,9 @@ print(f"floorplan: west strip {WEST_STRIP:.1f}, lane channel {lane_channel:.1f},
       f"east strip {east_strip:.1f}, mid channel {MID_CHANNEL:.1f}, edge rows {edge_rows:.1f} um")
 
 # Set die and core, with room north and south for two edge bars, their gaps and the jumper vias
-core_lx = math.ceil(SIDE_MARGIN / site_width) * site_width
-core_ly = math.ceil((2 * EDGE_BAR_WIDTH + 4 * BAR_GAP) / row_height) * row_height
 die_width = core_width + 2 * core_lx
 die_height = core_height + 2 * core_ly
-print(f"floorplan: die {die_width:.2f} x {die_height:.2f} um")
+print(f"floorplan: die {die_width:.2f} x {die_height:.2f} um, width : height = {die_width / die_height:.3f}")
 design.evalTclString(
     f"initialize_floorplan -site CoreSite -die_area {{0 0 {die_width:.3f} {die_height:.3f}}} "
     f"-core_area {{{core_lx:.3f} {core_ly:.3f} {core_lx + core_width:.3f} {core_ly + core_height:.3f}}}")

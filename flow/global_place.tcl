@@ -2,8 +2,8 @@
 set_thread_count $::env(NUM_THREADS)
 set build $::env(BUILD_DIR)
 
-# Read the grid database and timing views
-read_db $build/4_pdn.odb
+# Read the fenced grid database and timing views
+read_db $build/4_1_regions.odb
 read_liberty $::env(SLOW_LIB)
 read_liberty $::env(MACRO_SLOW_LIB)
 source $::env(SET_RC_TCL)
@@ -21,11 +21,30 @@ if { $::env(GPL_TIMING_DRIVEN) } {
 }
 global_placement {*}$options
 
+# Drop the fences and put the placement blockages back
+# The fences serve global placement only. Detailed placement keeps every cell that is not in a fence's group
+# out of the fence, and the buffers that repair and the clock tree add join no group.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+set blockages [open $build/4_1_blockages.tsv]
+while { [gets $blockages line] >= 0 } {
+  odb::dbBlockage_create $block {*}$line
+}
+close $blockages
+puts "global_place: fences dropped, [llength [$block getBlockages]] placement blockages restored"
+
 # Join the supply pins of the cells that timing-driven placement added
 global_connect
 
 # Check that every cell centre landed inside the core
-set block [ord::get_db_block]
 set core [$block getCoreArea]
 set unplaced 0
 set outside 0

@@ -70,8 +70,39 @@ suppress_message PDN 110
 
 pdngen
 
+# Join each band of macro supply pin rows to the straps at every third row only
+# Every via stack leaves a Metal5 pad, and a row with pads is closed to Metal5 routing across the macro, where
+# Metal5 is the only free signal layer. A macro draws about 6 mA, which a third of its rows carry with ample
+# margin, and the macro joins its rows inside. The rows left without vias stay open to routing.
+source [file join [file dirname [info script]] common.tcl]
+set row_stride 3
+set rows [macro_supply_rows]
+set vias [macro_row_vias $rows]
+set bands [dict create]
+foreach row $rows {
+  lassign $row inst net x1 y1 x2 y2
+  dict lappend bands [list $inst [$net getName] $x1 $x2] $row
+}
+set kept 0
+set dropped 0
+dict for {band members} $bands {
+  set index 0
+  foreach row [lsort -integer -index 3 $members] {
+    if {$index % $row_stride == 0} {
+      incr kept
+    } else {
+      foreach box [row_vias $row $vias] {
+        odb::dbSBox_destroy $box
+      }
+      incr dropped
+    }
+    incr index
+  }
+}
+puts "pdn: macro supply rows joined at $kept rows, $dropped rows left without vias"
+
 # Edge bars and landing pads
-set bar_width 30.0
+set bar_width 20.0
 set bar_gap 5.0
 set tap_current_ma 47.0
 set margin [expr { min([$die yMax] - [$core yMax], [$core yMin] - [$die yMin]) / double($dbu) }]

@@ -20,7 +20,7 @@ PIN_PITCH = 5.04
 GROUP_GAP = 2
 PIN_SIZE = (1.0, 0.2)
 # Reach of placement in a side strip beyond the strip's first and last pin
-STRIP_MARGIN = 60.0
+STRIP_MARGIN = 250.0
 
 
 def fail(message):

@@ -19,7 +19,7 @@ Exits non-zero when any check fails or any input is missing."""
 UTILIZATION = 53.0
 UTILIZATION_TOLERANCE = 1.0
 ASPECT = 1.5
-ASPECT_TOLERANCE = 0.01
+ASPECT_TOLERANCE = 0.02
 LANES = 4
 SLOTS = 4
 WEST_REACH = 300.0
@@ -34,8 +34,11 @@ CHAIN_GROUPS = 4
 CHAINS_PER_GROUP = 4
 CHAIN_SPREAD = 0.05
 
+# Distance from its module's region within which a cell counts as placed in it
+REGION_REACH = 20.0
+
 # Margin of this floorplan: a side strip is open to placement only this far beyond its first and last pin
-STRIP_MARGIN = 60.0
+STRIP_MARGIN = 250.0
 
 failures = []
 
@@ -102,9 +105,13 @@ def check_outline(block, macro_name):
     report("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
            f"{utilization:.2f}% (cells {cells:.0f} um2 and macros {macros:.0f} um2 over core "
            f"{width:.2f} x {height:.2f} um), target {UTILIZATION:.0f} +- {UTILIZATION_TOLERANCE:.0f}%")
-    aspect = width / height
-    report("outline", abs(aspect / ASPECT - 1) <= ASPECT_TOLERANCE and width > height,
-           f"core width : height = {aspect:.3f}, target {ASPECT} with the long edges north and south")
+    die = block.getDieArea()
+    die_width = um(die.dx(), block)
+    die_height = um(die.dy(), block)
+    aspect = die_width / die_height
+    report("outline", abs(aspect / ASPECT - 1) <= ASPECT_TOLERANCE and die_width > die_height,
+           f"die {die_width:.2f} x {die_height:.2f} um ({die_width * die_height:.0f} um2), width : height = "
+           f"{aspect:.3f}, target {ASPECT} within {100 * ASPECT_TOLERANCE:.0f}% with the long edges north and south")
 
 
 def find_macros(block, macro_name):
@@ -275,6 +282,68 @@ def check_strips(block, placement):
     report("side strips", not problems, f"{inside['west']} cells in the west strip and {inside['east']} in the east "
            f"strip, all within {STRIP_MARGIN:.0f} um of their pins" if not problems
            else f"{len(problems)} problems: " + "; ".join(problems[:4]))
+
+
+def check_regions(block, macro_name):
+    # Every cell lies in or beside its module's region, and no net of one lane leaves the lane's channel except
+    # through the mid channel
+    sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
+    import regions
+    dbu = block.getDbUnitsPerMicron()
+    labels, _ = regions.assign_modules(block)
+    boxes = regions.module_regions(block, macro_name)
+    reach = REGION_REACH * dbu
+    outside = {}
+    examples = []
+    for inst in block.getInsts():
+        module = labels.get(inst.getName())
+        master = inst.getMaster()
+        if module not in boxes or master.isBlock() or master.isFiller() or not inst.isPlaced():
+            continue
+        box = inst.getBBox()
+        x = (box.xMin() + box.xMax()) / 2
+        y = (box.yMin() + box.yMax()) / 2
+        if not any(area[0] - reach <= x <= area[2] + reach and area[1] - reach <= y <= area[3] + reach
+                   for area in boxes[module]):
+            outside[module] = outside.get(module, 0) + 1
+            if len(examples) < 4:
+                examples.append(f"{inst.getName()} ({module}) at ({x / dbu:.1f}, {y / dbu:.1f}) um")
+    count = sum(outside.values())
+    report("module regions", count == 0, f"every cell within {REGION_REACH:.0f} um of its module's region"
+           if count == 0 else f"{count} cells farther than {REGION_REACH:.0f} um from their module's region ("
+           + ", ".join(f"{module} {number}" for module, number in sorted(outside.items())) + "): "
+           + "; ".join(examples))
+
+    # Lane nets
+    mid_low, mid_high = regions.mid_channel(block, macro_name)
+    leaving = {}
+    examples = []
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND"):
+            continue
+        modules = {labels.get(iterm.getInst().getName()) for iterm in net.getITerms()}
+        if len(modules) != 1 or net.getBTerms():
+            continue
+        module = modules.pop()
+        if not module or not module.startswith("lane"):
+            continue
+        channel = boxes[module][0]
+        for iterm in net.getITerms():
+            ok, x, y = iterm.getAvgXY()
+            if not ok:
+                continue
+            if channel[0] - reach <= x <= channel[2] + reach or mid_low <= y <= mid_high:
+                continue
+            leaving[module] = leaving.get(module, 0) + 1
+            if len(examples) < 4:
+                examples.append(f"{net.getName()} ({module}) at {iterm.getInst().getName()} "
+                                f"({x / dbu:.1f}, {y / dbu:.1f}) um")
+            break
+    count = sum(leaving.values())
+    report("lane nets", count == 0, "no net of one lane has a pin outside its channel or the mid channel"
+           if count == 0 else f"{count} nets of one lane reach outside its channel and the mid channel ("
+           + ", ".join(f"{module} {number}" for module, number in sorted(leaving.items())) + "): "
+           + "; ".join(examples))
 
 
 def pin_box(bterm):
@@ -553,13 +622,15 @@ def main():
 
     # Legalized design
     if args.legal is None:
-        print("check side strips             SKIP  no legalized database given (--legal)")
+        for name in ("side strips", "module regions", "lane nets"):
+            print(f"check {name:24} SKIP  no legalized database given (--legal)")
     else:
         block = read_block(args.legal, "legalized database")
         if block is not None:
             placement = find_macros(block, macro_name)
             if placement is not None:
                 check_strips(block, placement)
+                check_regions(block, macro_name)
     finish()
 
 

@@ -1,0 +1,226 @@
+# Module regions of the floorplan
+import collections
+import os
+import re
+import sys
+
+import odb
+
+# Nets above this many pins (clocks, resets, scan enable, broadcasts) carry no module
+MAX_NET_PINS = 16
+
+# Room left between a region and a macro edge, as the macro halo
+MACRO_CLEARANCE = 5.0
+
+WEST_MODULES = ("u_ingress", "u_control", "u_mbist", "u_core_reset_sync", "u_core_reset_clock_mux")
+EAST_MODULES = ("u_readout", "u_result_fifo", "u_scan_stagger", "u_result_reset_sync", "u_result_reset_clock_mux")
+
+
+def module_of_name(name):
+    # Tell a named cell's module from its instance path
+    path = name.replace("\\", "")
+    top = path.split(".")[0]
+    lane = re.fullmatch(r"g_lane\[(\d+)\]", top)
+    if lane:
+        if ".g_chain_slot[" in path or path.endswith("chain_out_valid_reg") or ".chain_out_valid" in path:
+            return f"chain{lane.group(1)}"
+        return f"lane{lane.group(1)}"
+    if top in WEST_MODULES:
+        return "west"
+    if top in EAST_MODULES:
+        return "east"
+    if re.fullmatch(r"scan_(in|out)_?\d*.*", top):
+        return "east"
+    return None
+
+
+def spread(block, labels, max_pins):
+    # Label the unlabelled cells ring by ring outward from the labelled ones
+    neighbours = collections.defaultdict(list)
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND", "CLOCK"):
+            continue
+        iterms = list(net.getITerms())
+        if len(iterms) < 2 or (max_pins and len(iterms) > max_pins):
+            continue
+        names = [iterm.getInst().getName() for iterm in iterms]
+        drivers = {iterm.getInst().getName() for iterm in iterms if iterm.isOutputSignal()}
+        open_names = names if max_pins else [name for name in names if name not in labels]
+        for name in names:
+            for other in open_names:
+                if other != name:
+                    neighbours[name].append((other, 2 if other in drivers else 1))
+    frontier = sorted(labels)
+    while frontier:
+        votes = collections.defaultdict(collections.Counter)
+        for name in frontier:
+            for other, weight in neighbours[name]:
+                if other not in labels:
+                    votes[other][labels[name]] += weight
+        for name, counter in votes.items():
+            labels[name] = max(sorted(counter.items()), key=lambda item: item[1])[0]
+        frontier = sorted(votes)
+
+
+def assign_modules(block):
+    # Give every cell a module: named cells by their path, the rest by their nearest named neighbours
+    # Synthesis flattens the design before mapping, so combinational cells carry no path. A breadth-first
+    # search from the named cells over nets of a few pins gives each one the module that most of its nearest
+    # labelled neighbours belong to, counting the cells it drives twice.
+    labels = {}
+    cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
+    for inst in block.getInsts():
+        module = module_of_name(inst.getName())
+        if module:
+            labels[inst.getName()] = module
+    # Take the last lane's chain stage into the readout, whose strip lies beside it
+    last = max(int(module[4:]) for module in labels.values() if module.startswith("lane"))
+    for name, module in labels.items():
+        if module == f"chain{last}":
+            labels[name] = "east"
+    spread(block, labels, MAX_NET_PINS)
+    spread(block, labels, None)
+    unassigned = [inst.getName() for inst in cells if inst.getName() not in labels]
+    return labels, unassigned
+
+
+def strip_window(block, x_low, x_high):
+    # Find the open part of a side strip between its placement blockages
+    core = block.getCoreArea()
+    low, high = core.yMin(), core.yMax()
+    for blockage in block.getBlockages():
+        box = blockage.getBBox()
+        if box.xMax() <= x_low or box.xMin() >= x_high:
+            continue
+        if box.yMax() <= core.yCenter():
+            low = max(low, box.yMax())
+        elif box.yMin() >= core.yCenter():
+            high = min(high, box.yMin())
+    return low, high
+
+
+def lane_of_macro(name):
+    match = re.search(r"g_lane\\?\[(\d+)\\?\]", name)
+    return int(match.group(1)) if match else None
+
+
+def module_regions(block, macro_name):
+    # Cut the core into each module's boxes from the macro columns and the strip windows
+    dbu = block.getDbUnitsPerMicron()
+    clearance = round(MACRO_CLEARANCE * dbu)
+    core = block.getCoreArea()
+    macros = [inst for inst in block.getInsts() if inst.getMaster().getName() == macro_name]
+    columns = collections.defaultdict(list)
+    for inst in macros:
+        columns[lane_of_macro(inst.getName())].append(inst.getBBox())
+    north_low = min(box.yMin() for boxes in columns.values() for box in boxes if box.yMin() > core.yCenter())
+    south_high = max(box.yMax() for boxes in columns.values() for box in boxes if box.yMax() < core.yCenter())
+    regions = {}
+    lanes = sorted(columns)
+    spans = []
+    for lane in lanes:
+        xs = sorted({(box.xMin(), box.xMax()) for box in columns[lane]})
+        if len(xs) != 2:
+            raise ValueError(f"lane {lane} does not have two macro columns")
+        spans.append(xs)
+    for position, lane in enumerate(lanes):
+        (west_low, west_high), (east_low, east_high) = spans[position]
+        regions[f"lane{lane}"] = [(west_high + clearance, core.yMin(), east_low - clearance, core.yMax())]
+        if position + 1 < len(lanes):
+            hop_end = spans[position + 1][0][1]
+            regions[f"chain{lane}"] = [(east_low, south_high + clearance, hop_end, north_low - clearance)]
+    macro_west = min(span[0][0] for span in spans)
+    macro_east = max(span[1][1] for span in spans)
+    west_low, west_high = strip_window(block, core.xMin(), macro_west)
+    east_low, east_high = strip_window(block, macro_east, core.xMax())
+    regions["west"] = [(core.xMin(), west_low, macro_west - clearance, west_high)]
+    regions["east"] = [(macro_east + clearance, east_low, core.xMax(), east_high)]
+    return regions
+
+
+def mid_channel(block, macro_name):
+    # Return the lower and upper edge of the mid channel between the north and south macros
+    core = block.getCoreArea()
+    macros = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().getName() == macro_name]
+    south_high = max(box.yMax() for box in macros if box.yMax() < core.yCenter())
+    north_low = min(box.yMin() for box in macros if box.yMin() > core.yCenter())
+    return south_high, north_low
+
+
+def box_area(box, dbu):
+    return (box[2] - box[0]) * (box[3] - box[1]) / dbu**2
+
+
+def inside(box, x, y):
+    return box[0] <= x <= box[2] and box[1] <= y <= box[3]
+
+
+def report_modules(block, labels, regions):
+    # Print each module's cell area against its region
+    dbu = block.getDbUnitsPerMicron()
+    area = collections.Counter()
+    count = collections.Counter()
+    for inst in block.getInsts():
+        module = labels.get(inst.getName())
+        if module and not inst.getMaster().isBlock():
+            master = inst.getMaster()
+            area[module] += master.getWidth() * master.getHeight() / dbu**2
+            count[module] += 1
+    for module in sorted(regions):
+        space = sum(box_area(box, dbu) for box in regions[module])
+        print(f"regions: {module:7} {count[module]:6} cells {area[module]:9.0f} um2 in {space:9.0f} um2 "
+              f"({100 * area[module] / space:5.1f}%)")
+    return area
+
+
+def create_regions(block, labels, regions):
+    # Make a fence group for each module
+    made = 0
+    for module, boxes in sorted(regions.items()):
+        region = odb.dbRegion_create(block, f"region_{module}")
+        for box in boxes:
+            odb.dbBox_create(region, *box)
+        group = odb.dbGroup_create(region, f"group_{module}")
+        for inst in block.getInsts():
+            if labels.get(inst.getName()) == module and not inst.getMaster().isBlock():
+                group.addInst(inst)
+                made += 1
+    return made
+
+
+def main():
+    import openroad
+    if len(sys.argv) != 5 or sys.argv[1] != "create":
+        print("usage: openroad -python -exit flow/regions.py create INPUT_ODB OUTPUT_ODB BLOCKAGE_TSV")
+        sys.exit(1)
+    action, input_odb, output_odb, blockage_file = sys.argv[1:]
+    print(f"regions: reading {input_odb}")
+    tech = openroad.Tech()
+    design = openroad.Design(tech)
+    design.readDb(input_odb)
+    block = design.getBlock()
+    labels, unassigned = assign_modules(block)
+    print(f"regions: {len(labels)} cells assigned, {len(unassigned)} without a module")
+    if unassigned:
+        print("regions: left unfenced: " + " ".join(unassigned[:10]))
+    regions = module_regions(block, os.environ["MACRO_NAME"])
+    area = report_modules(block, labels, regions)
+    dbu = block.getDbUnitsPerMicron()
+    for module, boxes in regions.items():
+        space = sum(box_area(box, dbu) for box in boxes)
+        if area[module] > float(os.environ["REGION_MAX_UTILIZATION"]) * space:
+            print(f"regions: ERROR {module} needs {area[module]:.0f} um2 in {space:.0f} um2")
+            sys.exit(1)
+    print(f"regions: {create_regions(block, labels, regions)} cells fenced in {len(regions)} regions")
+    with open(blockage_file, "w") as out:
+        for blockage in list(block.getBlockages()):
+            box = blockage.getBBox()
+            out.write(f"{box.xMin()}\t{box.yMin()}\t{box.xMax()}\t{box.yMax()}\n")
+            odb.dbBlockage_destroy(blockage)
+    print(f"regions: placement blockages moved to {blockage_file} for global placement")
+    design.writeDb(output_odb)
+    print(f"regions: wrote {output_odb}")
+
+
+if __name__ == "__main__":
+    main()
