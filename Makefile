@@ -108,7 +108,8 @@ $(STAMPS)/regions: $(B)/4_pdn.odb FORCE
 	$(call stamp,$(B)/4_pdn.odb flow/regions.py,$(REGION_MAX_UTILIZATION))
 
 $(B)/4_1_regions.odb: $(STAMPS)/regions
-	$(OPENROAD_PY) flow/regions.py create $(B)/4_pdn.odb $@ $(B)/4_1_blockages.tsv 2>&1 | tee $(LOGS)/4_1_regions.log
+	$(OPENROAD_PY) flow/regions.py create $(B)/4_pdn.odb $@ $(B)/4_1_blockages.tsv $(B)/4_1_modules.tsv \
+	  2>&1 | tee $(LOGS)/4_1_regions.log
 	@test -s $@ || { echo "regions: $@ was not written"; exit 1; }
 
 $(STAMPS)/global_place: $(B)/4_1_regions.odb FORCE

@@ -79,11 +79,11 @@ Units and their places
      - West strip
    * - ``pkt_control``
      - Mark and zone sequencing, clearing sweep, sweep and readout address counters
-     - Mid channel, centre
+     - West strip
    * - ``pkt_lane`` (x4)
      - Lane entry, bypass, update loop, write-back, sweep datapath, parity, readout chain stage, and the lane's own
        copy of the configuration registers
-     - Lane channel
+     - Lane channel, with the readout chain stage in the mid channel east of the lane
    * - ``pkt_slot`` (x4 per lane)
      - One slot's window compare, count and center datapath
      - Lane channel
@@ -95,7 +95,7 @@ Units and their places
      - East strip
    * - ``pkt_mbist``
      - March C- controller for all macros on both BIST ports, one compare block per lane
-     - Mid channel and lanes
+     - West strip (controller) and lanes (compare blocks)
    * - ``pkt_scan_stagger``
      - Phase counter, four shift-clock ICGs, retimed scan_en, scan_phase
      - East strip
@@ -154,8 +154,8 @@ one write per cycle.
      - Macros sample the write
      - Macros
 
-A clear writes without reading, and a configuration operation neither reads nor writes. Lane 3 sits about
-1.9 mm from the ingress pins, which is why the lane entry register is a stage of its own.
+A clear writes without reading, and a configuration operation neither reads nor writes. Lane 3's channel sits
+about 2.1 mm from the ingress pins, which is why the lane entry register is a stage of its own.
 
 Same-pixel loop
 ~~~~~~~~~~~~~~~
@@ -325,7 +325,8 @@ Every register belongs to one of four scan groups, and its clock arrives through
 its functional clock while test_mode is low and its group's shift clock while test_mode is high. Candidate slot j
 of every lane is in group j. The lane's control registers and the shared units are spread over the groups so
 that each group holds a quarter of all registers within 2%. Each lane has four group muxes for its registers and a
-fifth for its four macros, all at the lane centre, so every subtree stays inside its lane. The macros take
+fifth for its four macros, all at the lane centre. The subtrees stay inside the lane except for the readout
+chain stage, whose registers sit in the mid channel up to about 400 um east of the group muxes. The macros take
 shift_clk0 in test mode. The shared units have their own group muxes in their strips. Because every group spans
 all four lanes, the shift current of any quarter period is spread over the whole die.
 
@@ -474,9 +475,12 @@ which is the core with margins of 10 um east and west and 60.5 um north and sout
 
    (core width + 2 x 10.08) : (core height + 2 x 60.48) = 3 : 2
 
-The margins are whole sites and rows. With the synthesized cell area of 0.722 mm2 and 16 x 96,266.6 um2 =
-1.540 mm2 of macros, the core is 2,613.60 x 1,632.96 um and the die 2,633.76 x 1,753.92 um (4.62 mm2,
-1.502 : 1). To redo them, put the synthesized cell area into the two equations.
+The margins are whole sites and rows. The cell area is the synthesized netlist's, before scan replacement,
+because the floorplan is made from it. With run K's synthesis (RTL of 1e23f2e, 0.722 mm2 of cells) and
+16 x 96,266.6 um2 = 1.540 mm2 of macros, the core is 2,613.60 x 1,632.96 um and the die 2,633.76 x 1,753.92 um
+(4.62 mm2, 1.502 : 1), within the outline's limit of 4.75 mm2. Scan replacement then raises the cell area to
+0.805 mm2 (55% of the core). To redo them, put the synthesized cell area into the two equations. A synthesized
+cell area above about 0.786 mm2 would break the area limit.
 
 ::
 
@@ -519,11 +523,11 @@ neighbouring lanes stand back to back about 20 um apart under a placement blocka
      - 2,613.6
      - 110 + 4 x (137 + 280 + 137) + 3 x 20 + 228
    * - Macro rows and mid channel
-     - 2 x 703 + 150 = 1,556
+     - 2 x 703 + 151.5 = 1,557
      - Mid channel with the ingress bus, readout chain, BIST and configuration broadcasts, clock trunks
    * - Edge rows
-     - 2 x 38.6
-     - Rows above and below the macro columns
+     - 37.8 and 38.1
+     - Rows below and above the macro columns
    * - Margins north and south
      - 2 x 60.5
      - Two edge bars of the power grid on each side, outside the core
@@ -534,9 +538,11 @@ core width in the ratio 245 : 245 : 245 : 245 : 200.
 Module regions
 ~~~~~~~~~~~~~~
 
-Every cell belongs to one module region, and global placement keeps it there. The synthesized netlist is flat,
-so registers carry their instance path but combinational cells do not. The flow gives each unnamed cell the
-module of its nearest named neighbours over nets of up to 16 pins, counting the cells that it drives twice.
+Every cell of the synthesized netlist belongs to one module region, and global placement keeps it there. The
+netlist is flat, so registers carry their instance path but combinational cells do not. The flow gives each
+unnamed cell the module of its nearest named neighbours over nets of up to 16 pins, counting the cells that it
+drives twice, and records the result. A chain region takes only its registers and the cells that drive them.
+The 16 tie cells of the scan outputs stay unfenced.
 
 .. list-table::
    :header-rows: 1
@@ -548,27 +554,31 @@ module of its nearest named neighbours over nets of up to 16 pins, counting the 
    * - Lane L (x4)
      - The lane's logic
      - The lane channel, full core height, 5 um off the macros
-   * - Chain hop C0 to C2
-     - The readout chain stage of lanes 0 to 2 and the muxes that feed it
-     - The mid channel from the lane's east macro column to the west macro column of the next lane
+   * - Chain hop C0 to C3
+     - The readout chain stage of the lane (125 registers, as synthesis removes the parity bits) and the muxes
+       that feed it
+     - The mid channel from the lane's east macro column to the west macro column of the next lane, and for
+       lane 3 to 60 um into the east strip
    * - West
      - ``u_ingress``, ``u_control``, ``u_mbist``, the core reset synchronizer
      - The open part of the west strip
    * - East
-     - Lane 3's chain stage, ``u_readout``, ``u_result_fifo``, ``u_scan_stagger``, the result reset
-       synchronizer
-     - The open part of the east strip
+     - ``u_readout``, ``u_result_fifo``, ``u_scan_stagger``, the result reset synchronizer
+     - The open part of the east strip beyond lane 3's chain hop
 
-Each hop of the readout chain (128 bits, the valid and the poisoned flags) therefore runs from one chain region
-to the next through the mid channel and crosses no macro, and lane 3's chain stage sits in the east strip
-beside the readout it feeds. Each side strip is open to placement from 250 um south of its first pin to 250 um
-north of its last pin and blocked beyond, which leaves about 105,000 um2 in the west and 208,000 um2 in the
-east. The regions are fences during global placement only. Repair buffers, tie cells and clock buffers are
+Each hop of the readout chain therefore runs from one chain region to the next through the mid channel and
+crosses no macro, and lane 3's chain stage feeds the readout beside it. Each side strip is open to placement
+from 250 um south of its first pin to 250 um north of its last pin and blocked beyond, which leaves
+100,600 um2 for the west region and 149,100 um2 for the east region. The cells of each region take 36 to 45% of
+it at the grid stage (run P). The regions are fences during global placement only. Repair buffers, tie cells and clock buffers are
 placed next to the cells they serve, and detailed placement moves no cell far.
 
-The floorplan check reads the regions on the final database: every cell lies within 20 um of its module's
-region, and every net whose cells all belong to one lane has its pins in that lane's channel or in the mid
-channel.
+The floorplan check reads the recorded regions on the final database: every netlist cell lies within 20 um of
+its module's region, and every net whose netlist cells all belong to one lane has its pins, buffers included, in
+that lane's channel or in the mid channel.
+
+Timing-driven global placement stops with RSZ-2008 and then crashes once any fence exists, so global placement
+runs without it and the placement repair meets timing.
 
 Pins by edge
 ~~~~~~~~~~~~
@@ -606,15 +616,17 @@ stacked vias. TopMetal2 belongs to the chip.
 Every stacked via leaves a Metal5 pad on its pin row, and over a turned macro Metal5 is the only signal layer
 that is not blocked. A row with a pad therefore closes its Metal5 tracks to any net that crosses the macro. Each
 band of pin rows (VDD!, VDDARRAY! and VSS!) is joined to the straps at every third row only, which leaves two
-thirds of the rows, and their Metal5 tracks, free. A macro draws about 6 mA at the functional load, and its own
-Metal4 joins its rows. The router is kept off Metal5 only along the rows that carry vias.
+thirds of the rows, and their Metal5 tracks, free. A macro draws about 6 mA at the functional load. The LEF
+gives every row as a port of its own, but the macro joins the rows of each supply inside, through Metal1 to
+Metal3, as a connectivity trace of its GDS shows. That lateral path of up to 17.7 um inside the macro is in no
+IR model. The router is kept off Metal5 only along the rows that carry vias.
 
 The block's only supply pins are five TopMetal1 landing pads per rail, under the chip's TopMetal2 taps. Three lie
 on the north edge at 1/6, 1/2 and 5/6 of the width and two on the south edge at 1/3 and 2/3. For a width of
 2,633.76 um that is x = 439, 1,317 and 2,195 um north and x = 878 and 1,756 um south. Because the taps are
 points, edge bars 20 um wide on TopMetal1 along the north and south take each tap's current sideways before the
 straps carry it inward. A 20 um pad carries 300 mA in TopMetal1 and 1,000 mA in its 100 TopVia2 cuts, against
-47 mA a tap. They may run over the macros, and the other rail's straps pass under them on
+47 mA a tap. They lie outside the core, and the other rail's straps pass under them on
 Metal5.
 
 The limit is 2% at 1.25 times the load. A static drop is linear in current, so this is 1.6% at the load itself,
@@ -639,7 +651,8 @@ and IR runs exist.
    * - Current per tap at 1.25 times the load
      - up to 47 mA (an even share would be 35 mA)
    * - Drop in the edge bars
-     - about 9 mV of 17.3 mV with 20 um bars (6 mV with 30 um bars)
+     - about 6 mV of 17.3 mV with 20 um bars, scaled from about 3.7 mV in the south VDD bar of run M (30 um
+       bars), whose sign-off IR check measured 4.59 mV worst on VDD
 
 Each tap's pad and vias are sized for 47 mA. The functional load is expected to bind. The functional drop is
 measured by sign-off's IR check on the workload run's peak window (all lanes at full rate with same-pixel
@@ -686,7 +699,7 @@ Budgets
    * - ts_stall
      - Registered beside its pin, 2.375 ns
    * - West strip to lane 3 entry
-     - One full cycle for about 1.9 mm
+     - One full cycle for about 2.1 mm
    * - Macro read to read-data register
      - 5.32 - advance + up to 700 um of wire + bypass mux + setup, about 6.0 ns of 7.275 ns
    * - Same-pixel loop

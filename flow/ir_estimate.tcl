@@ -51,8 +51,8 @@ foreach pin [get_pins -hierarchical * -filter "direction == output"] {
 puts "ir_estimate: $toggling nets toggle at $net_activity a cycle, $held are held constant"
 
 # Set each macro to one read and one write a cycle
-# Add only the difference to the Liberty power of each macro, because the grid analysis adds the
-# instance power given here to the Liberty power, which sees the enables only as probabilities.
+# The power given here replaces the macro's Liberty power in the grid analysis: with every macro set to zero
+# the analysed total fell by the macros' Liberty power (21.2 mW), so each macro gets its whole power.
 set read_pj 21.95
 set write_pj 28.0
 set period_ns 7.5
@@ -74,7 +74,7 @@ if { [llength $liberty_mw] != [llength $macros] } {
   exit 1
 }
 foreach macro $macros power $liberty_mw {
-  set_pdnsim_inst_power -inst [[sta::sta_to_db_inst $macro] getName] -power [expr { max($macro_mw - $power, 0.0) / 1e3 }]
+  set_pdnsim_inst_power -inst [[sta::sta_to_db_inst $macro] getName] -power [expr { $macro_mw / 1e3 }]
 }
 puts [format "ir_estimate: %d macros at %.2f mW each (Liberty at this activity %.2f mW)" \
   [llength $macros] $macro_mw [lindex $liberty_mw 0]]

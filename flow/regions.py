@@ -12,6 +12,9 @@ MAX_NET_PINS = 16
 # Room left between a region and a macro edge, as the macro halo
 MACRO_CLEARANCE = 5.0
 
+# The last lane's chain stage sits in the mid channel over its east macro column and this far into the east strip
+LAST_HOP_REACH = 60.0
+
 WEST_MODULES = ("u_ingress", "u_control", "u_mbist", "u_core_reset_sync", "u_core_reset_clock_mux")
 EAST_MODULES = ("u_readout", "u_result_fifo", "u_scan_stagger", "u_result_reset_sync", "u_result_reset_clock_mux")
 
@@ -73,13 +76,23 @@ def assign_modules(block):
         module = module_of_name(inst.getName())
         if module:
             labels[inst.getName()] = module
-    # Take the last lane's chain stage into the readout, whose strip lies beside it
-    last = max(int(module[4:]) for module in labels.values() if module.startswith("lane"))
-    for name, module in labels.items():
-        if module == f"chain{last}":
-            labels[name] = "east"
     spread(block, labels, MAX_NET_PINS)
     spread(block, labels, None)
+
+    # Keep a chain stage to its registers and the cells that feed them, and give the rest of its cone to the lane
+    # Deep cones of the sweep and read logic reach a chain register as soon as a lane register, and placed in the
+    # chain region they sent the lane's own paths across its east macro column and back.
+    feeders = set()
+    for inst in block.getInsts():
+        if not (labels.get(inst.getName()) or "").startswith("chain") or not module_of_name(inst.getName()):
+            continue
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if iterm.isInputSignal() and net is not None and net.getSigType() not in ("CLOCK", "POWER", "GROUND"):
+                feeders.update(driver.getInst().getName() for driver in net.getITerms() if driver.isOutputSignal())
+    for name, module in labels.items():
+        if module.startswith("chain") and not module_of_name(name) and name not in feeders:
+            labels[name] = "lane" + module[5:]
     unassigned = [inst.getName() for inst in cells if inst.getName() not in labels]
     return labels, unassigned
 
@@ -128,13 +141,16 @@ def module_regions(block, macro_name):
         regions[f"lane{lane}"] = [(west_high + clearance, core.yMin(), east_low - clearance, core.yMax())]
         if position + 1 < len(lanes):
             hop_end = spans[position + 1][0][1]
-            regions[f"chain{lane}"] = [(east_low, south_high + clearance, hop_end, north_low - clearance)]
+        else:
+            hop_end = east_high + round(LAST_HOP_REACH * dbu)
+        regions[f"chain{lane}"] = [(east_low, south_high + clearance, hop_end, north_low - clearance)]
     macro_west = min(span[0][0] for span in spans)
     macro_east = max(span[1][1] for span in spans)
-    west_low, west_high = strip_window(block, core.xMin(), macro_west)
-    east_low, east_high = strip_window(block, macro_east, core.xMax())
-    regions["west"] = [(core.xMin(), west_low, macro_west - clearance, west_high)]
-    regions["east"] = [(macro_east + clearance, east_low, core.xMax(), east_high)]
+    west_bottom, west_top = strip_window(block, core.xMin(), macro_west)
+    east_bottom, east_top = strip_window(block, macro_east, core.xMax())
+    regions["west"] = [(core.xMin(), west_bottom, macro_west - clearance, west_top)]
+    east_start = macro_east + round(LAST_HOP_REACH * dbu) + clearance
+    regions["east"] = [(east_start, east_bottom, core.xMax(), east_top)]
     return regions
 
 
@@ -145,6 +161,16 @@ def mid_channel(block, macro_name):
     south_high = max(box.yMax() for box in macros if box.yMax() < core.yCenter())
     north_low = min(box.yMin() for box in macros if box.yMin() > core.yCenter())
     return south_high, north_low
+
+
+def read_modules(path):
+    # Read the module of every cell as the regions stage recorded it
+    labels = {}
+    with open(path) as table:
+        for line in table:
+            name, module = line.rstrip("\n").split("\t")
+            labels[name] = module
+    return labels
 
 
 def box_area(box, dbu):
@@ -190,10 +216,10 @@ def create_regions(block, labels, regions):
 
 def main():
     import openroad
-    if len(sys.argv) != 5 or sys.argv[1] != "create":
-        print("usage: openroad -python -exit flow/regions.py create INPUT_ODB OUTPUT_ODB BLOCKAGE_TSV")
+    if len(sys.argv) != 6 or sys.argv[1] != "create":
+        print("usage: openroad -python -exit flow/regions.py create INPUT_ODB OUTPUT_ODB BLOCKAGE_TSV MODULE_TSV")
         sys.exit(1)
-    action, input_odb, output_odb, blockage_file = sys.argv[1:]
+    action, input_odb, output_odb, blockage_file, module_file = sys.argv[1:]
     print(f"regions: reading {input_odb}")
     tech = openroad.Tech()
     design = openroad.Design(tech)
@@ -212,6 +238,10 @@ def main():
             print(f"regions: ERROR {module} needs {area[module]:.0f} um2 in {space:.0f} um2")
             sys.exit(1)
     print(f"regions: {create_regions(block, labels, regions)} cells fenced in {len(regions)} regions")
+    with open(module_file, "w") as out:
+        for name in sorted(labels):
+            out.write(f"{name}\t{labels[name]}\n")
+    print(f"regions: module of every cell written to {module_file}")
     with open(blockage_file, "w") as out:
         for blockage in list(block.getBlockages()):
             box = blockage.getBBox()

@@ -11,7 +11,8 @@ USAGE = """openroad -python -exit scripts/check_floorplan.py [options]
   --placed ODB     placed database (default $BUILD_DIR/5_2_stitch.odb)
   --settings FILE  flow settings with MIN_ROUTING_LAYER and MAX_ROUTING_LAYER (default flow/settings.mk)
   --chains FILE    chain table from scan stitching (default $BUILD_DIR/chains.txt)
-  --legal ODB      legalized database for the side-strip check (skipped without it)
+  --modules FILE   module of every cell from the regions stage (default $BUILD_DIR/4_1_modules.tsv)
+  --legal ODB      legalized database for the side-strip, region and lane-net checks (skipped without it)
   environment: BUILD_DIR, MACRO_NAME
 Exits non-zero when any check fails or any input is missing."""
 
@@ -284,13 +285,33 @@ def check_strips(block, placement):
            else f"{len(problems)} problems: " + "; ".join(problems[:4]))
 
 
-def check_regions(block, macro_name):
-    # Every cell lies in or beside its module's region, and no net of one lane leaves the lane's channel except
-    # through the mid channel
+def netlist_driver(net, labels):
+    # Follow a net back through added buffers and inverters to the netlist cell that drives it
+    for _ in range(64):
+        drivers = [iterm.getInst() for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1:
+            return None
+        inst = drivers[0]
+        if inst.getName() in labels:
+            return inst.getName()
+        inputs = [iterm.getNet() for iterm in inst.getITerms() if iterm.isInputSignal() and iterm.getNet()]
+        if len(inputs) != 1:
+            return None
+        net = inputs[0]
+    return None
+
+
+def check_regions(block, macro_name, modules_path):
+    # Every cell of the netlist lies in or beside its module's region, and no net of one lane leaves the lane's
+    # channel except through the mid channel. Buffers that later stages add belong to no module.
     sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
     import regions
     dbu = block.getDbUnitsPerMicron()
-    labels, _ = regions.assign_modules(block)
+    if not os.path.exists(modules_path):
+        report("module regions", False, f"{modules_path} does not exist")
+        report("lane nets", False, f"{modules_path} does not exist")
+        return
+    labels = regions.read_modules(modules_path)
     boxes = regions.module_regions(block, macro_name)
     reach = REGION_REACH * dbu
     outside = {}
@@ -321,8 +342,12 @@ def check_regions(block, macro_name):
     for net in block.getNets():
         if net.getSigType() in ("POWER", "GROUND"):
             continue
-        modules = {labels.get(iterm.getInst().getName()) for iterm in net.getITerms()}
-        if len(modules) != 1 or net.getBTerms():
+        modules = {labels[iterm.getInst().getName()] for iterm in net.getITerms()
+                   if iterm.getInst().getName() in labels}
+        source = netlist_driver(net, labels)
+        if source is not None:
+            modules.add(labels[source])
+        if len(modules) != 1 or net.getBTerms() or source is None:
             continue
         module = modules.pop()
         if not module or not module.startswith("lane"):
@@ -339,6 +364,29 @@ def check_regions(block, macro_name):
                 examples.append(f"{net.getName()} ({module}) at {iterm.getInst().getName()} "
                                 f"({x / dbu:.1f}, {y / dbu:.1f}) um")
             break
+    # Lane-to-lane nets that cannot take the mid channel
+    columns = sorted({(inst.getBBox().xMin(), inst.getBBox().xMax()) for inst in block.getInsts()
+                      if inst.getMaster().getName() == macro_name})
+    crossing = 0
+    crossing_examples = []
+    for net in block.getNets():
+        lanes = {int(re.sub(r"\D", "", labels[iterm.getInst().getName()]))
+                 for iterm in net.getITerms() if iterm.getInst().getName() in labels
+                 and labels[iterm.getInst().getName()].startswith(("lane", "chain"))}
+        if len(lanes) < 2:
+            continue
+        points = [iterm.getAvgXY()[1:] for iterm in net.getITerms() if iterm.getAvgXY()[0]]
+        xs = [x for x, _ in points]
+        if not (all(y > mid_high for _, y in points) or all(y < mid_low for _, y in points)):
+            continue
+        if any(min(xs) < low and high < max(xs) for low, high in columns):
+            crossing += 1
+            if len(crossing_examples) < 4:
+                crossing_examples.append(f"{net.getName()} (lanes {sorted(lanes)})")
+    report("macro crossings", crossing == 0, "no net between lanes crosses a macro column outside the mid channel"
+           if crossing == 0 else f"{crossing} nets between lanes cross a macro column north or south of the mid "
+           "channel: " + "; ".join(crossing_examples))
+
     count = sum(leaving.values())
     report("lane nets", count == 0, "no net of one lane has a pin outside its channel or the mid channel"
            if count == 0 else f"{count} nets of one lane reach outside its channel and the mid channel ("
@@ -595,6 +643,7 @@ def main():
     parser.add_argument("--placed", default=f"{build_dir}/5_2_stitch.odb")
     parser.add_argument("--settings", default="flow/settings.mk")
     parser.add_argument("--chains", default=f"{build_dir}/chains.txt")
+    parser.add_argument("--modules", default=f"{build_dir}/4_1_modules.tsv")
     parser.add_argument("--legal", help="legalized database for the side-strip check, which is skipped without it")
     args = parser.parse_args()
     macro_name = os.environ.get("MACRO_NAME")
@@ -622,7 +671,7 @@ def main():
 
     # Legalized design
     if args.legal is None:
-        for name in ("side strips", "module regions", "lane nets"):
+        for name in ("side strips", "module regions", "macro crossings", "lane nets"):
             print(f"check {name:24} SKIP  no legalized database given (--legal)")
     else:
         block = read_block(args.legal, "legalized database")
@@ -630,7 +679,7 @@ def main():
             placement = find_macros(block, macro_name)
             if placement is not None:
                 check_strips(block, placement)
-                check_regions(block, macro_name)
+                check_regions(block, macro_name, args.modules)
     finish()
 
 
