@@ -4,8 +4,10 @@ Design review
 The plan was reviewed before design work by working concrete cases through it and recomputing its budgets. Each
 row below gives a case that failed, its severity, the fix now in :doc:`spec` and :doc:`interface` (or the reason
 for none), and the test or run that covers it. Rows R1 to R11 come from that review. Rows R12 to R15 come from a
-second reading of the plan, and rows R16 and R17 from the gate-level scan simulation. Later work that changes the architecture is reviewed the same way and adds rows
-here.
+second reading of the plan, and rows R16 and R17 from the gate-level scan simulation. Rows R18 to R27 come from
+a review of the changed floorplan (die 3 : 2, module regions, chain hops in the mid channel, macro supply rows
+joined at every third row), which rebuilt the new outline through global placement and global routing before the
+first full run. Later work that changes the architecture is reviewed the same way and adds rows here.
 
 Bench runs are named by their test (for example ``workload``). The model self-check is ``model/test_model.py``,
 flow and sign-off runs are recorded in ``runs/``, and the project's own checks are scripts under ``scripts/``.
@@ -141,6 +143,78 @@ flow and sign-off runs are recorded in ``runs/``, and the project's own checks a
      - None. The strobes' pin power is part of the shift load.
      - ``scripts/scan_sim.sh`` (no macro or BIST enable rises), ``scripts/shift_ir.py`` (power per quarter from
        the same simulation).
+   * - R18
+     - The module of each unnamed cell changed from run to run (chain 0 held 556 cells in one run and 577 in the
+       next), because the assignment walked Python sets in hash-seed order. The fences were not repeatable, and
+       the check relabelled cells differently from the fences it judged.
+     - High
+     - The assignment walks sorted frontiers and breaks ties by module name, and the regions stage records
+       every cell's module in ``4_1_modules.tsv``, which the floorplan check reads.
+     - Two runs of ``flow/regions.py`` with PYTHONHASHSEED 1 and 2 on run P's grid database give identical
+       records, equal to run P's.
+   * - R19
+     - The region check could not pass on a repaired database: buffers between regions got a module by
+       neighbour vote but lie between regions (947 cells more than 20 um off after repair in the review's run).
+     - High
+     - The check judges only the netlist cells recorded at the regions stage, and a lane net is traced back
+       through added buffers to its netlist driver.
+     - ``check_floorplan.py --legal`` on run P's placement: module regions pass (every netlist cell within
+       20 um), 17 lane nets still leave their channel (listed miss).
+   * - R20
+     - Lane 3's chain stage was fenced into the whole east window, so 67 of its 124 registers sat south of the
+       mid channel and 152 nets joined lane 3 to the east strip across lane 3's east macro column.
+     - Medium
+     - Lane 3's chain stage has a region of its own in the mid channel over its east column and 60 um into the
+       east strip. A chain region takes only its registers and the cells that drive them, so that deeper cones
+       of the sweep logic stay in the lane.
+     - Floorplan check ``macro crossings`` on run P's placement: 61 nets between lanes cross a macro column
+       outside the mid channel (run N's clock-tree database: 218). Listed miss until it reaches zero.
+   * - R21
+     - The west window (400 to 1,359 um) lets ``u_control`` and ``u_mbist`` sit south of the mid channel, and
+       11 of the 81 timestamp input nets have a load more than 150 um from their pin.
+     - Low
+     - None. The west logic needs about 773 um of window height at the placement density.
+     - Ingress input timing at both corners in the runs after the clock tree.
+   * - R22
+     - The specification said that each macro joins its supply pin rows with its own Metal4. Its LEF gives every
+       row as a separate port, and its GDS joins the rows through Metal1 to Metal3.
+     - Low
+     - Text corrected. The lateral path inside the macro (up to 17.7 um) is in no IR model.
+     - Connectivity trace of the macro's GDS in KLayout (each supply one net).
+   * - R23
+     - The IR estimate gave each macro only the difference between its workload power and its Liberty power,
+       but the analysis replaces the Liberty power, so the solver saw 101 mW of the 158 mW reported.
+     - Medium
+     - ``flow/ir_estimate.tcl`` gives each macro its whole power.
+     - IR estimate on run P's placement (``flow/ir_estimate.tcl``): the solver's total of 154 mW equals the
+       stated load (47.7 mW logic, 106.6 mW macros). Worst drop 7.69 mV on VDD (0.71%) and 7.96 mV on VSS
+       (0.74%), before the clock tree.
+   * - R24
+     - The 53% is taken on the synthesized cell area before scan replacement. After it the grid stage starts
+       at 55%, and sizing on the scan area would exceed the outline limit of 4.75 mm2.
+     - Low
+     - The specification states the basis. The die (4.62 mm2) leaves 2.8% of headroom to the limit.
+     - ``check_floorplan.py`` utilization and outline on run P's floorplan.
+   * - R25
+     - Timing-driven global placement stops with RSZ-2008 and then crashes once any fence exists, with all
+       modules fenced, with only the strip and chain modules fenced, and in virtual mode.
+     - Medium
+     - Global placement runs without timing, and placement repair meets timing. Run P's placed setup is
+       -1.167 ns against run N's -0.356 ns with timing-driven placement.
+     - Run P placement (``runs/placed_p_155c70a.rst``).
+   * - R26
+     - The 20 um edge bars carry the tap current with 1.5 times the resistance of 30 um bars.
+     - Low
+     - None needed on the figures: run M's sign-off IR check measured 4.59 mV worst on VDD with 30 um bars,
+       of a 17.3 mV limit, and the bars' share scales to about 6 mV.
+     - Sign-off ``ir`` on the next full run.
+   * - R27
+     - The chain registers of lanes 0 to 2 sit 140 to 430 um east of their group clock muxes and lane 3's in
+       the east strip, which lengthens their clock branches. Lane 3's fast-corner macro advance had 0.043 ns of
+       margin over the 0.35 ns floor in run N.
+     - Medium
+     - None in the floorplan. The clock-tree stage stops if any lane's advance falls under its floor.
+     - ``clock_advance.txt`` of run P's clock tree, fast-corner hold on the chain registers.
 
 The review also checked the following cases, which held: the same-pixel bypass one to four cycles behind an
 update, macro port use in every stage, the skid buffer behind a registered stall, the outline (the macro columns

@@ -137,9 +137,11 @@ foreach entry $register_muxes {
   lassign $entry inst sinks
   set target [expr {max($target, [shift_latency $inst $sinks min])}]
 }
+# The balance below stops up to 0.06 ns short of its target, the delay of its smallest cell, so the target keeps
+# 0.07 ns over the floor: run P's lane 0 came out at 0.340 ns against 0.35 with 0.03 ns kept.
 foreach entry $lane_macros {
   lassign $entry lane inst macro_pins lane_muxes
-  set target [expr {max($target, [shift_latency $inst $macro_pins min] + $floor_fast + 0.03)}]
+  set target [expr {max($target, [shift_latency $inst $macro_pins min] + $floor_fast + 0.07)}]
 }
 set balance_cells 0
 for {set raise 1} {$raise <= 4} {incr raise} {

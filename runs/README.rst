@@ -300,6 +300,24 @@ Run table
      - DRT-1010, then 1,042,638 router violations; 810 markers with the extraction apart (trial 7)
      - 
      - run M's 7_route.odb, eco.tcl of 0ecd2d5, 205cd31 and 37a0aa3
+   * - :doc:`placed_p_155c70a` P, placed
+     - placement with module fences
+     - -1.167 (advance)
+     - -134
+     - -0.402
+     -
+     - 0
+     - 906,752
+     - run K's synthesis, floorplan, fences and placement of 155c70a
+   * - :doc:`placed_p_155c70a` P, clock trees and global route
+     - clock trees and global route
+     - -1.227 (trees); -2.468 (global route)
+     - -330; -1,319
+     - 0.033 (scan_shift, fast)
+     - 0 (0 edges)
+     -
+     -
+     - run P's placement, trees of 155c70a with cts_shift.tcl's floor margin of 0.07 ns
 
 From run G on, the WNS column of a placement gives the figure with the macro advance modelled, while TNS and
 hold are still with ideal clocks. From run E on, the records also give the setup figure with the specified macro
