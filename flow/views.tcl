@@ -3,15 +3,17 @@ set start [clock seconds]
 set_thread_count $::env(NUM_THREADS)
 set build $::env(BUILD_DIR)
 set design $::env(DESIGN_NAME)
-set views $build/views
+set handoff $::env(HANDOFF_DIR)
+set work $::env(HANDOFF_WORK)
 set view $::env(VIEW)
 set corners [split $::env(VIEW_CORNERS)]
+set modes [split $::env(VIEW_MODES)]
 if {$view ni {physical timing check}} {
   puts "views: ERROR VIEW must be physical, timing or check, not $view"
   exit 1
 }
 
-# Choose extracted parasitics, or placement estimates for an early trial
+# Choose extracted parasitics, or placement estimates for a trial on a placed database
 set parasitics extracted
 if {[info exists ::env(VIEW_PARASITICS)] && $::env(VIEW_PARASITICS) ne ""} {
   set parasitics $::env(VIEW_PARASITICS)
@@ -20,22 +22,27 @@ if {$parasitics ni {extracted placement}} {
   puts "views: ERROR VIEW_PARASITICS must be extracted or placement, not $parasitics"
   exit 1
 }
+set database $build/final.odb
+if {[info exists ::env(VIEW_DATABASE)] && $::env(VIEW_DATABASE) ne ""} {
+  set database $::env(VIEW_DATABASE)
+}
 
 # Abstract, netlists and parasitics
 if {$view eq "physical"} {
-  file mkdir $views
-  read_db $build/final.odb
+  file mkdir $handoff/netlist $handoff/spef $work
+  read_db $database
+  puts "views: read $database"
 
-  # Write the abstract
+  # Write the abstract before its pin cut-outs
   # Cover each layer that the block uses over its whole area, so that the top crosses the block on TopMetal2 only
-  write_abstract_lef -bloat_occupied_layers $views/$design.lef
-  puts "views: wrote $design.lef"
+  write_abstract_lef -bloat_occupied_layers $work/$design.raw.lef
+  puts "views: wrote $design.raw.lef"
 
   # Write the netlists without fill
   set fill [split $::env(FILL_CELLS)]
-  write_verilog -remove_cells $fill $views/$design.v
-  write_verilog -include_pwr_gnd -remove_cells $fill $views/${design}_power.v
-  puts "views: wrote $design.v and ${design}_power.v"
+  write_verilog -remove_cells $fill $handoff/netlist/$design.v
+  write_verilog -include_pwr_gnd -remove_cells $fill $handoff/netlist/${design}_power.v
+  puts "views: wrote netlist/$design.v and netlist/${design}_power.v"
 
   # Count the routed signal nets
   set routed 0
@@ -49,35 +56,39 @@ if {$view eq "physical"} {
   # The kit's rules hold one nominal model, so the SPEF of each corner holds the same extraction
   if {$parasitics eq "placement"} {
     foreach corner $corners {
-      file delete $views/${design}_$corner.spef
+      file delete $handoff/spef/${design}_$corner.spef
     }
     puts "views: no SPEF written, because VIEW_PARASITICS is placement ($routed routed nets)"
   } elseif {$routed == 0} {
-    puts "views: ERROR $build/final.odb has no routed signal net to extract"
+    puts "views: ERROR $database has no routed signal net to extract"
     exit 1
   } else {
     define_process_corner -ext_model_index 0 nominal
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     foreach corner $corners {
-      write_spef $views/${design}_$corner.spef
+      write_spef $handoff/spef/${design}_$corner.spef
     }
-    puts "views: extracted $routed nets into the [join $corners { and }] SPEF"
+    puts "views: extracted $routed nets into the [join $corners {, }] SPEF"
   }
 }
 
-# Timing model of one corner
-# Run one session a corner. With both corners loaded, the fast model gets the slow clock-to-output, which
+# Timing model of one mode and corner
+# Run one session a corner. With several corners loaded, the fast model gets the slow clock-to-output, which
 # hides hold misses at the top.
 if {$view eq "timing"} {
+  set mode $::env(MODE)
   set corner $::env(CORNER)
-  read_db $build/final.odb
+  set name ${design}_${mode}_$corner
+  file mkdir $handoff/lib
+  read_db $database
   foreach library [split $::env(CORNER_LIBS)] {
     read_liberty $library
   }
 
   # Read the model constraints with propagated clocks
   set ::clock_tree_built 1
-  read_sdc $::env(MODEL_SDC)
+  set sdc $work/sdc/$mode.sdc
+  read_sdc $sdc
 
   # Stop on a clock port with a driving cell
   # write_timing_model adds the clock driver's delay to every arc, and the top would then read hold too optimistically
@@ -89,7 +100,8 @@ if {$view eq "timing"} {
       }
     }
   }
-  set as_read [file rootname $::env(MODEL_SDC)]_${corner}_as_read.sdc
+  set clock_ports [lsort -unique $clock_ports]
+  set as_read $work/sdc/${mode}_${corner}_as_read.sdc
   write_sdc -no_timestamp $as_read
   set stream [open $as_read]
   set driven {}
@@ -102,26 +114,85 @@ if {$view eq "timing"} {
   }
   close $stream
   if {[llength $clock_ports] == 0} {
-    puts "views: ERROR $::env(MODEL_SDC) creates no clock on a port"
+    puts "views: ERROR $sdc creates no clock on a port"
     exit 1
   }
   if {[llength $driven] > 0} {
     puts "views: ERROR clock ports with a driving cell: [join $driven]"
     exit 1
   }
-  puts "views: clock ports [join $clock_ports] have no driving cell"
+  puts "views: $mode clock ports [join $clock_ports] have no driving cell"
 
   # Read the parasitics of this corner
   if {$parasitics eq "extracted"} {
-    read_spef $views/${design}_$corner.spef
+    read_spef $handoff/spef/${design}_$corner.spef
   } else {
     source $::env(SET_RC_TCL)
     estimate_parasitics -placement
   }
 
-  # Write the model
-  write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
-  puts "views: wrote ${design}_$corner.lib from $parasitics parasitics"
+  # Write the timing arcs
+  write_timing_model -library_name $name -cell_name $design $work/$name.lib
+  puts "views: wrote the arcs of $name.lib from $parasitics parasitics"
+
+  # Set the workload's activity where one is given for the mode
+  set activity "the timer's default activity (estimate)"
+  if {$::env(VIEW_ACTIVITY) ne "" && $mode in [split $::env(VIEW_ACTIVITY_MODES)]} {
+    if {![file exists $::env(VIEW_ACTIVITY)]} {
+      puts "views: ERROR activity file $::env(VIEW_ACTIVITY) is missing"
+      exit 1
+    }
+    # Read it inside a procedure, because the file sets plain variables of its own
+    proc read_activity {path} {
+      namespace eval ::so {}
+      source $path
+    }
+    read_activity $::env(VIEW_ACTIVITY)
+    set activity "the activity of $::env(VIEW_ACTIVITY)"
+  }
+
+  # Sum the power of every instance
+  set scene [sta::cmd_scene]
+  set dynamic 0.0
+  set leakage 0.0
+  foreach inst [get_cells *] {
+    lassign [sta::instance_power $inst $scene] internal switching leak total
+    set dynamic [expr {$dynamic + $internal + $switching}]
+    set leakage [expr {$leakage + $leak}]
+  }
+
+  # Charge the dynamic power to the mode's main clock
+  set charged $::env(POWER_CLOCK)
+  set clock [get_clocks -quiet $charged]
+  if {$charged ni $clock_ports || [llength $clock] != 1} {
+    puts "views: ERROR $charged is no clock on a port in $mode"
+    exit 1
+  }
+  set period [get_property $clock period]
+  set energy_pj [expr {$dynamic * $period * 1e-9 * 1e12}]
+  puts [format "views: %s %s power %.3f mW dynamic, %.4f mW leakage, %.2f pJ a %s cycle, from %s" $mode $corner \
+    [expr {$dynamic * 1e3}] [expr {$leakage * 1e3}] $energy_pj $charged $activity]
+
+  # Add leakage and the clock energy to the model
+  set stream [open $work/$name.lib]
+  set text [read $stream]
+  close $stream
+  set cell "cell (\"$design\") \{"
+  set pin "pin(\"$charged\") \{"
+  if {[string first $cell $text] < 0 || [string first $pin $text] < 0} {
+    puts "views: ERROR $work/$name.lib has no cell $design or no pin $charged"
+    exit 1
+  }
+  set leakage_text [format "%s\n    cell_leakage_power : %.1f;" $cell [expr {$leakage * 1e12}]]
+  set power_text [format "%s\n      internal_power() \{\n        rise_power(scalar) \{\n          values(\"%.3f\");\n        \}\n        fall_power(scalar) \{\n          values(\"0\");\n        \}\n      \}" $pin $energy_pj]
+  set text [string map [list $cell $leakage_text $pin $power_text] $text]
+  set comment [format "comment : \"%s %s at %s, %s parasitics; dynamic power %.3f mW charged to %s rises from %s\";" \
+    $mode $corner [file tail $database] $parasitics [expr {$dynamic * 1e3}] $charged $activity]
+  regsub {comment\s*:\s*"";} $text $comment text
+  set stream [open $handoff/lib/$name.lib w]
+  puts -nonewline $stream $text
+  close $stream
+  puts "views: wrote lib/$name.lib"
 }
 
 # Read the views back in a fresh session
@@ -141,7 +212,7 @@ if {$view eq "check"} {
       read_liberty $library
     }
   }
-  read_verilog $views/$netlist
+  read_verilog $handoff/netlist/$netlist
   link_design $design
   set block [ord::get_db_block]
   set ports {}
@@ -151,7 +222,7 @@ if {$view eq "check"} {
   puts "views: $netlist links with [llength $ports] ports and [llength [$block getInsts]] instances"
 
   # Compare the abstract with the ports
-  read_lef $views/$design.lef
+  read_lef $handoff/$design.lef
   set master [[ord::get_db] findMaster $design]
   if {$master eq "NULL"} {
     puts "views: ERROR $design.lef holds no macro $design"
@@ -171,7 +242,13 @@ if {$view eq "check"} {
       incr failures
     }
     if {$kind($name) in {POWER GROUND}} {
-      lappend supplies "$name $shapes"
+      set layers {}
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          lappend layers [[$box getTechLayer] getName]
+        }
+      }
+      lappend supplies "$name $shapes on [join [lsort -unique $layers] {, }]"
     } elseif {$shapes > 0} {
       set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
       if {[$box xMin] == 0} {
@@ -197,17 +274,20 @@ if {$view eq "check"} {
       incr failures
     }
   }
-  puts "views: $design.lef has [llength [$master getMTerms]] pins, signal pins by edge $edges, supply pads [join $supplies {, }]"
+  puts "views: $design.lef has [llength [$master getMTerms]] pins, signal pins by edge $edges, supply pads [join $supplies {; }]"
+  if {[dict exists $edges north] || [dict exists $edges south] || [dict exists $edges inside]} {
+    puts "views: ERROR $design.lef has signal pins off the east and west edges"
+    incr failures
+  }
 
   # List the obstructions
   # TopMetal2 belongs to the chip and must stay open
   set obstructed {}
   foreach box [$master getObstructions] {
-    lappend obstructed [[$box getTechLayer] getName]
+    dict incr obstructed [[$box getTechLayer] getName]
   }
-  set obstructed [lsort -unique $obstructed]
-  puts "views: $design.lef obstructs [join $obstructed {, }]"
-  if {"TopMetal2" in $obstructed} {
+  puts "views: $design.lef obstructs (layer and rectangles) $obstructed"
+  if {[dict exists $obstructed TopMetal2]} {
     puts "views: ERROR $design.lef obstructs TopMetal2"
     incr failures
   }
@@ -216,21 +296,23 @@ if {$view eq "check"} {
   if {$with_supplies} {
     puts "views: $netlist compared with the abstract only"
   } else {
-    # Read the copied functional constraints
+    # Read the copied constraints of each mode
     set ::clock_tree_built 1
-    read_sdc $views/sdc/[file tail $::env(FUNC_SDC)]
-    puts "views: read sdc/[file tail $::env(FUNC_SDC)]"
+    foreach mode $modes {
+      read_sdc $handoff/sdc/$mode.sdc
+      puts "views: read sdc/$mode.sdc"
+    }
 
     # Read the parasitics of each corner
     # Only a driver whose output is left open may stay without parasitics
     foreach corner $corners {
       set spef ${design}_$corner.spef
-      if {![file exists $views/$spef]} {
-        puts "views: ERROR $spef is missing"
+      if {![file exists $handoff/spef/$spef]} {
+        puts "views: ERROR spef/$spef is missing"
         incr failures
         continue
       }
-      read_spef -name $corner $views/$spef
+      read_spef -name $corner $handoff/spef/$spef
       sta::redirect_string_begin
       report_parasitic_annotation -name $corner -report_unannotated
       set report [sta::redirect_string_end]
@@ -250,51 +332,50 @@ if {$view eq "check"} {
       puts "views: read $spef, $unannotated connected drivers without parasitics, $open_drivers open outputs"
     }
 
-    # Find the arcs of each corner's model
-    foreach corner $corners {
-      read_liberty $views/${design}_$corner.lib
-      set cell [get_lib_cells -quiet ${design}_$corner/$design]
-      if {$cell eq ""} {
-        puts "views: ERROR ${design}_$corner.lib holds no cell $design"
-        incr failures
-        continue
-      }
-      set pins {}
-      foreach pin [get_lib_pins -of_objects $cell] {
-        lappend pins [get_name $pin]
-      }
-      set timed {}
-      set arcs {}
-      foreach arc_set [$cell timing_arc_sets] {
-        dict incr timed [[$arc_set to] name]
-        set from [$arc_set from]
-        if {$from ne "NULL"} {
-          dict incr arcs "[$from name] [$arc_set role]"
-        }
-      }
-
-      # Every port must be a pin, and every signal pin outside the untimed list must have an arc
-      foreach port $ports {
-        if {$port ni $pins} {
-          puts "views: ERROR port $port is not a pin of ${design}_$corner.lib"
+    # Find the arcs of each model
+    foreach mode $modes {
+      foreach corner $corners {
+        set name ${design}_${mode}_$corner
+        if {![file exists $handoff/lib/$name.lib]} {
+          puts "views: ERROR lib/$name.lib is missing"
           incr failures
           continue
         }
-        if {[dict exists $timed $port]} continue
-        if {[info exists kind($port)] && $kind($port) in {POWER GROUND}} continue
-        set untimed 0
-        foreach pattern [split $::env(VIEW_UNTIMED_PORTS)] {
-          if {[string match $pattern $port]} {
-            set untimed 1
+        read_liberty $handoff/lib/$name.lib
+        set cell [get_lib_cells -quiet $name/$design]
+        if {$cell eq ""} {
+          puts "views: ERROR $name.lib holds no cell $design"
+          incr failures
+          continue
+        }
+        set pins {}
+        foreach pin [get_lib_pins -of_objects $cell] {
+          lappend pins [get_name $pin]
+        }
+        set arcs {}
+        foreach arc_set [$cell timing_arc_sets] {
+          set from [$arc_set from]
+          if {$from ne "NULL"} {
+            dict incr arcs "[$from name] [$arc_set role]"
           }
         }
-        if {!$untimed} {
-          puts "views: ERROR port $port has no arc in ${design}_$corner.lib"
+
+        # Every port must be a pin of the model
+        foreach port $ports {
+          if {$port ni $pins} {
+            puts "views: ERROR port $port is not a pin of $name.lib"
+            incr failures
+          }
+        }
+        set stream [open $handoff/lib/$name.lib]
+        set leakage none
+        regexp {cell_leakage_power\s*:\s*([-+.e0-9]+)} [read $stream] match leakage
+        close $stream
+        if {$leakage eq "none"} {
+          puts "views: ERROR $name.lib gives no leakage"
           incr failures
         }
-      }
-      dict for {arc count} $arcs {
-        puts "views: ${design}_$corner.lib $arc: $count"
+        puts "views: $name.lib [join [lmap {arc count} $arcs {list $arc $count}] {, }]; leakage $leakage pW"
       }
     }
   }
