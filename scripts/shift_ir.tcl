@@ -139,6 +139,20 @@ if { $::env(SHIFT_IR_STEP) == "grid" } {
   close $stream
   puts "shift_ir: quarter $quarter, [expr { [llength $powers] / 2 }] instances"
 
+  # List each rail's landing pads
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  set stream [open $work/pads.txt w]
+  foreach net {VDD VSS} {
+    foreach pin [[[ord::get_db_block] findBTerm $net] getBPins] {
+      foreach box [$pin getBoxes] {
+        puts $stream [format "pad %s %s %.3f %.3f %.3f %.3f" $net [[$box getTechLayer] getName] \
+          [expr {[$box xMin] / double($units)}] [expr {[$box yMin] / double($units)}] \
+          [expr {[$box xMax] / double($units)}] [expr {[$box yMax] / double($units)}]]
+      }
+    }
+  }
+  close $stream
+
   # Solve both rails at the load and at each margin
   set results [open $work/grid.txt w]
   foreach scale $::env(SHIFT_IR_SCALES) {
@@ -148,7 +162,7 @@ if { $::env(SHIFT_IR_STEP) == "grid" } {
       set load [expr { $load + $scale * $power }]
     }
     foreach net {VDD VSS} {
-      set rail [ir_solve_rail shift_ir $net $work/$net.x$scale.csv]
+      set rail [ir_solve_rail shift_ir $net $work/$net.x$scale.csv -enable_em -em_outfile $work/$net.x$scale.current.csv]
       if { abs([dict get $rail power] - $load) > 0.01 * $load } {
         puts "shift_ir: ERROR the solver saw [dict get $rail power] W on $net, not $load W"
         exit 1
