@@ -55,7 +55,7 @@ proc port_figures {path} {
 
 if {$role eq "flat"} {
 
-  # Time the extracted netlist with the mode's model constraints
+  # Time the extracted netlist with the constraints that the model was written from
   read_verilog $handoff/netlist/$design.v
   link_design $design
   read_spef $handoff/spef/${design}_$corner.spef
@@ -79,7 +79,7 @@ if {$role eq "flat"} {
   set stream [open $stem.as_read.sdc]
   set kept {}
   set dropped 0
-  foreach line [split [read $stream] "\n"] {
+  foreach line [split [string map {"\\\n" " "} [read $stream]] "\n"] {
     if {$line eq "" || [string match "#*" $line]} continue
     regexp {^(\S+)} $line match command
     regsub {\s*-reference_pin\s+\[get_pins \{[^\}]*\}\]} $line {} line
@@ -96,10 +96,13 @@ if {$role eq "flat"} {
       set line [string replace $line {*}$match "\[get_clocks_kept \{$ours\}\]"]
     }
     set line [string map {get_clocks_kept get_clocks} $line]
+    if {$command eq "set_clock_uncertainty" && [lindex $line end] ni $port_clocks && ![string match {\[*} [lindex $line end]]} {
+      set foreign 1
+    }
     if {[regexp {^create_clock} $line] && ![regexp {get_ports} $line]} {
       set foreign 1
     }
-    if {$foreign || $command in {create_generated_clock set_timing_derate}
+    if {$foreign || $command in {create_generated_clock set_timing_derate current_design}
         || [regexp {get_(pins|cells|nets)} $line]} {
       incr dropped
       continue
@@ -116,6 +119,7 @@ if {$role eq "flat"} {
 
   # Write a wrapper around the model with the block's ports
   read_liberty $handoff/lib/${design}_${mode}_$corner.lib
+  read_liberty -min $handoff/lib/${design}_${mode}_${corner}_early.lib
   set stream [open $handoff/netlist/$design.v]
   set header {}
   set inside 0

@@ -84,14 +84,15 @@ $(HANDOFF)/sdc/func.sdc: $(STAMPS)/views
 	mkdir -p $(HANDOFF)/sdc
 	cp $(CONSTRAINT_FILES) $(HANDOFF)/sdc/
 
-# Copy them again for the timing models, with no driving cell on the clock ports
+# Copy them again for the timing models and their check, without driving cells
+# write_timing_model adds a port's driving cell into its arcs, and the top then adds its own driver again
 $(HANDOFF_WORK)/sdc/func.sdc: $(STAMPS)/views
 	rm -rf $(HANDOFF_WORK)/sdc
 	mkdir -p $(HANDOFF_WORK)/sdc
 	cp $(CONSTRAINT_FILES) $(HANDOFF_WORK)/sdc/
-	sed -i '/^set_driving_cell/s/\[all_inputs\]/[all_inputs -no_clocks]/' $(HANDOFF_WORK)/sdc/*
+	sed -i '/^set_driving_cell/d' $(HANDOFF_WORK)/sdc/*
 
-# Timing model of one mode and corner, each in a session of its own
+# Timing model of one mode and corner with its early copy, each in a session of its own
 $(HANDOFF)/lib/$(DESIGN_NAME)_%.lib: $(HANDOFF)/$(DESIGN_NAME).lef $(HANDOFF_WORK)/sdc/func.sdc
 	VIEW=timing MODE=$(patsubst %_$(lastword $(subst _, ,$*)),%,$*) CORNER=$(lastword $(subst _, ,$*)) \
 	  CORNER_LIBS="$(CORNER_LIBS_$(lastword $(subst _, ,$*)))" \
@@ -120,22 +121,20 @@ $(HANDOFF)/checks/abstract_route.txt: $(HANDOFF)/$(DESIGN_NAME).lef flow/abstrac
 	grep "^abstract_route:" $(LOGS)/10_abstract_route.log > $@
 
 # Time every model in a wrapper against the flat extracted design, mode by mode and corner by corner
-$(HANDOFF)/checks/model_timing.txt: $(VIEW_LIBS) flow/model_ports.tcl flow/model_compare.py
-	@mkdir -p $(HANDOFF)/checks $(HANDOFF_WORK)/model_ports
-	for mode in $(VIEW_MODES); do \
-	  for corner in $(VIEW_CORNERS); do \
-	    libs="$(CORNER_LIBS_slow)"; \
-	    [ $$corner = typ ] && libs="$(CORNER_LIBS_typ)"; \
-	    [ $$corner = fast ] && libs="$(CORNER_LIBS_fast)"; \
-	    for role in flat model; do \
-	      MODE=$$mode CORNER=$$corner ROLE=$$role CORNER_LIBS="$$libs" \
-	        sta -no_splash -exit flow/model_ports.tcl 2>&1 | tee $(LOGS)/10_model_$${mode}_$${corner}_$$role.log; \
-	    done; \
-	  done; \
+MODEL_FIGURES := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_WORK)/model_ports/$(mode)_$(corner).model.txt))
+$(HANDOFF_WORK)/model_ports/%.model.txt: $(HANDOFF)/lib/$(DESIGN_NAME)_%.lib $(HANDOFF_WORK)/sdc/func.sdc flow/model_ports.tcl
+	@mkdir -p $(HANDOFF_WORK)/model_ports
+	for role in flat model; do \
+	  MODE=$(patsubst %_$(lastword $(subst _, ,$*)),%,$*) CORNER=$(lastword $(subst _, ,$*)) ROLE=$$role \
+	    CORNER_LIBS="$(CORNER_LIBS_$(lastword $(subst _, ,$*)))" sta -no_splash -exit flow/model_ports.tcl 2>&1 \
+	    | tee $(LOGS)/10_model_$*_$$role.log; \
 	done
+
+$(HANDOFF)/checks/model_timing.txt: $(MODEL_FIGURES) flow/model_compare.py
+	@mkdir -p $(HANDOFF)/checks
 	$(PYTHON) flow/model_compare.py --folder $(HANDOFF_WORK)/model_ports --modes "$(VIEW_MODES)" \
-	  --corners "$(VIEW_CORNERS)" --tolerance-pct $(MODEL_TOLERANCE_PCT) --floor-ps $(MODEL_FLOOR_PS) --leave-out "$(MODEL_UNCOMPARED_PORTS)" \
-	  --report $@.new 2>&1 | tee $(LOGS)/10_model_compare.log
+	  --corners "$(VIEW_CORNERS)" --tolerance-pct $(MODEL_TOLERANCE_PCT) --floor-ps $(MODEL_FLOOR_PS) \
+	  --leave-out "$(MODEL_UNCOMPARED_PORTS)" --report $@.new 2>&1 | tee $(LOGS)/10_model_compare.log
 	mv $@.new $@
 
 # 11 test and power hand-off

@@ -90,8 +90,8 @@ if {$view eq "timing"} {
   set sdc $work/sdc/$mode.sdc
   read_sdc $sdc
 
-  # Stop on a clock port with a driving cell
-  # write_timing_model adds the clock driver's delay to every arc, and the top would then read hold too optimistically
+  # Stop on a port with a driving cell
+  # write_timing_model adds a port's driving cell into every arc of the port, and the top adds its own driver again
   set clock_ports {}
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
@@ -101,27 +101,20 @@ if {$view eq "timing"} {
     }
   }
   set clock_ports [lsort -unique $clock_ports]
-  set as_read $work/sdc/${mode}_${corner}_as_read.sdc
-  write_sdc -no_timestamp $as_read
-  set stream [open $as_read]
-  set driven {}
-  foreach line [split [read $stream] "\n"] {
-    foreach port $clock_ports {
-      if {[string match "set_driving_cell *" $line] && [string first "\[get_ports {$port}\]" $line] >= 0} {
-        lappend driven $port
-      }
-    }
-  }
-  close $stream
   if {[llength $clock_ports] == 0} {
     puts "views: ERROR $sdc creates no clock on a port"
     exit 1
   }
-  if {[llength $driven] > 0} {
-    puts "views: ERROR clock ports with a driving cell: [join $driven]"
+  set as_read $work/sdc/${mode}_${corner}_as_read.sdc
+  write_sdc -no_timestamp $as_read
+  set stream [open $as_read]
+  set driven [regexp -all -line {^set_driving_cell} [read $stream]]
+  close $stream
+  if {$driven > 0} {
+    puts "views: ERROR $sdc gives $driven ports a driving cell"
     exit 1
   }
-  puts "views: $mode clock ports [join $clock_ports] have no driving cell"
+  puts "views: $mode has no driving cell, clock ports [join $clock_ports]"
 
   # Read the parasitics of this corner
   if {$parasitics eq "extracted"} {
@@ -186,13 +179,63 @@ if {$view eq "timing"} {
   set leakage_text [format "%s\n    cell_leakage_power : %.1f;" $cell [expr {$leakage * 1e12}]]
   set power_text [format "%s\n      internal_power() \{\n        rise_power(scalar) \{\n          values(\"%.3f\");\n        \}\n        fall_power(scalar) \{\n          values(\"0\");\n        \}\n      \}" $pin $energy_pj]
   set text [string map [list $cell $leakage_text $pin $power_text] $text]
-  set comment [format "comment : \"%s %s at %s, %s parasitics; dynamic power %.3f mW charged to %s rises from %s\";" \
+  set comment [format "comment : \"%s mode, %s corner, from %s with %s parasitics, nominal arcs without derates;\
+    dynamic power %.3f mW charged to the rises of %s, from %s\";" \
     $mode $corner [file tail $database] $parasitics [expr {$dynamic * 1e3}] $charged $activity]
   regsub {comment\s*:\s*"";} $text $comment text
   set stream [open $handoff/lib/$name.lib w]
   puts -nonewline $stream $text
   close $stream
   puts "views: wrote lib/$name.lib"
+
+  # Measure the latest and earliest arrival of each output edge without derates
+  # The model writer gives each output one clock-to-output arc, from the latest path. The early model moves each
+  # output's arc by the difference to the earliest path, so that a timer that reads it for min delays sees the
+  # earliest arrival.
+  set_timing_derate -early 1.0
+  set_timing_derate -late 1.0
+  set shifts {}
+  foreach port [get_ports -filter "direction == output" *] {
+    set port_name [get_full_name $port]
+    foreach edge {rise fall} {
+      set arrival {}
+      foreach side {max min} {
+        set ends [find_timing_paths -${edge}_to $port -path_delay $side -group_path_count 1]
+        if {[llength $ends] == 1 && [[lindex $ends 0] is_output_delay]} {
+          dict set arrival $side [sta::time_sta_ui [[lindex $ends 0] data_arrival_time]]
+        }
+      }
+      if {[dict size $arrival] == 2} {
+        dict set shifts $port_name $edge [expr {[dict get $arrival min] - [dict get $arrival max]}]
+      }
+    }
+  }
+
+  # Write the early model
+  set early_text [string map [list "library (${name})" "library (${name}_early)"] $text]
+  set moved 0
+  dict for {port_name edges} $shifts {
+    set pin_start [string first "pin(\"$port_name\") \{" $early_text]
+    if {$pin_start < 0} continue
+    set pin_end [string first "\n    \}\n" $early_text $pin_start]
+    set block [string range $early_text $pin_start $pin_end]
+    dict for {edge shift} $edges {
+      set pattern "(cell_$edge\\(\\w+\\) .\\s*(?:index_1\\(\"\[^\"\]*\"\\);\\s*)?values\\(\")(\[^\"\]*)(\")"
+      while {[regexp -indices $pattern $block match head values tail]} {
+        set numbers [lmap value [split [string range $block {*}$values] ","] {format %.5f [expr {[string trim $value] + $shift}]}]
+        set block [string replace $block {*}$values [join $numbers ","]]
+        set block [string replace $block [lindex $head 0] [lindex $head 0] "C"]
+        incr moved
+      }
+      set block [string map [list "Cell_$edge" "cell_$edge"] $block]
+    }
+    set early_text [string replace $early_text $pin_start $pin_end $block]
+  }
+  regsub {comment\s*:\s*"} $early_text {comment : "early model, output arcs moved to the earliest path; } early_text
+  set stream [open $handoff/lib/${name}_early.lib w]
+  puts -nonewline $stream $early_text
+  close $stream
+  puts "views: wrote lib/${name}_early.lib, $moved output arc tables moved to the earliest path"
 }
 
 # Read the views back in a fresh session
@@ -336,8 +379,8 @@ if {$view eq "check"} {
     foreach mode $modes {
       foreach corner $corners {
         set name ${design}_${mode}_$corner
-        if {![file exists $handoff/lib/$name.lib]} {
-          puts "views: ERROR lib/$name.lib is missing"
+        if {![file exists $handoff/lib/$name.lib] || ![file exists $handoff/lib/${name}_early.lib]} {
+          puts "views: ERROR lib/$name.lib or lib/${name}_early.lib is missing"
           incr failures
           continue
         }
