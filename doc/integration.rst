@@ -1,148 +1,326 @@
 Integration
 ===========
 
-Yaupon-PKT is handed to the chip as one hardened block, ``yaupon_pkt``, with its timestamp port on the west
-edge, its result and test ports on the east edge and its supply pads on the north and south edges. This page
-tells you what you receive, how to connect the supplies, clocks and resets, how to run scan and memory BIST, and
-which timing the block expects at its ports. The behaviour at the ports is specified in :doc:`interface`, and
-the design behind it in :doc:`spec`.
+Yaupon-PKT is handed to the chip as one hardened block, ``yaupon_pkt``, 2,550.24 um wide and 1,852.20 um high.
+Its timestamp port is on the west edge, its result, test and BIST ports are on the east edge, and its supply pads
+are on the north and south edges. This page tells you how to place the block, which timing it expects at its
+ports, how to feed its supplies and clocks, how to run scan and memory BIST, and which views you receive. The
+behaviour at the ports is specified in :doc:`interface`, and the design behind it in :doc:`spec`.
 
-Views
------
+Trial figures
+-------------
 
-``make views`` writes the block's views from ``build/flow/final.odb`` into ``build/flow/views/``, and ``make gds``
-streams the layout to ``build/flow/final.gds``. The views are rebuilt whenever the content of the database, the
-constraints, the PDK views that are read or ``flow/views.tcl`` changes. ``make signoff`` builds all of them from a
-clean checkout.
+The block is not signed off yet. Every measured figure on this page comes from run M, whose final database was
+written by the flow of commit 675aaae (sign-off run at 08c7c0a), and from the views and reports built on that
+database with ``flow/views.mk`` of this page's commit. Run M is a trial database: detailed routing left 772
+router markers, and the timing ECO and antenna repair did not run (see ``runs/routed_m_8bf6043.rst``). Its
+figures show what the views contain and how the checks behave. They are not the block's final figures. Each
+table keeps a column **Final run** that is empty until the signed-off database has been built, and which is then
+refilled from ``make views handoff`` on that database.
+
+Placement
+---------
+
+Place the block unturned (orientation N). The timestamp pins then face west, towards the TDC arbiter beyond the
+hybrid-bond field, and the result and test pins face east. The abstract declares no symmetry, so the unturned
+orientation is the only legal one. A mirrored copy would put the ingress on the east edge, and the ingress budget
+of 2.375 ns inside the block leaves no room for the longer path that would follow.
+
+TopMetal2 over the block is yours. The block uses nothing above TopMetal1, and the abstract leaves TopMetal2 open.
+Keep room on it for the ten supply taps described under Supplies.
+
+Pins
+----
+
+Every signal pin is a 1.0 x 0.2 um rectangle on Metal3 at the block's edge, on the Metal3 track grid (0.42 um
+pitch), 5.04 um apart. The abstract opens a cut-out of 0.6 um around each pin in the Metal3 obstruction, so your
+router reaches each pin from outside on Metal3. Route to the pins on Metal3 along the pin's track. The exact
+coordinates are in ``yaupon_pkt.lef``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 10 40 20 30
 
-   * - File
-     - Contents
-   * - ``final.gds``
-     - Layout with the standard cells' and macros' own layouts merged
-   * - ``yaupon_pkt.lef``
-     - Abstract with the outline, the signal pins on Metal3 at the west and east edges, and the five TopMetal1
-       pads of each rail as the only VDD and VSS pins
-   * - ``yaupon_pkt_slow.lib``
-     - Timing model at sg13g2_stdcell_slow_1p08V_125C with the macros' slow view (1.08 V, 125 C)
-   * - ``yaupon_pkt_fast.lib``
-     - Timing model at sg13g2_stdcell_fast_1p32V_m40C with the macros' fast view, which the PDK characterizes
-       at -55 C
-   * - ``yaupon_pkt.v``
-     - Final netlist without fill cells
-   * - ``yaupon_pkt_power.v``
-     - The same netlist with VDD and VSS connected to every cell
-   * - ``yaupon_pkt_slow.spef``, ``yaupon_pkt_fast.spef``
-     - Parasitics extracted by OpenRCX from the routed database
-   * - ``sdc/``
-     - The constraints of each mode (``func.sdc``, ``mbist.sdc``, ``scan_shift.sdc``, ``scan_capture.sdc``)
-       with the ``functional.tcl`` and ``scan.tcl`` files that they source
-   * - ``scan_chains.tsv``, ``scan_chains.rst``
-     - For every chain its group, shift phase, scan_in and scan_out bit, length and the flops in order from
-       scan_in to scan_out (``make scan-chains``)
+   * - Edge
+     - Pins
+     - y range
+     - Budget outside the block
+   * - West
+     - core_clk, core_rst_n, ts_valid[3:0], ts_pixel[31:0], ts_bin[43:0], ts_ctrl (in), ts_stall (out); 84 pins
+     - 699.2 to 1,158.0 um
+     - ts inputs and ts_stall 4.9 ns of 7.5 ns (core_clk)
+   * - East
+     - result_clk, result_rst_n, m_axis_tready (in), m_axis_tvalid, m_axis_tdata[31:0], m_axis_tlast,
+       m_axis_tuser[1:0] (out)
+     - 724.4 to 1,137.9 um (with the test pins)
+     - 4.5 ns of 10 ns (result_clk)
+   * - East
+     - scan_clk, test_mode, scan_en, scan_in[15:0], bist_mode (in), scan_out[15:0], scan_phase[1:0],
+       bist_done, bist_fail (out); 79 east pins in all
+     - see above
+     - scan_in and scan_out 8 ns of the 20 ns shift period, scan_en and scan_phase 2 ns of 5 ns, bist_done and
+       bist_fail 3 ns of 7.5 ns
 
-The abstract obstructs Metal1 to TopMetal1 over the whole block, so you can cross the block on TopMetal2 only.
-Connect the supplies from TopMetal2 to the pads as described under Supplies.
-
-Each timing model is written in an OpenROAD session that loads its own corner alone, so the fast model carries
-the fast clock-to-output. The models are written from a copy of ``func.sdc`` that gives the clock ports no
-driving cell, because a driving cell there would be added to every arc. They contain the arcs of functional
-mode, which are setup and hold of the timestamp and result inputs, setup of core_rst_n and result_rst_n, and
-clock-to-output of the timestamp, result and BIST outputs. bist_mode, test_mode, scan_en, scan_in, scan_out
-and scan_phase have no arc, so you must time scan and BIST at the chip from the netlist, the SPEF and the
-mode's SDC. Note that the models contain neither the clock uncertainty nor the 5% derates of the block's
-constraints, so your own constraints must apply them to the block.
-
-Every clock port has a min_clock_tree_path and a max_clock_tree_path arc, which give the insertion delay
-inside the block. Your clock tree must balance your registers against that latency, because the port budgets
-count from the mean arrival at the block's registers. VDD and VSS appear in the models as input pins without
-arcs. They are supply pins in the abstract and in the netlist with supplies.
-
-The PDK provides one nominal extraction model, so both SPEF files hold the same nominal parasitics and not a
-maximum or minimum RC corner. The SDC files are copies of the committed constraints. ``functional.tcl`` and
-``scan.tcl`` source ``/opt/signoff/sdc.tcl`` for the reference pins of the port delays, so that file must be
-present wherever you read them.
-
-The last step of ``make views`` reads every view back in a new session and writes
-``build/flow/reports/views_check.txt``. The target fails if a port of either netlist has no pin in the
-abstract, a pin has no shape, TopMetal2 is obstructed, the functional SDC does not read, a connected driver
-has no parasitics in a SPEF, or a signal port outside the list above has no arc in a model.
+Every budget counts from the mean clock arrival at the block's registers. The outside delay is what your logic
+may use, and the rest of the period, less the 0.225 ns setup uncertainty, is the block's. Minimum delays are 0 ns.
+Each port is timed with an ``sg13g2_buf_2`` driver and a 20 fF load. test_mode and bist_mode are static and are
+held by case analysis in each mode, so they carry no budget.
 
 Supplies
 --------
 
 The block has two rails, VDD and VSS, at 1.2 V nominal. Its only supply pins are five TopMetal1 landing pads per
-rail, three on the north edge at 1/6, 1/2 and 5/6 of the block's width and two on the south edge at 1/3 and 2/3.
-Place a TopMetal2 tap of the chip's grid over every pad and connect it by vias to the pad. TopMetal2 belongs to
-the chip, and the block uses nothing above TopMetal1. Each pad and its vias are sized for 47 mA at 1.25 times the
-block's load. That figure is an estimate until the power runs exist.
+rail, each 30 x 30 um, three on the north edge and two on the south edge. Place a TopMetal2 tap of your grid over
+every pad and join it to the pad with TopVia2, as a macro grid of your power grid that holds only the connection
+(``add_pdn_connect`` in OpenROAD). The abstract's TopMetal1 obstruction covers the pads too, and the pads are the
+rail's pin shapes on top of it.
 
-The block holds its own static drop to 2% of the supply per rail at 1.25 times its load, counted from the
-TopMetal1 pads to its cells. Your grid's drop from the package to the TopMetal2 taps adds to that, so you must
-budget your share so that the sum meets the chip's limit. The block's IR reports give its drop in functional mode
-and in shift, with the load of each.
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 24 20 20 20
+
+   * - Rail
+     - Edge
+     - Pad (block coordinates, um)
+     - Run M (trial), at the load
+     - Run M (trial), at 1.25 times
+     - Final run
+   * - VDD
+     - north
+     - 410.04 to 440.04, 1,817.2 to 1,847.2
+     - 31.5 mA
+     - 39.4 mA
+     -
+   * - VDD
+     - north
+     - 1,260.12 to 1,290.12, 1,817.2 to 1,847.2
+     - 25.5 mA
+     - 31.9 mA
+     -
+   * - VDD
+     - north
+     - 2,110.20 to 2,140.20, 1,817.2 to 1,847.2
+     - 27.9 mA
+     - 34.8 mA
+     -
+   * - VDD
+     - south
+     - 835.08 to 865.08, 40.0 to 70.0
+     - 35.0 mA
+     - 43.7 mA
+     -
+   * - VDD
+     - south
+     - 1,685.16 to 1,715.16, 40.0 to 70.0
+     - 35.7 mA
+     - 44.6 mA
+     -
+   * - VSS
+     - north
+     - 410.04 to 440.04, 1,782.2 to 1,812.2
+     - 35.1 mA
+     - 43.9 mA
+     -
+   * - VSS
+     - north
+     - 1,260.12 to 1,290.12, 1,782.2 to 1,812.2
+     - 33.1 mA
+     - 41.4 mA
+     -
+   * - VSS
+     - north
+     - 2,110.20 to 2,140.20, 1,782.2 to 1,812.2
+     - 32.0 mA
+     - 40.0 mA
+     -
+   * - VSS
+     - south
+     - 835.08 to 865.08, 5.0 to 35.0
+     - 28.0 mA
+     - 35.0 mA
+     -
+   * - VSS
+     - south
+     - 1,685.16 to 1,715.16, 5.0 to 35.0
+     - 27.3 mA
+     - 34.1 mA
+     -
+
+The currents are those of the functional peak (168 mW, 155.6 mA per rail at 1.08 V), which is the larger load,
+summed over the grid's resistors that leave each pad in sign-off's IR solve of run M. The currents at 1.25 times
+are scaled, since the static grid is linear. Each pad and its vias were sized for 47 mA.
+
+IR budget
+~~~~~~~~~
+
+The specification allows the block a static drop of 2% of the supply per rail at 1.25 times its load (1.6% at
+the load), counted from its TopMetal1 pads to its cells. Your grid's drop from the package to the TopMetal2 taps
+adds to the block's, because the two are in series. The specification does not split the chip's 2% between the
+levels, so reserve the block's measured drop in your own budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Drop at 1.25 times the load, worst rail
+     - Run M (trial)
+     - Share of the 2%
+     - Final run
+   * - Functional peak (168 mW)
+     - VDD 0.531% (5.74 mV)
+     - 27%
+     -
+   * - Shift, worst quarter with random fill (59.95 mW)
+     - VDD 0.708% (7.65 mV)
+     - 35%
+     -
+
+The functional load is the larger one, but on run M the shift load gives the larger drop, with its worst spot in
+the result FIFO's clock tree at the north-east. The block therefore takes 0.71% of the 2%, which leaves 1.29% for
+your grid up to the taps. Reserve the block's final figure once it has been refilled here. The reports
+``power/ir_func.txt`` and ``power/ir_shift.txt`` give the load, the drop of each rail at the load and at 1.25
+times, the worst spot and the current of each pad.
 
 Clocks
 ------
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 12 18 55
+   :widths: 12 8 12 68
 
    * - Clock
      - Edge
-     - Frequency
+     - Period
      - Source
    * - core_clk
      - West
-     - 133 MHz
+     - 7.5 ns
      - The clock of the TDC arbiter that drives the timestamp port
    * - result_clk
      - East
-     - 100 MHz
+     - 10 ns
      - The clock of the AXI4-Stream sink, asynchronous to core_clk
    * - scan_clk
      - East
-     - 200 MHz
-     - The tester, used only while test_mode is high
+     - 5 ns
+     - The tester, used while test_mode is high. In functional mode it clocks only the stagger unit, which
+       test_mode holds in reset, so you may stop it.
 
-The block divides scan_clk into four 20 ns shift clocks with rising edges 5 ns apart, one for each scan group,
-so that only a quarter of the block shifts at any edge. In functional mode every register runs on core_clk or
-result_clk, and scan_clk is not used.
+The block divides scan_clk into four 20 ns shift clocks, shift_clk0 to shift_clk3, with rising edges 5 ns apart.
+They exist only inside the block. In functional mode every register runs on core_clk or result_clk.
+
+The port budgets count from the mean arrival of each clock at the block's registers, so balance your registers
+against that mean. The table gives sign-off's mean arrival in run M, and the earliest and latest register
+arrivals that the timing models carry as their min_clock_tree_path and max_clock_tree_path arcs (nominal, without
+derates). The macros' clocks are advanced on purpose (:doc:`spec`), so the spread of core_clk is wide.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 22 30 20
+
+   * - Clock, mode
+     - Corner
+     - Mean arrival, run M (trial)
+     - Earliest to latest arrival, run M (trial)
+     - Final run
+   * - core_clk, func
+     - slow
+     - 3.157 ns
+     - 1.628 to 3.719 ns
+     -
+   * - core_clk, func
+     - typ
+     - 1.972 ns
+     - 1.097 to 2.415 ns
+     -
+   * - core_clk, func
+     - fast
+     - 1.307 ns
+     - 0.797 to 1.666 ns
+     -
+   * - result_clk, func
+     - slow
+     - 1.025 ns
+     - 0.859 to 1.054 ns
+     -
+   * - result_clk, func
+     - typ
+     - 0.651 ns
+     - 0.552 to 0.694 ns
+     -
+   * - result_clk, func
+     - fast
+     - 0.443 ns
+     - 0.383 to 0.480 ns
+     -
+   * - shift_clk0 to shift_clk3, scan_shift
+     - slow
+     - 3.378 to 3.509 ns from scan_clk
+     - not in the models
+     -
+   * - shift_clk0 to shift_clk3, scan_shift
+     - fast
+     - 1.426 to 1.488 ns from scan_clk
+     - not in the models
+     -
+
+Sign-off's port skew in run M, the largest distance of a register on a port path from its clock's mean arrival
+at any corner, is 0.359 ns (sign-off allows 2% of the period or 300 ps, and 3% or 500 ps with macros).
 
 Resets
 ------
 
 core_rst_n and result_rst_n are active low. Each asserts asynchronously and releases through a two-stage
-synchronizer in its own domain, and each may be asserted alone. A reset pulse must last at least three cycles of
-both clocks, which is 30 ns, so that the other domain sees it. After core reset is released, ts_stall stays high
-for at most 270 core cycles while the candidates are cleared. While test_mode is high the synchronizers are
-bypassed, and the resets act straight from the pins.
+synchronizer of its own clock, and each may be asserted alone. A reset pulse must last at least three cycles of
+both clocks (30 ns). While test_mode is high the synchronizers are bypassed and the resets act straight from the
+pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset alone
+     - Effect
+   * - core_rst_n
+     - ts_stall rises at once and stays high through the clearing sweep, at most 270 core cycles after the
+       release. Any sweep or readout is aborted and the configuration returns to its reset values. The result
+       port keeps its handshake. Up to three more words of the zone can leave, then an open zone is closed with
+       one word of data zero, tlast and tuser[1], and the FIFO is emptied.
+   * - result_rst_n
+     - m_axis_tvalid falls at once and the FIFO is emptied. The readout discards the rest of the zone it is
+       reading but still clears every pixel, so the next zone is sent whole. m_axis_tvalid stays low until the
+       next zone's first word. The timestamp port is untouched.
+
+The SDC bounds both reset pins to one core cycle with ``set_max_delay -ignore_clock_latency`` and drops their
+hold check. A model cannot carry that exception, because its reset arcs include the clock latency, so time the
+reset pins from the block's SDC.
 
 Test protocol
 -------------
 
-test_mode is static during a test and selects every register's shift clock. Scan runs as follows.
+test_mode is static during a test. With test_mode high every register takes the shift clock of its scan group,
+the macro enables are held low and the reset synchronizers are bypassed.
 
-1. Set test_mode high and keep scan_clk running. scan_phase then counts 0 to 3 and gives the phase of the next
-   scan_clk rising edge.
-2. Raise scan_en. The block retimes it on scan_clk and, after every change of the retimed scan_en, stops all
-   shift clocks for one whole 20 ns frame before it restarts them at phase 0.
+1. Set test_mode high and keep scan_clk running at 200 MHz. scan_phase then counts 0 to 3 and gives the phase of
+   the next scan_clk rising edge.
+2. Raise scan_en. The block retimes it on scan_clk. The edge that takes the change clocks no group, and the
+   shift clocks then stay stopped for one whole 20 ns frame before they restart at phase 0, 25 ns after that edge.
 3. Shift. Group g shifts on the scan_clk rising edge of phase g, once per frame. Chain c = 4g + i is chain i of
-   group g, so drive scan_in[c] and strobe scan_out[c] against group g's edge. The chain description gives each
-   chain's length, about 360 registers.
-4. Lower scan_en. After the guard frame every group captures on one common edge at phase 0.
-5. Raise scan_en again. After the guard frame you unload the result and load the next pattern.
+   group g, so drive scan_in[c] and strobe scan_out[c] against group g's edge. ``test/scan_chains.rst`` lists
+   each chain's group, phase, pins and length, and ``test/scan_chains.tsv`` its flops in order from scan_in.
+4. Lower scan_en after the last shift edge that you need. After the idle frame, every group captures on the next
+   phase 0 edge.
+5. Raise scan_en again. After the idle frame you unload the result and load the next pattern.
 
-scan_out is low in functional mode. The macros are held idle while test_mode is high, so scan reaches no memory.
-Test them with the BIST. Their read data is unknown in test mode, so the flops behind the macro outputs (the read
-words with their parity folds, and the BIST compare flags) capture an unknown value. Treat the macro outputs as
-unknown in pattern generation and mask those flops at unload. The gate-level scan simulation of run K's placed
-database (``runs/placed_timing_1e23f2e.rst``) found 540 such flops. The count depends on the loaded pattern,
-which decides how far the unknown spreads.
+scan_out is low in functional mode. Scan reaches no memory, so test the macros with the BIST. Two capture rules
+follow from the design review (:doc:`design_review`, R16 and R17):
+
+- The macro read data is unknown in test mode, so the flops behind the macro outputs (the read words with their
+  parity folds, and the BIST compare flags) capture an unknown value. Treat the macro outputs as unknown in
+  pattern generation and mask those flops at unload. On run M's final netlist the gate-level scan simulation
+  found 540 such flops with unknown macro outputs. The count depends on the loaded pattern.
+- The macros' BIST write and read strobes are not gated in test mode and toggle with the chain data in shift.
+  No access results, because the BIST and macro enables stay low. Their pin power is part of the shift load.
 
 Memory BIST
 -----------
@@ -154,46 +332,227 @@ Memory BIST
 4. Assert core_rst_n and release it with bist_mode low to start normal operation. The clearing sweep then
    empties every candidate set.
 
-Port timing
------------
+Views
+-----
 
-Every budget counts from the mean clock arrival at the block's registers. The outside delay is what your logic
-may use, and the rest of the period, less the 0.225 ns setup uncertainty, is the block's. Minimum delays are
-0 ns. Each port is timed with an ``sg13g2_buf_2`` driver and a 20 fF load.
+``make views`` writes the views from ``build/flow/final.odb`` into ``build/handoff/`` and checks them, and
+``make handoff`` writes the test and power reports beside them. Both read the database and the GDS that
+``make finish`` and ``make gds`` wrote. Both also read the last ``signoff run`` in ``build/signoff/yaupon_pkt``
+(``SIGNOFF_DIR``): the models take its workload activity and ``make handoff`` its functional IR result, so run
+them again after sign-off. The views are rebuilt when the content of the database, the constraints, the kit
+views that are read, the activity or the view scripts changes. To try them on an older database without
+rebuilding it, name the database as old (``make -o build/flow/final.odb -o build/flow/final.gds views``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 15 20 15 20
+   :widths: 34 46 20
 
-   * - Ports
-     - Clock
-     - Modes
-     - Outside delay
-     - Left inside
-   * - ts_valid, ts_pixel, ts_bin, ts_ctrl (in), ts_stall (out)
-     - core_clk
-     - func, mbist
-     - 4.9 ns
-     - 2.375 ns
-   * - m_axis_* (in and out)
-     - result_clk
-     - func, mbist
-     - 4.5 ns
-     - 5.275 ns
-   * - bist_done, bist_fail (out)
-     - core_clk
-     - func, mbist
-     - 3 ns (40%)
-     - 4.275 ns
-   * - scan_in, scan_out
-     - shift_clk of the chain's group
-     - scan_shift, scan_capture
-     - 8 ns (40%)
-     - 11.775 ns
-   * - scan_phase (out), scan_en (in)
-     - scan_clk
-     - scan_shift, scan_capture
-     - 2 ns (40%)
-     - 2.775 ns
+   * - File in ``build/handoff/``
+     - Contents
+     - Target
+   * - ``yaupon_pkt.gds``
+     - Layout with fill, streamed with the kit's layer map, with the standard cells' and macros' own layouts
+     - ``make views`` (from ``make gds``)
+   * - ``yaupon_pkt.lef``
+     - Abstract: size, the signal pins on the east and west edges, the ten TopMetal1 landing pads as the only
+       supply pins, one obstruction per layer from Metal1 to TopMetal1 with a cut-out around each signal pin
+     - ``make views``
+   * - ``lib/yaupon_pkt_MODE_CORNER.lib``, ``lib/yaupon_pkt_MODE_CORNER_early.lib``
+     - Timing model for each mode (func, mbist, scan_shift, scan_capture) and corner (slow 1.08 V 125 C, typ
+       1.2 V 25 C, fast 1.32 V -40 C): port arcs, pin capacitances, leakage and switching power, with an early
+       copy for min delays
+     - ``make views``
+   * - ``netlist/yaupon_pkt.v``, ``netlist/yaupon_pkt_power.v``
+     - Final netlist without fill, without and with VDD and VSS on every cell
+     - ``make views``
+   * - ``netlist/yaupon_pkt_scan.v``
+     - The scan-stitched netlist that the scan simulation reads (the final netlist, with any net that shares an
+       instance's name renamed)
+     - ``make views``
+   * - ``spef/yaupon_pkt_CORNER.spef``
+     - Parasitics of the routed database for slow, typ and fast
+     - ``make views``
+   * - ``sdc/``
+     - The constraints of each mode as sign-off reads them (``func.sdc``, ``mbist.sdc``, ``scan_shift.sdc``,
+       ``scan_capture.sdc``) with ``functional.tcl`` and ``scan.tcl``
+     - ``make views``
+   * - ``checks/``
+     - The checks of the views (see below)
+     - ``make views``
+   * - ``test/scan_chains.rst``, ``test/scan_chains.tsv``
+     - Chain and stagger-group description, generated from the final database
+     - ``make handoff``
+   * - ``test/scan_sim.txt``, ``test/bist_sim.txt``
+     - Gate-level scan simulation and memory BIST simulation of the final netlist
+     - ``make handoff``
+   * - ``power/ir_func.txt``, ``power/ir_shift.txt``
+     - IR reports of both modes
+     - ``make handoff``
 
-test_mode and bist_mode are static and are held by case analysis in each mode, so they carry no budget.
+Parasitics
+~~~~~~~~~~
+
+The kit has one extraction model, so every SPEF holds the same nominal extraction and not a maximum or minimum
+RC corner. Note that sign-off times the block with its own slow and fast extraction, about 11% from nominal, so
+its slacks differ from what you read with these SPEF files.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written in an OpenROAD session that loads its own corner alone, because with several corners
+loaded the fast model gets the slow clock-to-output. The models are written from a copy of each mode's SDC
+without ``set_driving_cell``, because the model writer adds a port's driving cell into every arc of the port, and
+your own driver would then be counted twice. The arcs therefore start at the block's pins with an ideal input
+transition. Add your driver's delay into the pin capacitance, as your timer does.
+
+Note that the fast corner's standard cells are characterized at -40 C, while the kit's only fast view of the
+macro is characterized at -55 C. The fast models and the block's fast-corner sign-off both use that macro view
+under the -40 C corner name.
+
+Each mode and corner has two models. ``yaupon_pkt_MODE_CORNER.lib`` holds the latest clock-to-output of each
+output, because the model writer gives every output one arc, from its latest path.
+``yaupon_pkt_MODE_CORNER_early.lib`` is the same model with each output's arc tables moved to the earliest path
+of that output edge. Read the first for max delays and the second for min delays (``read_liberty`` and
+``read_liberty -min`` in OpenSTA), or your hold checks at the block's outputs will be optimistic by up to 38 ps
+(run M, slow corner, m_axis_tdata).
+
+The models hold nominal arcs, because the model writer applies no derate, so the block's 5% early and late
+derates are not in them. Apply your own derates to the block. A derate scales the model's delay arcs but not its
+setup and hold arcs, so at its inputs the model is optimistic against the block's own sign-off by about 5% of the
+path and clock latency inside the block (about 0.2 ns at the timestamp inputs of run M at the slow corner). The
+setup and hold arcs are single values, taken at an ideal input transition. With the specification's
+``sg13g2_buf_2`` driver the flat design needs up to 16 ps more setup at the timestamp inputs than the model
+gives (run M, slow corner).
+
+A model carries only the ports that are timed against a clock port. In func and mbist those are the timestamp,
+result and BIST ports against core_clk and result_clk. In scan_shift and scan_capture they are scan_en and
+scan_phase against scan_clk. scan_in, scan_out and the functional ports in the scan modes are timed against the
+shift clocks, which start inside the block, so the models leave them out. Time the scan modes from the netlist,
+the SPEF and the mode's SDC.
+
+Each model holds the block's leakage at its corner and a switching energy on one clock pin (core_clk in func and
+mbist, scan_clk in the scan modes), which gives the block's dynamic power at that clock's rate. In func the
+energy comes from the bench workload's peak-window activity, which sign-off's power check writes to
+``build/signoff/yaupon_pkt/activity/activity.tcl``. ``make views`` reads that file once a sign-off run has
+written it (``VIEW_ACTIVITY``), and builds the models again when it changes. In the other modes, or before a
+sign-off run, the energy comes from the timer's default activity and is an estimate. Each model's comment line
+names its source.
+
+The SDC files are copies of the committed constraints. ``functional.tcl`` and ``scan.tcl`` source
+``/opt/signoff/sdc.tcl`` for the reference pins of the port delays, which the sign-off installation provides.
+Read them with the block as the current design.
+
+Checks of the views
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Report in ``checks/``
+     - What fails it
+     - Seen failing on
+   * - ``views_check.txt``
+     - A port of either netlist without a pin in the abstract, a pin without a shape, a signal pin off the east
+       and west edges, an obstruction on TopMetal2, an SDC that does not read, a connected driver without
+       parasitics, a model without the block's ports or without leakage
+     - Run M's abstract with the pin scan_en taken out: the port has no pin
+   * - ``abstract_route.txt``
+     - A test top with the abstract placed 40.32 um inside it and one top pin for each signal pin, routed by
+       OpenROAD (global and detailed route on Metal2 to Metal5): a pin that no wire reaches, a wire that crosses
+       or comes within the layer's spacing of a Metal3 obstruction, or any routing violation
+     - The abstract before its cut-outs: all 163 wires cross the Metal3 obstruction
+   * - ``model_timing.txt``
+     - Each model (with its early copy for min delays) in a wrapper, timed by OpenSTA against the flat extracted
+       netlist at the same corner, both with the constraints that the model was written from and without
+       derates: a port figure more than 2% (at least 5 ps) from the flat one, or a port timed against a clock
+       port in one and not in the other. The figures are the setup and hold times seen at each input and the
+       latest and earliest arrival at each output. The reset pins are reported but not judged (see Resets)
+     - A model written from the placed database (run M, placement parasitics)
+
+The abstract generator also checks, on the routed database, that no shape of another net lies in a pin's
+cut-out.
+
+The test and power reports of ``make handoff`` are checks as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Report
+     - What fails it
+     - Seen failing on
+   * - ``test/scan_chains.rst``
+     - A chain that breaks, forks, loops, inverts, leaves its group or misses its scan_out gate, a scan flop in no
+       chain, or chain lengths more than 5% apart (``scripts/scan_chains.py``)
+     - The copy of the scan netlist below: chain 4 breaks
+   * - ``test/scan_sim.txt``
+     - Any check of ``scripts/scan_sim.sh``: chain trace, shift through every chain in Icarus and Verilator, shift
+       clock spacing, capture, macro enables
+     - A copy of ``netlist/yaupon_pkt_scan.v`` with one scan flop's SCD tied to 0 (chain 4 breaks, both
+       simulations fail)
+   * - ``test/bist_sim.txt``
+     - The bench's mbist test on the final netlist failing in sign-off's gatesim run
+     - A copy of run M's database with one macro's A_BIST_DIN[5] tied to a tie-low net: bist_fail 1 from every
+       start
+   * - ``power/ir_func.txt``, ``power/ir_shift.txt``
+     - A drop over 1.6% at the load or 2% at 1.25 times, a rail not fed from five pads, pad currents that do not
+       add up to the load over the supply within 5%, a failed IR run, or a missing result
+     - Copies of the IR results with one pad of a rail removed: four pads, 119.90 of 155.56 mA (func VDD) and
+       46.34 of 55.51 mA (shift VSS)
+
+Results of run M (trial)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Check
+     - Run M (trial)
+     - Final run
+   * - ``views_check.txt``
+     - PASS. Both netlists link with the abstract's 163 signal pins (84 west, 79 east) and five TopMetal1
+       pads a rail. The Metal3 obstruction has 185 rectangles and TopMetal2 is open. Every connected driver
+       has parasitics at all three corners, and all 24 models hold the block's ports.
+     -
+   * - ``abstract_route.txt``
+     - PASS. All 163 pins are reached on Metal3 with 0 routing violations, and no wire comes near an
+       obstruction.
+     -
+   * - ``model_timing.txt``
+     - PASS in all 12 modes and corners. In func and mbist 242 figures agree within 0.07% (worst
+       m_axis_tdata[22], fast), and in the scan modes 6 figures within 0.29% (worst scan_phase[0], fast). The
+       306 figures on the shift clocks are not modelled.
+     -
+   * - ``test/scan_sim.txt``
+     - PASS. The 16 chains of 354 to 359 flops shift in Icarus and Verilator, which agree on all 17,121
+       captured bits. With unknown macro outputs 540 flops capture an unknown.
+     -
+   * - ``test/bist_sim.txt``
+     - PASS. final/test=mbist passes from three random starts and from all ones (gatesim 22 of 22 items).
+     -
+   * - ``power/ir_func.txt``
+     - PASS. At 168 mW VDD drops 0.425% (0.531% at 1.25 times) and VSS 0.400% (0.500%), worst in lane 3 near
+       (2,337, 601) um.
+     -
+   * - ``power/ir_shift.txt``
+     - PASS. At 59.95 mW (quarter 1) VDD drops 0.567% (0.708% at 1.25 times) and VSS 0.352% (0.439%). The
+       worst VDD spot is a result FIFO clock buffer at (2,337, 1,538) um.
+     -
+
+Known weaknesses
+----------------
+
+- The block is not signed off. Run M misses func setup by 5.5 ns at the slow corner in sign-off, and has router
+  shorts, DRC and LVS errors and antenna violations (``signoff/pending``). The views and reports here show what
+  the hand-off will contain, not the block that you will receive.
+- The timing models are nominal, their setup and hold arcs miss the block's own derates and do not follow the
+  input transition, and the earliest output arrivals are in separate early models (see Timing models).
+- The scan modes' models leave out scan_in, scan_out and the functional ports, which are timed against the shift
+  clocks inside the block.
+- The SPEF files hold the nominal extraction only.
+- The specification gives the block the whole 2% IR limit at 1.25 times its load. Its actual share must be
+  reserved in the chip's budget (see IR budget).
+- In test mode the flops behind the macro outputs capture unknown values, and the BIST strobes toggle in shift.
+- The SDC files source ``/opt/signoff/sdc.tcl``.
