@@ -148,7 +148,8 @@ rail's pin shapes on top of it.
 
 The currents are those of the functional peak (168 mW, 155.6 mA per rail at 1.08 V), which is the larger load,
 summed over the grid's resistors that leave each pad in sign-off's IR solve of run M. The currents at 1.25 times
-are scaled, since the static grid is linear. Each pad and its vias were sized for 47 mA.
+are scaled, since the static grid is linear. In shift (59.95 mW) the pads carry 7.9 to 16.8 mA each on run M.
+Each pad and its vias were sized for 47 mA.
 
 IR budget
 ~~~~~~~~~

@@ -140,7 +140,7 @@ $(HANDOFF)/checks/model_timing.txt: $(MODEL_FIGURES) flow/model_compare.py
 HANDOFF_REPORTS := $(HANDOFF)/test/scan_chains.rst $(HANDOFF)/test/scan_sim.txt $(HANDOFF)/test/bist_sim.txt \
   $(HANDOFF)/power/ir_func.txt $(HANDOFF)/power/ir_shift.txt
 handoff: $(HANDOFF_REPORTS)
-	@grep -hE "^(scan_chains|scan_sim|bist|ir_func|ir_shift): " $(HANDOFF_REPORTS) $(LOGS)/11_handoff_scan_chains.log
+	@grep -hE "^(scan_chains|scan_sim|bist|ir_func|ir_shift): (PASS|FAIL)" $(HANDOFF_REPORTS) $(LOGS)/11_handoff_scan_chains.log
 
 # Chain and stagger-group description of the final database
 $(HANDOFF)/test/scan_chains.rst: $(B)/final.odb scripts/scan_chains.py

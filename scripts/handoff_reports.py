@@ -52,7 +52,7 @@ def worst_spot(path, rail):
         for row in rows:
             try:
                 voltage = float(row["Voltage"])
-                spot = (row["Instance"], float(row["X location"]), float(row["Y location"]), voltage)
+                spot = (row["Instance"].replace("\\", ""), float(row["X location"]), float(row["Y location"]), voltage)
             except (KeyError, ValueError):
                 raise ReportError(f"{path}: cannot read {row}")
             if worst is None or (voltage < worst[3] if rail == "VDD" else voltage > worst[3]):
