@@ -469,7 +469,8 @@ Checks of the views
        derates: a port figure more than 2% (at least 5 ps) from the flat one, or a port timed against a clock
        port in one and not in the other. The figures are the setup and hold times seen at each input and the
        latest and earliest arrival at each output. The reset pins are reported but not judged (see Resets)
-     - A model written from the placed database (run M, placement parasitics)
+     - A func model at the slow corner written from run M's placed database with placement parasitics: 225
+       of 242 figures off, the worst a setup time of -2.205 ns at ts_pixel[21] against -0.513 ns flat
 
 The abstract generator also checks, on the routed database, that no shape of another net lies in a pin's
 cut-out.
@@ -515,7 +516,7 @@ Results of run M (trial)
    * - ``views_check.txt``
      - PASS. Both netlists link with the abstract's 163 signal pins (84 west, 79 east) and five TopMetal1
        pads a rail. The Metal3 obstruction has 185 rectangles and TopMetal2 is open. Every connected driver
-       has parasitics at all three corners, and all 24 models hold the block's ports.
+       has parasitics at all three corners, and all 12 models hold the block's ports, each with its early copy.
      -
    * - ``abstract_route.txt``
      - PASS. All 163 pins are reached on Metal3 with 0 routing violations, and no wire comes near an
