@@ -54,9 +54,7 @@ REGION_MAX_UTILIZATION := 0.5
 
 # Global placement
 PLACE_DENSITY := 0.62
-# Timing-driven global placement stops with RSZ-2008 and then crashes once the fences are in, in virtual mode
-# too, so timing is left to the placement repair that follows
-GPL_TIMING_DRIVEN := 0
+GPL_TIMING_DRIVEN := 1
 GPL_ROUTABILITY_DRIVEN := 1
 PLACE_DONT_USE := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp \
   sg13g2_ebufn_2 sg13g2_ebufn_4 sg13g2_ebufn_8 sg13g2_einvn_2 sg13g2_einvn_4 sg13g2_einvn_8
