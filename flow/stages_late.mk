@@ -200,10 +200,12 @@ own-checks:
 
 # 12 sign-off of the whole block from a clean checkout
 # Both halves run even when the first fails, so that one run lists every miss
+# The views and hand-off reports follow the sign-off run, whose workload activity and IR check they read
 signoff:
 	@mkdir -p $(LOGS)
-	$(MAKE) --no-print-directory gds views
+	$(MAKE) --no-print-directory gds
 	status=0; \
 	signoff run signoff/$(DESIGN_NAME).toml -j $(NUM_THREADS) --record 2>&1 | tee $(LOGS)/12_signoff.log || status=1; \
+	$(MAKE) --no-print-directory views handoff || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status

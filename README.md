@@ -17,43 +17,34 @@ edge and the result and test pins on the east edge, with the TopMetal1 grid over
 
 ## Status
 
-The block is **not signed off**. Run M is the first pass from placement to a GDS and a complete `signoff run`
-of every check in every mode, and it is dirty: detailed routing ended with 772 router markers over the macro
-columns, the timing ECO and antenna repair did not run, and func setup misses by 4.7 ns after routing in the
-flow's report (5.5 ns in sign-off's). `signoff/pending` lists every failing check of that run with its figure,
-and `runs/routed_m_8bf6043.rst` says what the run showed. Run M placed run K's stitched netlist with the tie
-cells moved to their pins (commit 8bf6043), routed with the stages of 623c4d2 and finished at 675aaae without
-the ECO and without antenna repair. `make ci` passes from a clean checkout at 4defa27 (`.ci/run` with an empty
-HOME).
+The block is **not signed off**. The latest complete pass to a GDS and a full `signoff run` is still run M
+(SIGNOFF FAIL, 21 checks passed; routing, antenna, DRC 46 markers, LVS 52 shorts, slack, clocks and electrical
+open, figures in `signoff/pending` and `runs/signoff.csv`). Its layout is dirty because its floorplan let the
+strips' logic and the lanes' logic spread across the macro columns, where only Metal5 is free.
 
-Run M's `signoff run signoff/yaupon_pkt.toml -j 6 --record` (at 08c7c0a, whose flow equals 675aaae's; 94
-minutes, most of it DRC) ended in **SIGNOFF FAIL**: 21 checks passed (design, size, bench, coverage, mutants,
-structure, equiv, gatesim, rtl, crossings, placement, macros, grid, parasitics, corners, power, ir,
-constrained, exceptions, sdc, goals); routing, antenna, DRC (46 markers), LVS (52 shorts), slack, clocks and
-electrical are open with the figures in `signoff/pending`; record failed only on a stale pending row, since
-removed (0ada11b). Its figures are in `runs/signoff.csv`. The lock item printed N/A, because that checkout had no lock to
-compare with.
+The floorplan has since been changed, and the changed plan was reviewed by cases before its first run (rows
+R18 to R27 of `doc/design_review.rst`):
 
-Run N (`runs/routed_n_ff60c3b.rst`) placed again with each side strip open only along its pins (dee1d42), after
-run M's placement had spread 653 cells of lane 3 into the east strip, across the lane's east macro column.
-Global routing left 29 overflow on 18 edges (run M: 51 on 33), and detailed routing ended at 73 markers after 25
-passes and 4 hours 11 minutes (run M: 772 after 11), all Metal5 shorts over the back-to-back columns of lanes 2
-and 3. Its routed database, extracted, misses func setup by 1.943 ns at the slow corner (805 endpoints; run M's
-final: 4.746 ns) and holds func hold at both corners; scan_shift and scan_capture miss setup by 0.214 ns and
-hold by up to 0.200 ns. Run N has no finish, GDS or sign-off run. It also showed that global placement puts the
-ingress, control, readout, result FIFO and stagger logic along the north edge rows, up to 1.2 mm from their
-pins, in runs M and N alike; fencing them where the floorplan puts them is the next step.
+- The die, not the core, is 3:2: 2,633.76 x 1,753.92 um (1.502:1, 4.62 mm2 against the 4.75 mm2 limit), with
+  20 um edge bars and 53.00% starting utilization of the core.
+- Every netlist cell has a module (`flow/regions.py`, registers by path, the rest by their nearest named
+  neighbours), and global placement fences each lane into its channel, each lane's readout chain stage into
+  the mid channel east of the lane, and the strips' logic into the open part of its strip.
+- Each band of macro supply pin rows joins the straps at every third row, so two thirds of the rows leave their
+  Metal5 tracks free, and the router is kept off Metal5 only along rows with vias.
+- `scripts/check_floorplan.py` checks the die's aspect and, on a legalized database, module regions, nets
+  between lanes that cross a macro column outside the mid channel, and lane nets that leave their channel.
 
-The timing ECO does not yet work on a routed database (`runs/eco_trial_m_0ecd2d5.rst`). Once its timer read the
-extracted SPEF, its slow session took run M's setup from -4.746 to -3.179 ns and the failing endpoints from
-1,173 to 49 by sizing alone, but the detailed router then stopped with DRT-1010 (a non-orthogonal wire) on
-nets whose wires are orthogonal. With the extraction moved into a session of its own (37a0aa3) the slow session
-ran through: its route ended at 810 markers (772 before), and the extracted result reads setup -3.326 ns with
-TNS -29.4 ns (from -4.746 and -601.5 ns) and hold +0.049 ns at the slow corner. The fast session, the finish
-stage and sign-off have not been run on that result. The ECO
-sessions and the antenna repair after routing, which reroutes the same way, are therefore off by default, so
-that `make` rebuilds every result without them; the slack, electrical and antenna misses of `signoff/pending`
-stand.
+Run P (`runs/placed_p_155c70a.rst`) took the new floorplan through global routing with **no overflow** (run N:
+29 on 18 edges, run M: 51 on 33) and 10% more Metal5 resource. Its global placement ran without timing, because
+timing-driven placement crashed with fences in (RSZ-2008), so it placed at -1.167 ns and reached global route at
+-2.468 ns. Its detailed route was started anyway to see how fast the new floorplan routes; see the record for
+how far it got. Holding the nets between modules from the resizer during global placement (e13c37c) lets
+timing-driven placement run with the fences; run Q repeats the flow with it.
+
+The hand-off views and reports (`make views`, `make handoff`, `doc/integration.rst`) are written and were tried
+on run M's final database, where every check passes and each was seen failing once on a broken input. Their
+figures come from run M and are marked as trial figures until a clean final database exists.
 
 | Target (specification) | Measured | Run, commit | State |
 |---|---|---|---|
@@ -64,7 +55,7 @@ stand.
 | Coverage 90% of lines and branches | 100% lines (862 of 862), 99.7% branches (325 of 326) | signoff coverage, sign-off run of run M | met |
 | No unknown control output after reset (four-state) | none | `scripts/reset_xcheck.sh`, `make ci` at 4000112 | met |
 | About 31,000 cells, at most 93,000 | 48,426 without buffers and ties | synthesis, run K, 1e23f2e | within bound, 1.6 times the estimate |
-| Outline 3:2, long edges north and south, 53% starting utilization | die 2,550.24 x 1,852.20 um, core 2,530.08 x 1,685.88 um, 53.03% | floorplan, run K, 1e23f2e | met |
+| Outline 3:2, long edges north and south, 53% starting utilization, die at most 4,750,000 um2 | die 2,633.76 x 1,753.92 um (1.502:1, 4,619,444 um2), core 2,613.60 x 1,632.96 um, 53.00% | floorplan of run P, 155c70a | met |
 | Sixteen chains, four per group, lengths within 5% | 354 to 359 flops (1.4%) | `scripts/scan_chains.py` on run M's final database | met |
 | Scan shift through every chain, one capture, stagger timing, no macro enable | every check passes; flops behind the macros capture unknown data | `scripts/scan_sim.sh` on run M's final netlist | met |
 | Placed WNS at 7.5 ns, slow corner, 5% OCV, at least -0.375 ns | -0.038 ns with the 0.85 ns macro advance modelled | placement, run M, 8bf6043 | met |
