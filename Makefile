@@ -128,7 +128,7 @@ $(B)/5_2_stitch.odb: $(STAMPS)/stitch
 place: $(B)/5_place.odb
 
 $(STAMPS)/place: $(B)/5_2_stitch.odb FORCE
-	$(call stamp,$(B)/5_2_stitch.odb flow/place.tcl flow/common.tcl $(SDC_FILES),"$(PLACE_DONT_USE)" $(CELL_PAD_SITES) $(PLACE_REPAIR_TIMING) $(PLACE_REPAIR_TNS_PCT) $(PLACE_MAX_UTILIZATION) $(MACRO_CLOCK_ADVANCE_NS))
+	$(call stamp,$(B)/5_2_stitch.odb flow/place.tcl flow/common.tcl flow/buffer_chains.tcl $(SDC_FILES),"$(PLACE_DONT_USE)" $(CELL_PAD_SITES) $(PLACE_REPAIR_TIMING) $(PLACE_REPAIR_TNS_PCT) $(PLACE_MAX_UTILIZATION) $(MACRO_CLOCK_ADVANCE_NS))
 
 $(B)/5_place.odb: $(STAMPS)/place
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/5_3_place.log

@@ -2,6 +2,7 @@
 set_thread_count $::env(NUM_THREADS)
 set build $::env(BUILD_DIR)
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] buffer_chains.tcl]
 
 # Read the stitched database and constraints
 read_db $build/5_2_stitch.odb
@@ -61,6 +62,9 @@ report_design_area
 # Repair setup before legalizing
 if { $::env(PLACE_REPAIR_TIMING) } {
   repair_timing -setup -repair_tns $::env(PLACE_REPAIR_TNS_PCT) -max_utilization $::env(PLACE_MAX_UTILIZATION)
+  remove_buffer_chains place
+  repair_timing -setup -skip_buffering -repair_tns $::env(PLACE_REPAIR_TNS_PCT) \
+    -max_utilization $::env(PLACE_MAX_UTILIZATION)
   report_design_area
 }
 
@@ -77,6 +81,9 @@ check_placement -verbose
 if { $::env(PLACE_REPAIR_TIMING) } {
   estimate_parasitics -placement
   repair_timing -setup -repair_tns $::env(PLACE_REPAIR_TNS_PCT) -max_utilization $::env(PLACE_MAX_UTILIZATION)
+  remove_buffer_chains place
+  repair_timing -setup -skip_buffering -repair_tns $::env(PLACE_REPAIR_TNS_PCT) \
+    -max_utilization $::env(PLACE_MAX_UTILIZATION)
   connect_supplies place
   detailed_placement
   check_placement -verbose

@@ -3,6 +3,7 @@ set start [clock seconds]
 set_thread_count $::env(NUM_THREADS)
 set build $::env(BUILD_DIR)
 set mode $::env(MODE)
+source [file join [file dirname [info script]] buffer_chains.tcl]
 
 # Read the clock-tree database and this mode's constraints at the session's corners
 set corners $::env(CORNERS)
@@ -38,6 +39,9 @@ if {$mode eq "func"} {
 if {$mode in $::env(SETUP_MODES)} {
   repair_timing -setup -repair_tns $::env(CTS_REPAIR_TNS_PCT) -max_utilization $::env(PLACE_MAX_UTILIZATION) \
     -max_passes $::env(CTS_REPAIR_MAX_PASSES) -skip_last_gasp
+  remove_buffer_chains "repair_mode $mode"
+  repair_timing -setup -skip_buffering -repair_tns $::env(CTS_REPAIR_TNS_PCT) \
+    -max_utilization $::env(PLACE_MAX_UTILIZATION) -max_passes $::env(CTS_REPAIR_MAX_PASSES) -skip_last_gasp
   puts "repair_mode $mode: setup repaired at [expr {[clock seconds] - $start}] s"
 }
 

@@ -97,7 +97,7 @@ endef
 cts: $(B)/6_cts.odb
 
 $(STAMPS)/cts: $(B)/5_place.odb FORCE
-	$(call stamp,$(B)/5_place.odb flow/cts_shift.tcl flow/cts.tcl flow/repair_mode.tcl flow/common.tcl $(CONSTRAINT_FILES) $(FAST_LIB) $(MACRO_FAST_LIB),"$(CTS_BUF_LIST)" $(CTS_ROOT_BUF) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(MACRO_ADVANCE_NS) $(MACRO_ADVANCE_FAST_NS) $(CTS_REPAIR_TNS_PCT) $(CTS_REPAIR_MAX_PASSES) $(HOLD_MARGIN_NS) $(HOLD_MAX_BUFFER_PCT) "$(REPAIR_MODES)" "$(SETUP_MODES)" "$(HOLD_MODES)" "$(SINGLE_CORNER_MODES)")
+	$(call stamp,$(B)/5_place.odb flow/cts_shift.tcl flow/cts.tcl flow/repair_mode.tcl flow/buffer_chains.tcl flow/common.tcl $(CONSTRAINT_FILES) $(FAST_LIB) $(MACRO_FAST_LIB),"$(CTS_BUF_LIST)" $(CTS_ROOT_BUF) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(MACRO_ADVANCE_NS) $(MACRO_ADVANCE_FAST_NS) $(CTS_REPAIR_TNS_PCT) $(CTS_REPAIR_MAX_PASSES) $(HOLD_MARGIN_NS) $(HOLD_MAX_BUFFER_PCT) "$(REPAIR_MODES)" "$(SETUP_MODES)" "$(HOLD_MODES)" "$(SINGLE_CORNER_MODES)")
 
 $(B)/6_cts.odb: $(STAMPS)/cts
 	@mkdir -p $(LOGS) $(REPORTS)
