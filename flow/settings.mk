@@ -54,7 +54,10 @@ REGION_MAX_UTILIZATION := 0.5
 
 # Global placement
 PLACE_DENSITY := 0.62
-GPL_TIMING_DRIVEN := 1
+# Timing-driven placement inside the fences runs once the nets between modules are held from the resizer, but in
+# run Q it spread the lanes so that global routing overflowed on 10,043 edges (14.5 m of wire against run P's 9.3 m
+# and no overflow), so the fences are placed for wire length and placement repair meets timing
+GPL_TIMING_DRIVEN := 0
 GPL_ROUTABILITY_DRIVEN := 1
 PLACE_DONT_USE := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp \
   sg13g2_ebufn_2 sg13g2_ebufn_4 sg13g2_ebufn_8 sg13g2_einvn_2 sg13g2_einvn_4 sg13g2_einvn_8

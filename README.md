@@ -89,9 +89,10 @@ the project's sign-off and a required tool. Only a `signoff run` that ends in SI
 | `make synth`, `floorplan`, `scan`, `pdn`, `global-place`, `place`, `report` | The flow up to placement, each stage saving a database under `build/flow/` |
 | `make ir-estimate` | The early static IR estimate on the placed database |
 | `make cts`, `route`, `eco`, `finish`, `gds` | Clock trees with per-mode repair, routing, the timing ECO on the routed database (clock fanout and spread, design rules, setup and hold at the slow corner, hold at the fast one; off by default, see below), antennas and fill, and the GDS |
-| `make views` | The hand-off views: abstract LEF, Liberty per corner, netlists, SPEF per corner and SDC (`doc/integration.rst`) |
+| `make views` | The hand-off views into `build/handoff/`: GDS, abstract LEF with pin cut-outs, Liberty per mode and corner, netlists, SPEF per corner and SDC per mode, each read back by its own check (`doc/integration.rst`) |
+| `make handoff` | The chain and stagger-group description, the gate-level scan and BIST simulations, and the IR reports of both modes, into `build/handoff/` |
 | `make scan-chains`, `scan-sim`, `shift-ir`, `hold-buffers`, `floorplan-targets`, `reset-xcheck` | The project's own checks on the final database; `make own-checks` runs them all |
-| `make signoff` | Everything from a clean checkout to the GDS and views, then `signoff run --record` and the own checks; it takes hours |
+| `make signoff` | Everything from a clean checkout to the GDS, then `signoff run --record`, the views and hand-off reports, and the own checks; it takes hours |
 | `signoff run signoff/yaupon_pkt.toml` | The sign-off on what `build/flow/` holds |
 
 A stage reruns only when the content of its inputs or its settings changes. The thread count is part of the
@@ -106,29 +107,21 @@ folder.
 - In scan capture the macros are held idle, so the flops behind their outputs capture unknown data (540 in the
   simulation of run K and of run M's final netlist). Pattern generation must treat the macro outputs as
   unknown (`doc/design_review.rst`, R16).
-- Detailed routing does not converge over the macro columns. A net that crosses a turned macro has only Metal5,
-  and only the gaps between the macro's supply pin rows, which the flow blocks on Metal5 because every row
-  carries a via stack at each TopMetal1 strap of its net. Run M stalled at 772 markers, 495 of them over lane
-  3's east column; run N, with the strips closed to the lanes' logic, ended at 73 Metal5 shorts over the
-  back-to-back columns of lanes 2 and 3 after 25 passes and 4 hours.
-- Global placement puts the ingress, control, readout, result FIFO and stagger logic along the north edge rows
-  and in the north lane channels, 300 um to 1.2 mm from their pins (the timestamp input registers about
-  1.2 mm from their input buffers), with or without timing-driven placement and with a wider east window. The
-  combinational cells of a flat netlist carry no module name, so fencing these modules needs a module
-  assignment by connectivity or synthesis that keeps them apart; not done.
-- The timing ECO and the antenna repair after routing are off by default: the ECO's detailed route stopped with
-  DRT-1010 until its extraction moved into a session of its own, and since then only the slow session has run
-  through, on run M's routed database (`runs/eco_trial_m_0ecd2d5.rst`). Where the ECO's repair did run, every
-  rebuffering attempt failed (RSZ-0075), so the detoured nets of the macro columns kept their drivers.
-- The clock-tree stage names its balance and trunk buffers and their nets with one prefix, so nets share names
-  with instances. The finish stage renames them, but a SPEF written before that (the flow's report and ECO
-  sessions) names pins such as `shift_balance30582:10` that the timer cannot find, and the parasitics of those
-  clock nets are then not annotated; the effect on the timing figures was not measured.
-- The timestamp inputs have little room between setup and hold. The ingress group clocks are balanced to
-  the core mean at the slow corner with `buf_2` cells behind a long wire, so at the fast corner an ingress
-  register can be clocked 0.44 ns after the input budget's reference register (`runs/routed_m_8bf6043.rst`);
-  hold buffers on those inputs then cost setup at the slow corner (-0.437 ns after the tree).
-- The hand-off views were built on run M's final database, which still has router shorts.
+- No routed database of the current floorplan exists. Runs P and Q show the new floorplan routing globally
+  without overflow, but neither has been routed in detail to the end, so routing, DRC, LVS and antenna stay
+  open with run M's figures.
+- Timing is not closed on the current floorplan. Timing-driven placement runs with the fences only because the
+  nets between modules are held from the resizer during global placement; the lanes' own paths (read word to
+  sweep slot, up to 866 um within a 1.6 mm tall channel) still miss after placement.
+- `repair_timing` strings rebuffer cells in series on side paths (about 30 on one path of run Q). The flow removes
+  such chains after each setup repair in placement and the clock-tree stage; the ECO stage repairs by sizing
+  only.
+- The floorplan checks still list 57 nets between lanes that cross a macro column outside the mid channel
+  (through repair buffers and BIST broadcasts) and 7 lane nets with a repair buffer outside their channel (run
+  Q's placement).
+- The timestamp inputs have little room between setup and hold, and no dedicated ingress clock branch exists
+  yet; the input window is not derived in the specification.
+- The hand-off views were built and checked on run M's final database, which still has router shorts.
 
 ## Where things are
 
