@@ -318,6 +318,24 @@ Run table
      -
      -
      - run P's placement, trees of 155c70a with cts_shift.tcl's floor margin of 0.07 ns
+   * - :doc:`placed_q_ce7f11d` Q, placed
+     - timing-driven placement in the fences, buffer chains removed
+     - -0.859 (advance)
+     - -95
+     - -0.443
+     -
+     - 0
+     - 1,072,194
+     - run K's synthesis, run P's floorplan and fences, placement of ce7f11d
+   * - :doc:`placed_q_ce7f11d` Q, clock trees and global route
+     - clock trees; global route failed
+     - -1.034 (trees)
+     - -223
+     - 0.020 (func, fast)
+     - 12,278 (10,043 edges)
+     -
+     -
+     - run Q's placement, trees and routing of ce7f11d
 
 From run G on, the WNS column of a placement gives the figure with the macro advance modelled, while TNS and
 hold are still with ideal clocks. From run E on, the records also give the setup figure with the specified macro

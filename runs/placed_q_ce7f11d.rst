@@ -75,3 +75,33 @@ Floorplan checks on the placed database
 regions pass. 57 nets between lanes cross a macro column north or south of the mid channel (4 at global
 placement, all BIST broadcasts; the rest through repair buffers), and 7 lane nets reach outside their channel
 through a repair buffer. Both stay listed misses.
+
+Clock trees and global route
+----------------------------
+
+::
+
+   cts  func   lane 0 to 3  insertion slow 3.77 to 3.87 ns  advance slow 0.907 to 1.094 ns  fast 0.365 to 0.431 ns
+   cts  func          slow  setup wns  -1.034  tns  -223.1  failing 1154   hold wns  0.219
+   cts  func          fast  setup wns   1.397                              hold wns  0.020
+   cts  scan_shift    slow  setup wns   0.262                              hold wns  0.160
+   cts  scan_shift    fast  setup wns   1.834                              hold wns  0.033
+   repair_mode func: 0 rebuffer cells in chains of three or more removed
+
+The worst func path after the tree is a macro read (lane 2, slot 2, ``A_DOUT[4]`` at 5.68 ns after its clock)
+through four XOR levels of the parity check, each ``xnor2_1`` driving 30 to 40 fF. Global routing then failed::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2          484086        336415           69.49%             1 /  4 / 2796
+   Metal3          809535        393718           48.64%             1 /  1 / 181
+   Metal4          803595        507450           63.15%             1 /  4 / 8707
+   Metal5         1194333        420353           35.20%             8 /  2 / 594
+   [INFO GRT-0018] Total wirelength: 14481640 um
+   route: ERROR 10043 congested edges exceed the limit of 600
+
+The wire length is 56% above run P's (9.30 m), and the placed wire length 23% above (7.67 m against 6.21 m after
+legalization). The overflow lies across the whole north half (y = 1,000 to 1,400 um) at every x. Global
+placement's own routability pass had already inflated the cells by 47.65% (run P: 27.22%) and kept 165,000 um2
+more cells from its timing iterations. Timing-driven placement inside the fences therefore trades routability for
+0.2 to 0.3 ns, and the flow goes back to placing the fences for wire length (``GPL_TIMING_DRIVEN = 0``) with the
+chain removal of ce7f11d kept. Run Q was not routed in detail.
