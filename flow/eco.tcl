@@ -162,6 +162,7 @@ if {$corner eq "slow"} {
 }
 detailed_placement
 connect_supplies eco
+puts "eco $mode $corner: repair done at [expr {[clock seconds] - $start}] s"
 
 # Strip the wires of every net on a new, resized, moved, turned or rewired instance, so that the router builds
 # them again
@@ -199,11 +200,31 @@ puts "eco $mode $corner: [dict size $touched] nets touched, $stripped wires stri
 # Route the touched nets
 global_route -end_incremental -congestion_report_file $reports/eco_${mode}_${corner}_congestion.rpt \
   -allow_congestion -congestion_iterations $::env(GLOBAL_ROUTE_ITERATIONS)
+if {![dict size $touched]} {
+  # Skip the detailed route when the repair changed nothing, because a pass over the whole block costs minutes
+  write_db $::env(ECO_OUTPUT)
+  puts "eco $mode $corner: nothing changed, detailed route skipped"
+  puts "eco $mode $corner: done in [expr {[clock seconds] - $start}] s"
+  exit 0
+}
+puts "eco $mode $corner: detailed route from [expr {[clock seconds] - $start}] s"
 set supply_rows [block_macro_supply_rows eco]
 set layers Metal1-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $layers -clock $layers
-detailed_route -output_drc $reports/eco_${mode}_${corner}_drc.rpt -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
+set drc_report $reports/eco_${mode}_${corner}_drc.rpt
+detailed_route -output_drc $drc_report -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
 lift_macro_supply_rows $supply_rows
+
+# Count the router's markers
+set markers 0
+if {[file exists $drc_report]} {
+  set drc [open $drc_report]
+  while {[gets $drc line] >= 0} {
+    if {[string match "violation type:*" $line]} { incr markers }
+  }
+  close $drc
+}
+puts "eco $mode $corner: $markers router markers"
 
 # Write the database, then time it from its own extraction
 write_db $::env(ECO_OUTPUT)
