@@ -66,11 +66,17 @@ proc split_clock_span {stage max_span_um} {
     set far [expr {abs($low_mean - $position) > abs($high_mean - $position) ? $low : $high}]
     set cx [expr {round([tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / double([llength $far]))}]
     set cy [expr {round([tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / double([llength $far]))}]
-    set copy [odb::dbInst_create $block [$inst getMaster] "${name}_near"]
+    # Number a further copy of the same buffer, because each slow session splits the spread once more
+    set suffix _near
+    for {set index 2} {[$block findInst $name$suffix] ne "NULL" || [$block findNet [$net getName]$suffix] ne "NULL"} \
+      {incr index} {
+      set suffix _near$index
+    }
+    set copy [odb::dbInst_create $block [$inst getMaster] $name$suffix]
     $copy setLocation $cx $cy
     $copy setOrient [$inst getOrient]
     $copy setPlacementStatus PLACED
-    set copy_net [odb::dbNet_create $block "[$net getName]_near"]
+    set copy_net [odb::dbNet_create $block [$net getName]$suffix]
     $copy_net setSigType CLOCK
     [$copy findITerm A] connect [$input getNet]
     [$copy findITerm X] connect $copy_net
@@ -101,11 +107,35 @@ proc extract_to_spef {database spef} {
   set ::env(EXTRACT_SPEF) $spef
   exec openroad -no_init -no_splash -exit $::extract_script >@ stdout 2>@ stderr
 }
-set spef $reports/eco_${mode}_${corner}_before.spef
-extract_to_spef $::env(ECO_INPUT) $spef
 
-# Read the routed database with this corner alone and this mode's constraints
+# Read the routed database
 read_db $::env(ECO_INPUT)
+set block [ord::get_db_block]
+
+# Rename every net that shares its name with an instance, ahead of the extraction
+# The clock-tree stage names balance buffers and their nets from one counter, and the SPEF node of such a net
+# (shift_balance30696:8) reads as a pin of the instance, so the timer left those clock nets without parasitics
+# (STA-1652 on run N's routed database). The finish stage renames the same way.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    set new_name ${name}_net
+    while {[$block findNet $new_name] ne "NULL" || [$block findInst $new_name] ne "NULL"} { append new_name _ }
+    $net rename $new_name
+    incr renamed
+  }
+}
+puts "eco $mode $corner: $renamed nets renamed apart from instances of the same name"
+set extract_input $::env(ECO_INPUT)
+if {$renamed} {
+  write_db $::env(ECO_OUTPUT)
+  set extract_input $::env(ECO_OUTPUT)
+}
+set spef $reports/eco_${mode}_${corner}_before.spef
+extract_to_spef $extract_input $spef
+
+# Time it with this corner alone and this mode's constraints
 set prefix [string toupper $corner]
 read_liberty $::env(${prefix}_LIB)
 read_liberty $::env(MACRO_${prefix}_LIB)
@@ -131,7 +161,6 @@ proc instance_signature {inst} {
   return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $pins]
 }
 
-set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [instance_signature $inst]
