@@ -181,10 +181,12 @@ if {$corner eq "slow"} {
     dict set touched $name [$block findNet $name]
   }
   repair_design
-  # Size and swap pins only: every rebuffering attempt on the routed database failed (RSZ-0075), and in the third
-  # slow session on run N's database one stopped the session (RSZ-0074, no tree from the net's global route)
+  # Size and swap pins only, because the moves that build a net's tree from its global route fail on the routed
+  # database. Every rebuffering attempt failed (RSZ-0075), and in the third slow session on run N's database
+  # one stopped the session (RSZ-0074); a buffer removal then crashed the session in Resizer::stitchTrees.
   repair_timing -setup -repair_tns $::env(ECO_SETUP_TNS_PCT) -max_utilization $::env(PLACE_MAX_UTILIZATION) \
-    -max_passes $::env(CTS_REPAIR_MAX_PASSES) -skip_last_gasp -skip_buffering
+    -max_passes $::env(CTS_REPAIR_MAX_PASSES) -skip_last_gasp -skip_buffering -skip_buffer_removal \
+    -skip_gate_cloning
   # Hold at this corner too: routing skews the clock trees, and run M missed hold by 0.29 ns at the slow corner
   # alone (result FIFO, scan data pins), which the fast session does not see
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PCT)
