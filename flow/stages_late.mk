@@ -45,11 +45,11 @@ ECO_ROUTE_ITERATIONS := 6
 GLOBAL_ROUTE_OVERFLOW_LIMIT := 600
 GLOBAL_ROUTE_ITERATIONS := 12
 
-# Timing ECO, as MODE:CORNER sessions: setup, design rules and clock fanout at slow, hold at fast
-# Off until both sessions and the finish stage have run through on one database: on run M's routed database the
-# route stopped with DRT-1010 (a non-orthogonal wire) until the extraction moved into a session of its own; then
-# the slow session ran through (runs/eco_trial_m_0ecd2d5.rst). ECO_SESSIONS = func:slow func:fast runs them.
-ECO_SESSIONS :=
+# Timing ECO, as MODE:CORNER sessions: clock fanout and spread, design rules, setup and hold at slow, hold at fast
+# Every mode at both corners, because each has hold misses of its own after routing, with the fast sessions of
+# the test modes last. On by default since all eight sessions and the finish stage ran through on run N's routed
+# database (runs/eco_n_92d2534.rst), so that make rebuilds every result with them.
+ECO_SESSIONS := func:slow func:fast scan_shift:slow scan_capture:slow mbist:slow scan_shift:fast scan_capture:fast mbist:fast
 ECO_SETUP_TNS_PCT := 100
 CLOCK_MAX_FANOUT := 8
 # Widest spread (width plus height) of a clock buffer's loads before the far ones get a copy of the buffer
@@ -59,9 +59,9 @@ CLOCK_MAX_SPAN_UM := 300
 ANTENNA_CELL := sg13g2_antennanp
 ANTENNA_ITERATIONS := 5
 ANTENNA_MARGIN_PCT := 30
-# Repair antennas after detailed routing, with another detailed route; 0 leaves them as a listed miss. Off for the
-# same reason as the ECO: its detailed route reads the routed database back.
-FINISH_ANTENNA_REPAIR := 0
+# Repair antennas after detailed routing, with another detailed route; 0 leaves them as a listed miss
+# On since the repair and its route ran through on run N's database after the ECO
+FINISH_ANTENNA_REPAIR := 1
 FILL_CELLS := sg13g2_fill_2 sg13g2_fill_1
 RCX_RULES := $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 STDCELL_GDS := $(STDCELL_DIR)/gds/sg13g2_stdcell.gds
