@@ -300,6 +300,15 @@ Run table
      - DRT-1010, then 1,042,638 router violations; 810 markers with the extraction apart (trial 7)
      - 
      - run M's 7_route.odb, eco.tcl of 0ecd2d5, 205cd31 and 37a0aa3
+   * - :doc:`eco_n_92d2534`
+     - ECO in eight sessions, antenna repair, fill and GDS on run N's routed database
+     - -0.728 (extracted)
+     - -28
+     - -0.020 (scan_capture, fast)
+     - 
+     - 803 router markers, 5 nets over the antenna rule
+     - 1,032,957
+     - run N's 7_route.odb, eco.tcl of d2f210f to 92d2534, antenna repair on (default since ab6f078)
 
 From run G on, the WNS column of a placement gives the figure with the macro advance modelled, while TNS and
 hold are still with ideal clocks. From run E on, the records also give the setup figure with the specified macro
