@@ -44,16 +44,13 @@ hold by up to 0.200 ns. Run N has no finish, GDS or sign-off run. It also showed
 ingress, control, readout, result FIFO and stagger logic along the north edge rows, up to 1.2 mm from their
 pins, in runs M and N alike; fencing them where the floorplan puts them is the next step.
 
-The timing ECO does not yet work on a routed database (`runs/eco_trial_m_0ecd2d5.rst`). Once its timer read the
-extracted SPEF, its slow session took run M's setup from -4.746 to -3.179 ns and the failing endpoints from
-1,173 to 49 by sizing alone, but the detailed router then stopped with DRT-1010 (a non-orthogonal wire) on
-nets whose wires are orthogonal. With the extraction moved into a session of its own (37a0aa3) the slow session
-ran through: its route ended at 810 markers (772 before), and the extracted result reads setup -3.326 ns with
-TNS -29.4 ns (from -4.746 and -601.5 ns) and hold +0.049 ns at the slow corner. The fast session, the finish
-stage and sign-off have not been run on that result. The ECO
-sessions and the antenna repair after routing, which reroutes the same way, are therefore off by default, so
-that `make` rebuilds every result without them; the slack, electrical and antenna misses of `signoff/pending`
-stand.
+The timing ECO now runs on the routed database in eight sessions, every mode at the slow and the fast corner,
+and the finish stage repairs antennas after it; both are on by default (`runs/eco_n_92d2534.rst`). On run N's
+routed database the ECO took func setup from -1.943 to -0.728 ns (TNS from -245 to -28 ns) by sizing and pin
+swaps, and met scan setup and hold at the slow corner, in the finish stage's extracted report. scan_capture
+misses fast hold by 0.020 ns at one endpoint. Antenna repair took the nets over the rule from 505 to 5 with 758
+diodes and 7 jumpers, but its six routing passes left 803 router markers over lanes 2 and 3 (73 before the
+ECO).
 
 | Target (specification) | Measured | Run, commit | State |
 |---|---|---|---|
@@ -69,7 +66,7 @@ stand.
 | Scan shift through every chain, one capture, stagger timing, no macro enable | every check passes; flops behind the macros capture unknown data | `scripts/scan_sim.sh` on run M's final netlist | met |
 | Placed WNS at 7.5 ns, slow corner, 5% OCV, at least -0.375 ns | -0.038 ns with the 0.85 ns macro advance modelled | placement, run M, 8bf6043 | met |
 | Macro clock advance 0.85 ns slow, 0.35 ns fast | 1.006 to 1.135 ns slow, 0.415 to 0.460 ns fast | clock tree, run M | met |
-| Every mode closes at both corners | final, extracted, no ECO: func and mbist setup -4.746 ns (slow), hold -0.292 ns (slow) and -0.169 ns (fast); scan_shift setup met, hold -0.292 ns; scan_capture hold -0.470 ns; sign-off: func setup -5.53 ns | run M, 675aaae; sign-off run at 08c7c0a | open; an ECO trial reached -3.179 ns by sizing before its route failed |
+| Every mode closes at both corners | final, extracted, no ECO: func and mbist setup -4.746 ns (slow), hold -0.292 ns (slow) and -0.169 ns (fast); scan_shift setup met, hold -0.292 ns; scan_capture hold -0.470 ns; sign-off: func setup -5.53 ns. Run N after the ECO, final, extracted: func and mbist setup -0.728 ns (slow), scan_capture hold -0.020 ns (fast), the rest met | run M, 675aaae; sign-off run at 08c7c0a; run N with the ECO of 92d2534 (`runs/eco_n_92d2534.rst`) | open |
 | Hold buffers under 10% of cell area, all modes | 0.81% (8,158 um2 of 1,010,073 um2) | `scripts/hold_buffer_area.py` on run M's final database | met |
 | Static IR drop 1.6% at the load (2% at 1.25 times) | VDD 0.42%, VSS 0.40% at 168 mW from the workload's peak window; static drop is linear in the load, so about 0.53% at 1.25 times | signoff ir on run M's final database | met on a layout that still has the router's shorts |
 | Shift-load IR drop 1.6% at the load (2% at 1.25 times) | worst quarter 59.95 mW; VDD 0.567% at the load and 0.708% at 1.25 times, VSS 0.352% and 0.439% | `scripts/shift_ir.py` on run M's final database | met |
@@ -97,7 +94,7 @@ the project's sign-off and a required tool. Only a `signoff run` that ends in SI
 | `make ci` | The test command: the bench with mutants, the model self-checks, the four-state reset check, the flow through global placement with its checks, and `signoff run --early` |
 | `make synth`, `floorplan`, `scan`, `pdn`, `global-place`, `place`, `report` | The flow up to placement, each stage saving a database under `build/flow/` |
 | `make ir-estimate` | The early static IR estimate on the placed database |
-| `make cts`, `route`, `eco`, `finish`, `gds` | Clock trees with per-mode repair, routing, the timing ECO on the routed database (clock fanout and spread, design rules, setup and hold at the slow corner, hold at the fast one; off by default, see below), antennas and fill, and the GDS |
+| `make cts`, `route`, `eco`, `finish`, `gds` | Clock trees with per-mode repair, routing, the timing ECO on the routed database (clock fanout and spread, design rules, setup and hold at the slow corner, hold at the fast one, in every mode), antennas and fill, and the GDS |
 | `make views` | The hand-off views: abstract LEF, Liberty per corner, netlists, SPEF per corner and SDC (`doc/integration.rst`) |
 | `make scan-chains`, `scan-sim`, `shift-ir`, `hold-buffers`, `floorplan-targets`, `reset-xcheck` | The project's own checks on the final database; `make own-checks` runs them all |
 | `make signoff` | Everything from a clean checkout to the GDS and views, then `signoff run --record` and the own checks; it takes hours |
@@ -125,13 +122,14 @@ folder.
   1.2 mm from their input buffers), with or without timing-driven placement and with a wider east window. The
   combinational cells of a flat netlist carry no module name, so fencing these modules needs a module
   assignment by connectivity or synthesis that keeps them apart; not done.
-- The timing ECO and the antenna repair after routing are off by default: the ECO's detailed route stopped with
-  DRT-1010 until its extraction moved into a session of its own, and since then only the slow session has run
-  through, on run M's routed database (`runs/eco_trial_m_0ecd2d5.rst`). Where the ECO's repair did run, every
-  rebuffering attempt failed (RSZ-0075), so the detoured nets of the macro columns kept their drivers.
+- The timing ECO repairs setup by sizing and pin swaps only. On the routed database every rebuffering attempt
+  failed (RSZ-0075), one stopped a session (RSZ-0074) and a buffer removal crashed one, so the detoured nets of
+  the macro columns keep their drivers (`runs/eco_n_92d2534.rst`).
+- Each ECO session and the antenna repair reroute with six detailed passes. On run N they raised the router
+  markers from 73 to 173 to 186, and the antenna repair's route to 803.
 - The clock-tree stage names its balance and trunk buffers and their nets with one prefix, so nets share names
-  with instances. The finish stage renames them, but a SPEF written before that (the flow's report and ECO
-  sessions) names pins such as `shift_balance30582:10` that the timer cannot find, and the parasitics of those
+  with instances. The ECO and finish stages rename them, but a SPEF written before that (the route stage's
+  report) names pins such as `shift_balance30582:10` that the timer cannot find, and the parasitics of those
   clock nets are then not annotated; the effect on the timing figures was not measured.
 - The timestamp inputs have little room between setup and hold. The ingress group clocks are balanced to
   the core mean at the slow corner with `buf_2` cells behind a long wire, so at the fast corner an ingress
