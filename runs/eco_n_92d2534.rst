@@ -222,6 +222,119 @@ stage's report of ``final.odb``. mbist reads as func in both.
 The worst func path is now lane 3's slot 3 macro to its BIST mismatch register (-0.728 ns), and then lane 2's read
 word to sweep slot 0 (-0.651 ns).
 
+Own checks
+----------
+
+Each ran alone on one thread on ``final.odb`` beside the sign-off run, as ``make -o build/flow/7_route.odb -o
+build/flow/7_eco.odb CHECK NUM_THREADS=1``, because ``make own-checks`` calls make again without the ``-o``
+options and would have rebuilt the ECO. All six passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - hold-buffers
+     - PASS, 1.19% of cell area
+   * - floorplan-targets
+     - PASS, 0 failed; 1,977 cells in the west strip and 3,809 in the east strip, all within 60 um of their pins
+   * - scan-chains
+     - PASS, 16 chains, 354 to 359 flops (1.39%)
+   * - reset-xcheck
+     - PASS
+   * - scan-sim
+     - PASS, every check of the Icarus and Verilator runs; both agree on all 17,121 capture bits
+   * - shift-ir
+     - PASS, worst quarter 61.39 mW; VDD 0.421% at the load and 0.526% at 1.25 times, VSS 0.509% and 0.636%
+
+Sign-off
+--------
+
+``signoff run signoff/yaupon_pkt.toml -j 5 --out DIR`` ran from the working tree at
+92d2534 (the later commits change only make defaults and documents) on ``final.odb`` and ``final.gds``, on 5 jobs
+so that the own checks had the sixth thread. The lock item read N/A, because that checkout has no lock to compare
+with. Its timing items, extracted by sign-off at maximum and minimum RC::
+
+   OPEN  slack   76 of 78 items passed
+         fail setup/func/slow_1p08V_125C: -0.90214 ns, g_lane[3].u_lane.g_memory[3].u_sram.u_macro/B_DOUT[0] to
+              g_lane[3].u_lane.g_bist_slot[3].port_b_mismatch[0]$_DFF_PN0_/D; 392 of 13620 endpoints miss,
+              by 83.15 ns in all
+         fail setup/mbist/slow_1p08V_125C: the same
+
+Every hold item passed, in every mode at every corner. Worst slack by mode and corner (ns, from the run's
+``report.json``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup slow
+     - Setup typical
+     - Setup fast
+     - Hold slow
+     - Hold typical
+     - Hold fast
+   * - func, mbist
+     - -0.902
+     - 0.660
+     - 1.273
+     - 0.157
+     - 0.111
+     - 0.059
+   * - scan_shift
+     - 0.243
+     - 1.339
+     - 1.899
+     - 0.156
+     - 0.094
+     - 0.029
+   * - scan_capture
+     - 0.243
+     - 1.339
+     - 1.899
+     - 0.123
+     - 0.042
+     - 0.018
+
+The flow's own report read scan_capture fast hold at -0.020 ns, where sign-off reads +0.018 ns.
+
+The run took 67 minutes and ended in ``SIGNOFF FAIL yaupon_pkt (not signed off): 21 passed; failed: record; open:
+routing, antenna, drc, lvs, slack, clocks, electrical``. The record item failed only because the run was not
+recorded: its figures differ from run M's row of ``runs/signoff.csv`` (setup -0.902 against -5.530 ns, hold
++0.018 against -0.476 ns, cell area, wire length, excepted endpoints). The open items against run M's
+sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run M, no ECO
+     - Run N, ECO and antenna repair
+   * - slack
+     - func and mbist setup -5.53 ns (1,457 endpoints), hold up to -0.48 ns
+     - func and mbist setup -0.902 ns (392 endpoints, 83.15 ns in all), every hold item met
+   * - antenna
+     - 455 nets
+     - 5 nets, worst ratio 291.5 against 200 on Metal4
+   * - routing
+     - 536 Metal5 and 68 Metal4 shorts
+     - 281 shorts; 540 Metal5 and 87 Metal4 short markers, 49 spacing, 8 cut
+   * - drc
+     - 46 markers
+     - 53 markers: 25 M4.b, 14 M5.b, 9 V4.b, 5 M5.e
+   * - lvs
+     - 52 shorts
+     - 49 shorts
+   * - clocks
+     - clock slew up to 194 ps against 150 ps (typical) on 12 pins
+     - up to 336.67 ps on 29 of 5,711 pins, in every mode
+   * - electrical
+     - slew up to 5.22 ns, capacitance up to 297 fF
+     - slew up to 3.82 ns on 37 pins, capacitance up to 231 fF on 114 pins (slow corner)
+
+Every other item passed, among them placement, grid, power, ir, equiv, rtl, gatesim, crossings, corners,
+parasitics, sdc and goals.
+
 What failed or was not run
 --------------------------
 
@@ -230,6 +343,10 @@ What failed or was not run
 - The antenna repair's route left 803 markers against run N's 73. Six passes are too few for 758 diodes in the
   congested columns; the route, DRC and LVS items therefore stay open.
 - scan_capture misses fast hold by 0.020 ns at one endpoint.
-- The final report lists slew, capacitance and fanout misses (``electrical_final_func.rpt``), among them a core
-  clock leaf buffer with 15 loads. Whether the diodes or the span copies added those loads was not checked.
-- The run was not repeated from ``7_route.odb`` with the scripts of 92d2534.
+- The final report lists slew, capacitance and fanout misses (``electrical_final_func.rpt``). Its worst clock
+  fanout, ``clkbuf_3_2_0_core_clk`` with 15 loads, is 5 balance buffers and 10 antenna diodes (read from
+  ``final.def``), which the flow's timer counts as loads.
+- The typical-corner clock slew on the mbist registers rose from 194 to 337 ps. Whether the spread-buffer copies
+  or the diodes on the clock nets caused it was not checked.
+- The run was not repeated from ``7_route.odb`` with the scripts of 92d2534, and ``make own-checks`` itself was
+  not run.

@@ -50,7 +50,8 @@ routed database the ECO took func setup from -1.943 to -0.728 ns (TNS from -245 
 swaps, and met scan setup and hold at the slow corner, in the finish stage's extracted report. scan_capture
 misses fast hold by 0.020 ns at one endpoint. Antenna repair took the nets over the rule from 505 to 5 with 758
 diodes and 7 jumpers, but its six routing passes left 803 router markers over lanes 2 and 3 (73 before the
-ECO).
+ECO). A sign-off run of that database (not recorded) passed 21 checks and left slack (func and mbist setup
+-0.902 ns), routing, antenna (5 nets), DRC (53 markers), LVS (49 shorts), clocks and electrical open.
 
 | Target (specification) | Measured | Run, commit | State |
 |---|---|---|---|
@@ -66,7 +67,7 @@ ECO).
 | Scan shift through every chain, one capture, stagger timing, no macro enable | every check passes; flops behind the macros capture unknown data | `scripts/scan_sim.sh` on run M's final netlist | met |
 | Placed WNS at 7.5 ns, slow corner, 5% OCV, at least -0.375 ns | -0.038 ns with the 0.85 ns macro advance modelled | placement, run M, 8bf6043 | met |
 | Macro clock advance 0.85 ns slow, 0.35 ns fast | 1.006 to 1.135 ns slow, 0.415 to 0.460 ns fast | clock tree, run M | met |
-| Every mode closes at both corners | final, extracted, no ECO: func and mbist setup -4.746 ns (slow), hold -0.292 ns (slow) and -0.169 ns (fast); scan_shift setup met, hold -0.292 ns; scan_capture hold -0.470 ns; sign-off: func setup -5.53 ns. Run N after the ECO, final, extracted: func and mbist setup -0.728 ns (slow), scan_capture hold -0.020 ns (fast), the rest met | run M, 675aaae; sign-off run at 08c7c0a; run N with the ECO of 92d2534 (`runs/eco_n_92d2534.rst`) | open |
+| Every mode closes at both corners | final, extracted, no ECO: func and mbist setup -4.746 ns (slow), hold -0.292 ns (slow) and -0.169 ns (fast); scan_shift setup met, hold -0.292 ns; scan_capture hold -0.470 ns; sign-off: func setup -5.53 ns. Run N after the ECO, final, extracted: func and mbist setup -0.728 ns (slow), scan_capture hold -0.020 ns (fast), the rest met; its sign-off run: func and mbist setup -0.902 ns (slow), every hold item met | run M, 675aaae; sign-off run at 08c7c0a; run N with the ECO of 92d2534 (`runs/eco_n_92d2534.rst`) | open |
 | Hold buffers under 10% of cell area, all modes | 0.81% (8,158 um2 of 1,010,073 um2) | `scripts/hold_buffer_area.py` on run M's final database | met |
 | Static IR drop 1.6% at the load (2% at 1.25 times) | VDD 0.42%, VSS 0.40% at 168 mW from the workload's peak window; static drop is linear in the load, so about 0.53% at 1.25 times | signoff ir on run M's final database | met on a layout that still has the router's shorts |
 | Shift-load IR drop 1.6% at the load (2% at 1.25 times) | worst quarter 59.95 mW; VDD 0.567% at the load and 0.708% at 1.25 times, VSS 0.352% and 0.439% | `scripts/shift_ir.py` on run M's final database | met |
