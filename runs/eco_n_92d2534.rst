@@ -144,6 +144,10 @@ its passes (``finish: antennas repaired and rerouted at 1387 s``), 680 of them s
 Metal4, all but 43 between x = 1,600 and 2,400 um. The stage took 1,419 s, and its eight report sessions took
 another 10 minutes. The GDS was streamed in 10 s.
 
+.. image:: eco_n_final.png
+
+The picture of ``final.odb`` was drawn by the finish stage's report (``flow/report_final.tcl``).
+
 Before and after
 ----------------
 
