@@ -11,9 +11,9 @@ How the run was made
 
 The first two sessions ran as ``make -o build/flow/7_route.odb eco ECO_SESSIONS="func:slow func:fast
 scan_shift:slow scan_capture:slow mbist:slow scan_shift:fast scan_capture:fast mbist:fast" NUM_THREADS=6`` with
-``flow/eco.tcl`` of d2f210f. The session list stopped twice more after that, and each time the sessions left
-were run by the same loop, with make's environment, on the work database that the last good session had
-written, rather than again from ``7_route.odb``. So the database is not exactly what ``make eco`` at 92d2534
+``flow/eco.tcl`` of d2f210f. The list stopped at the third session and twice more later (below). After each fix
+the sessions left were run by the same loop, with make's environment, on the work database that the last good
+session had written, rather than again from ``7_route.odb``. So the database is not exactly what ``make eco`` at 92d2534
 gives from scratch: its func sessions ran without the renaming of 2171917, and with rebuffering and buffer
 removal allowed (neither changed anything there). The finish stage and the GDS ran as ``make -o
 build/flow/7_route.odb -o build/flow/7_eco.odb finish FINISH_ANTENNA_REPAIR=1 NUM_THREADS=6``, then ``gds``.
@@ -32,7 +32,8 @@ loads still spread over more than 300 um, so the next slow session made a second
 
 Rebuffering from the global route. The mbist slow session stopped in setup repair::
 
-   [WARNING RSZ-0075] makeBufferedNet failed for driver _136692_/Y   (about 1,000 times, as in run M's trials)
+   [WARNING RSZ-0075] makeBufferedNet failed for driver _136692_/Y   (29 times; in func:slow up to the
+                                                                      message limit of 1,000)
    [ERROR RSZ-0074] Failed to build tree from global routes for pin '_136838_/Y' and net '_042185_' at grid
                     (1306800, 118800): found route to 1 pins, expected 2
 
@@ -41,7 +42,7 @@ With ``-skip_buffering`` (1c20555) the next attempt crashed in a buffer removal:
    Signal 11 received
     3# rsz::Resizer::stitchTrees(...)
     4# rsz::Resizer::estimateSlewsAfterBufferRemoval(...)
-    6# rsz::UnbufferMove::doMove(rsz::Path const*, float)
+    6# rsz::UnbufferMove::doMove(sta::Path const*, float)
 
 Every move that builds a net's tree from its global route fails on the routed database, so since 92d2534 the
 setup repair of the ECO sizes cells and swaps pins only (``-skip_buffering -skip_buffer_removal
@@ -128,9 +129,9 @@ CORNER: before`` and ``after`` in ``7_eco_MODE_CORNER.log``). Setup is at the se
 
 The eight sessions took 7,190 s (the three that stopped took about 300 s more). Each session's detailed route
 ended at 173 to 186 markers, about 100 more than run N's route had left, and its later passes took few of them
-away. The hold repairs ended at +0.030 ns or more in their own estimate, but two fast
-sessions read -0.013 and -0.022 ns once their changes were routed and extracted. No
-``insert_buffer -load_pins`` step mends such leftovers yet.
+away. The hold repairs ended at +0.030 ns or more in their own estimate, but two fast sessions read -0.013 and
+-0.022 ns once their changes were routed and extracted. No ``insert_buffer -load_pins`` step mends such leftovers
+yet.
 
 Finish
 ------
