@@ -66,11 +66,17 @@ proc split_clock_span {stage max_span_um} {
     set far [expr {abs($low_mean - $position) > abs($high_mean - $position) ? $low : $high}]
     set cx [expr {round([tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / double([llength $far]))}]
     set cy [expr {round([tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / double([llength $far]))}]
-    set copy [odb::dbInst_create $block [$inst getMaster] "${name}_near"]
+    # Number a further copy of the same buffer, because each slow session splits the spread once more
+    set suffix _near
+    for {set index 2} {[$block findInst $name$suffix] ne "NULL" || [$block findNet [$net getName]$suffix] ne "NULL"} \
+      {incr index} {
+      set suffix _near$index
+    }
+    set copy [odb::dbInst_create $block [$inst getMaster] $name$suffix]
     $copy setLocation $cx $cy
     $copy setOrient [$inst getOrient]
     $copy setPlacementStatus PLACED
-    set copy_net [odb::dbNet_create $block "[$net getName]_near"]
+    set copy_net [odb::dbNet_create $block [$net getName]$suffix]
     $copy_net setSigType CLOCK
     [$copy findITerm A] connect [$input getNet]
     [$copy findITerm X] connect $copy_net
@@ -101,11 +107,35 @@ proc extract_to_spef {database spef} {
   set ::env(EXTRACT_SPEF) $spef
   exec openroad -no_init -no_splash -exit $::extract_script >@ stdout 2>@ stderr
 }
-set spef $reports/eco_${mode}_${corner}_before.spef
-extract_to_spef $::env(ECO_INPUT) $spef
 
-# Read the routed database with this corner alone and this mode's constraints
+# Read the routed database
 read_db $::env(ECO_INPUT)
+set block [ord::get_db_block]
+
+# Rename every net that shares its name with an instance, ahead of the extraction
+# The clock-tree stage names balance buffers and their nets from one counter, and the SPEF node of such a net
+# (shift_balance30696:8) reads as a pin of the instance, so the timer left those clock nets without parasitics
+# (STA-1652 on run N's routed database). The finish stage renames the same way.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    set new_name ${name}_net
+    while {[$block findNet $new_name] ne "NULL" || [$block findInst $new_name] ne "NULL"} { append new_name _ }
+    $net rename $new_name
+    incr renamed
+  }
+}
+puts "eco $mode $corner: $renamed nets renamed apart from instances of the same name"
+set extract_input $::env(ECO_INPUT)
+if {$renamed} {
+  write_db $::env(ECO_OUTPUT)
+  set extract_input $::env(ECO_OUTPUT)
+}
+set spef $reports/eco_${mode}_${corner}_before.spef
+extract_to_spef $extract_input $spef
+
+# Time it with this corner alone and this mode's constraints
 set prefix [string toupper $corner]
 read_liberty $::env(${prefix}_LIB)
 read_liberty $::env(MACRO_${prefix}_LIB)
@@ -131,7 +161,6 @@ proc instance_signature {inst} {
   return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $pins]
 }
 
-set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [instance_signature $inst]
@@ -152,8 +181,12 @@ if {$corner eq "slow"} {
     dict set touched $name [$block findNet $name]
   }
   repair_design
+  # Size and swap pins only, because the moves that build a net's tree from its global route fail on the routed
+  # database. Every rebuffering attempt failed (RSZ-0075), and in the third slow session on run N's database
+  # one stopped the session (RSZ-0074); a buffer removal then crashed the session in Resizer::stitchTrees.
   repair_timing -setup -repair_tns $::env(ECO_SETUP_TNS_PCT) -max_utilization $::env(PLACE_MAX_UTILIZATION) \
-    -max_passes $::env(CTS_REPAIR_MAX_PASSES) -skip_last_gasp
+    -max_passes $::env(CTS_REPAIR_MAX_PASSES) -skip_last_gasp -skip_buffering -skip_buffer_removal \
+    -skip_gate_cloning
   # Hold at this corner too: routing skews the clock trees, and run M missed hold by 0.29 ns at the slow corner
   # alone (result FIFO, scan data pins), which the fast session does not see
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PCT)
@@ -162,6 +195,7 @@ if {$corner eq "slow"} {
 }
 detailed_placement
 connect_supplies eco
+puts "eco $mode $corner: repair done at [expr {[clock seconds] - $start}] s"
 
 # Strip the wires of every net on a new, resized, moved, turned or rewired instance, so that the router builds
 # them again
@@ -199,11 +233,31 @@ puts "eco $mode $corner: [dict size $touched] nets touched, $stripped wires stri
 # Route the touched nets
 global_route -end_incremental -congestion_report_file $reports/eco_${mode}_${corner}_congestion.rpt \
   -allow_congestion -congestion_iterations $::env(GLOBAL_ROUTE_ITERATIONS)
+if {![dict size $touched]} {
+  # Skip the detailed route when the repair changed nothing, because a pass over the whole block costs minutes
+  write_db $::env(ECO_OUTPUT)
+  puts "eco $mode $corner: nothing changed, detailed route skipped"
+  puts "eco $mode $corner: done in [expr {[clock seconds] - $start}] s"
+  exit 0
+}
+puts "eco $mode $corner: detailed route from [expr {[clock seconds] - $start}] s"
 set supply_rows [block_macro_supply_rows eco]
 set layers Metal1-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $layers -clock $layers
-detailed_route -output_drc $reports/eco_${mode}_${corner}_drc.rpt -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
+set drc_report $reports/eco_${mode}_${corner}_drc.rpt
+detailed_route -output_drc $drc_report -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
 lift_macro_supply_rows $supply_rows
+
+# Count the router's markers
+set markers 0
+if {[file exists $drc_report]} {
+  set drc [open $drc_report]
+  while {[gets $drc line] >= 0} {
+    if {[string match "violation type:*" $line]} { incr markers }
+  }
+  close $drc
+}
+puts "eco $mode $corner: $markers router markers"
 
 # Write the database, then time it from its own extraction
 write_db $::env(ECO_OUTPUT)

@@ -42,6 +42,15 @@ timing-driven placement crashed with fences in (RSZ-2008), so it placed at -1.16
 how far it got. Holding the nets between modules from the resizer during global placement (e13c37c) lets
 timing-driven placement run with the fences; run Q repeats the flow with it.
 
+The timing ECO now runs on the routed database in eight sessions, every mode at the slow and the fast corner,
+and the finish stage repairs antennas after it; both are on by default (`runs/eco_n_92d2534.rst`). On run N's
+routed database the ECO took func setup from -1.943 to -0.728 ns (TNS from -245 to -28 ns) by sizing and pin
+swaps, and met scan setup and hold at the slow corner, in the finish stage's extracted report. scan_capture
+misses fast hold by 0.020 ns at one endpoint. Antenna repair took the nets over the rule from 505 to 5 with 758
+diodes and 7 jumpers, but its six routing passes left 803 router markers over lanes 2 and 3 (73 before the
+ECO). A sign-off run of that database (not recorded) passed 21 checks and left slack (func and mbist setup
+-0.902 ns), routing, antenna (5 nets), DRC (53 markers), LVS (49 shorts), clocks and electrical open.
+
 The hand-off views and reports (`make views`, `make handoff`, `doc/integration.rst`) are written and were tried
 on run M's final database, where every check passes and each was seen failing once on a broken input. Their
 figures come from run M and are marked as trial figures until a clean final database exists.
@@ -60,7 +69,7 @@ figures come from run M and are marked as trial figures until a clean final data
 | Scan shift through every chain, one capture, stagger timing, no macro enable | every check passes; flops behind the macros capture unknown data | `scripts/scan_sim.sh` on run M's final netlist | met |
 | Placed WNS at 7.5 ns, slow corner, 5% OCV, at least -0.375 ns | -0.038 ns with the 0.85 ns macro advance modelled | placement, run M, 8bf6043 | met |
 | Macro clock advance 0.85 ns slow, 0.35 ns fast | 1.006 to 1.135 ns slow, 0.415 to 0.460 ns fast | clock tree, run M | met |
-| Every mode closes at both corners | final, extracted, no ECO: func and mbist setup -4.746 ns (slow), hold -0.292 ns (slow) and -0.169 ns (fast); scan_shift setup met, hold -0.292 ns; scan_capture hold -0.470 ns; sign-off: func setup -5.53 ns | run M, 675aaae; sign-off run at 08c7c0a | open; an ECO trial reached -3.179 ns by sizing before its route failed |
+| Every mode closes at both corners | final, extracted, no ECO: func and mbist setup -4.746 ns (slow), hold -0.292 ns (slow) and -0.169 ns (fast); scan_shift setup met, hold -0.292 ns; scan_capture hold -0.470 ns; sign-off: func setup -5.53 ns. Run N after the ECO, final, extracted: func and mbist setup -0.728 ns (slow), scan_capture hold -0.020 ns (fast), the rest met; its sign-off run: func and mbist setup -0.902 ns (slow), every hold item met | run M, 675aaae; sign-off run at 08c7c0a; run N with the ECO of 92d2534 (`runs/eco_n_92d2534.rst`) | open |
 | Hold buffers under 10% of cell area, all modes | 0.81% (8,158 um2 of 1,010,073 um2) | `scripts/hold_buffer_area.py` on run M's final database | met |
 | Static IR drop 1.6% at the load (2% at 1.25 times) | VDD 0.42%, VSS 0.40% at 168 mW from the workload's peak window; static drop is linear in the load, so about 0.53% at 1.25 times | signoff ir on run M's final database | met on a layout that still has the router's shorts |
 | Shift-load IR drop 1.6% at the load (2% at 1.25 times) | worst quarter 59.95 mW; VDD 0.567% at the load and 0.708% at 1.25 times, VSS 0.352% and 0.439% | `scripts/shift_ir.py` on run M's final database | met |
@@ -88,7 +97,7 @@ the project's sign-off and a required tool. Only a `signoff run` that ends in SI
 | `make ci` | The test command: the bench with mutants, the model self-checks, the four-state reset check, the flow through global placement with its checks, and `signoff run --early` |
 | `make synth`, `floorplan`, `scan`, `pdn`, `global-place`, `place`, `report` | The flow up to placement, each stage saving a database under `build/flow/` |
 | `make ir-estimate` | The early static IR estimate on the placed database |
-| `make cts`, `route`, `eco`, `finish`, `gds` | Clock trees with per-mode repair, routing, the timing ECO on the routed database (clock fanout and spread, design rules, setup and hold at the slow corner, hold at the fast one; off by default, see below), antennas and fill, and the GDS |
+| `make cts`, `route`, `eco`, `finish`, `gds` | Clock trees with per-mode repair, routing, the timing ECO on the routed database (clock fanout and spread, design rules, setup and hold at the slow corner, hold at the fast one, in every mode), antennas and fill, and the GDS |
 | `make views` | The hand-off views into `build/handoff/`: GDS, abstract LEF with pin cut-outs, Liberty per mode and corner, netlists, SPEF per corner and SDC per mode, each read back by its own check (`doc/integration.rst`) |
 | `make handoff` | The chain and stagger-group description, the gate-level scan and BIST simulations, and the IR reports of both modes, into `build/handoff/` |
 | `make scan-chains`, `scan-sim`, `shift-ir`, `hold-buffers`, `floorplan-targets`, `reset-xcheck` | The project's own checks on the final database; `make own-checks` runs them all |
@@ -122,6 +131,15 @@ folder.
 - The timestamp inputs have little room between setup and hold, and no dedicated ingress clock branch exists
   yet; the input window is not derived in the specification.
 - The hand-off views were built and checked on run M's final database, which still has router shorts.
+- The timing ECO repairs setup by sizing and pin swaps only. On the routed database every rebuffering attempt
+  failed (RSZ-0075), one stopped a session (RSZ-0074) and a buffer removal crashed one, so the detoured nets of
+  the macro columns keep their drivers (`runs/eco_n_92d2534.rst`).
+- Each ECO session and the antenna repair reroute with six detailed passes. On run N they raised the router
+  markers from 73 to 173 to 186, and the antenna repair's route to 803.
+- The clock-tree stage now names its buffer nets apart from the buffers (794bade), and the ECO and finish
+  stages rename any net that shares a name with an instance before extracting; runs M and N were built
+  before that, and the route stage's reports of those runs left such clock nets without parasitics
+  (STA-1652).
 
 ## Where things are
 
