@@ -199,9 +199,12 @@ flow and sign-off runs are recorded in ``runs/``, and the project's own checks a
      - Timing-driven global placement stops with RSZ-2008 and then crashes once any fence exists, with all
        modules fenced, with only the strip and chain modules fenced, and in virtual mode.
      - Medium
-     - Global placement runs without timing, and placement repair meets timing. Run P's placed setup is
-       -1.167 ns against run N's -0.356 ns with timing-driven placement.
-     - Run P placement (``runs/placed_p_155c70a.rst``).
+     - Holding the nets between modules from the resizer during global placement lets timing-driven placement
+       run with the fences, but in run Q it spread the lanes until global routing overflowed on 10,043 edges.
+       Global placement therefore runs without timing, and placement repair, with the chains of rebuffer
+       cells removed, meets timing.
+     - Runs P and Q (``runs/placed_p_155c70a.rst``, ``runs/placed_q_ce7f11d.rst``): placed setup -1.167 and
+       -0.859 ns, global route 0 and 12,278 overflow.
    * - R26
      - The 20 um edge bars carry the tap current with 1.5 times the resistance of 30 um bars.
      - Low

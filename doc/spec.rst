@@ -577,8 +577,10 @@ The floorplan check reads the recorded regions on the final database: every netl
 its module's region, and every net whose netlist cells all belong to one lane has its pins, buffers included, in
 that lane's channel or in the mid channel.
 
-Timing-driven global placement stops with RSZ-2008 and then crashes once any fence exists, so global placement
-runs without it and the placement repair meets timing.
+Timing-driven global placement stops with RSZ-2008 and then crashes once any fence exists, unless the nets
+between modules are held from the resizer. With them held it runs, but it spreads the lanes until global
+routing overflows (run Q), so global placement places the fences for wire length and the placement repair meets
+timing.
 
 Pins by edge
 ~~~~~~~~~~~~
