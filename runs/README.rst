@@ -345,6 +345,24 @@ Run table
      -
      -
      - run Q's placement, trees and routing of ce7f11d
+   * - :doc:`placed_r_ddd33f2` R, placed
+     - placement for wire length in the fences, buffer chains removed
+     - -0.861 (advance)
+     - -116
+     - -0.402
+     -
+     - 0
+     - 904,478
+     - run K's synthesis, run P's floorplan and fences, placement of ddd33f2
+   * - :doc:`placed_r_ddd33f2` R, clock trees and global route
+     - clock trees and global route
+     - -1.139 (trees); -3.378 (global route)
+     - -262; -1,273
+     - 0.030 (scan_capture, fast)
+     - 0 (0 edges)
+     -
+     -
+     - run R's placement, trees of ddd33f2, global part of route.tcl
 
 From run G on, the WNS column of a placement gives the figure with the macro advance modelled, while TNS and
 hold are still with ideal clocks. From run E on, the records also give the setup figure with the specified macro

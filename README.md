@@ -35,12 +35,19 @@ R18 to R27 of `doc/design_review.rst`):
 - `scripts/check_floorplan.py` checks the die's aspect and, on a legalized database, module regions, nets
   between lanes that cross a macro column outside the mid channel, and lane nets that leave their channel.
 
-Run P (`runs/placed_p_155c70a.rst`) took the new floorplan through global routing with **no overflow** (run N:
-29 on 18 edges, run M: 51 on 33) and 10% more Metal5 resource. Its global placement ran without timing, because
-timing-driven placement crashed with fences in (RSZ-2008), so it placed at -1.167 ns and reached global route at
--2.468 ns. Its detailed route was started anyway to see how fast the new floorplan routes; see the record for
-how far it got. Holding the nets between modules from the resizer during global placement (e13c37c) lets
-timing-driven placement run with the fences; run Q repeats the flow with it.
+Three runs took the new floorplan through global routing (run K's synthesis, 8 threads):
+
+| Run | Placement | Placed setup (ns) | After the tree (ns) | Global route |
+|---|---|---|---|---|
+| P, 155c70a (`runs/placed_p_155c70a.rst`) | fences, for wire length | -1.167 | -1.227 | no overflow, 9.30 m, -2.468 ns |
+| Q, ce7f11d (`runs/placed_q_ce7f11d.rst`) | fences, timing-driven with the nets between modules held | -0.859 | -1.034 | 12,278 overflow on 10,043 edges, 14.5 m |
+| R, ddd33f2 (`runs/placed_r_ddd33f2.rst`) | fences, for wire length, rebuffer chains removed | -0.861 | -1.139 | no overflow, 9.30 m, -3.378 ns |
+
+Run N had 29 overflow on 18 edges and run M 51 on 33, so the fences and the freed Metal5 rows make the block
+routable globally. Timing is not: the lanes' own paths still miss by about 1.1 ns after the tree, mostly where a
+register sits at the far end of its 1.6 mm channel from its logic, with up to 0.69 ns of skew inside a lane's
+tree. None of the three was routed in detail to the end (run P's detailed route was stopped in its first pass).
+The current flow is run R's.
 
 The timing ECO now runs on the routed database in eight sessions, every mode at the slow and the fast corner,
 and the finish stage repairs antennas after it; both are on by default (`runs/eco_n_92d2534.rst`). On run N's
@@ -67,8 +74,8 @@ figures come from run M and are marked as trial figures until a clean final data
 | Outline 3:2, long edges north and south, 53% starting utilization, die at most 4,750,000 um2 | die 2,633.76 x 1,753.92 um (1.502:1, 4,619,444 um2), core 2,613.60 x 1,632.96 um, 53.00% | floorplan of run P, 155c70a | met |
 | Sixteen chains, four per group, lengths within 5% | 354 to 359 flops (1.4%) | `scripts/scan_chains.py` on run M's final database | met |
 | Scan shift through every chain, one capture, stagger timing, no macro enable | every check passes; flops behind the macros capture unknown data | `scripts/scan_sim.sh` on run M's final netlist | met |
-| Placed WNS at 7.5 ns, slow corner, 5% OCV, at least -0.375 ns | -0.038 ns with the 0.85 ns macro advance modelled | placement, run M, 8bf6043 | met |
-| Macro clock advance 0.85 ns slow, 0.35 ns fast | 1.006 to 1.135 ns slow, 0.415 to 0.460 ns fast | clock tree, run M | met |
+| Placed WNS at 7.5 ns, slow corner, 5% OCV, at least -0.375 ns | -0.861 ns with the 0.85 ns macro advance modelled (run M on the old floorplan: -0.038 ns) | placement, run R, ddd33f2 | open |
+| Macro clock advance 0.85 ns slow, 0.35 ns fast | func 1.068 to 1.106 ns slow, 0.416 to 0.445 ns fast; shift 1.040 to 1.161 ns slow, 0.383 to 0.465 ns fast | clock tree, run R, ddd33f2 | met |
 | Every mode closes at both corners | final, extracted, no ECO: func and mbist setup -4.746 ns (slow), hold -0.292 ns (slow) and -0.169 ns (fast); scan_shift setup met, hold -0.292 ns; scan_capture hold -0.470 ns; sign-off: func setup -5.53 ns. Run N after the ECO, final, extracted: func and mbist setup -0.728 ns (slow), scan_capture hold -0.020 ns (fast), the rest met; its sign-off run: func and mbist setup -0.902 ns (slow), every hold item met | run M, 675aaae; sign-off run at 08c7c0a; run N with the ECO of 92d2534 (`runs/eco_n_92d2534.rst`) | open |
 | Hold buffers under 10% of cell area, all modes | 0.81% (8,158 um2 of 1,010,073 um2) | `scripts/hold_buffer_area.py` on run M's final database | met |
 | Static IR drop 1.6% at the load (2% at 1.25 times) | VDD 0.42%, VSS 0.40% at 168 mW from the workload's peak window; static drop is linear in the load, so about 0.53% at 1.25 times | signoff ir on run M's final database | met on a layout that still has the router's shorts |
