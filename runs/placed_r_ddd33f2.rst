@@ -77,3 +77,10 @@ check, 8 threads, 199 s), left no overflow::
 Setup with global-route parasitics is 2.2 ns worse than after the tree, so run R was not routed in detail. The
 next steps are the lane's long register nets (a register pulled to the far end of its channel) and the skew
 inside each lane's tree.
+
+Trial at a higher placement density
+-----------------------------------
+
+A trial of run R's flow with ``PLACE_DENSITY = 0.75`` instead of 0.62 (same commit, 8 threads, a scratch build
+folder) placed at -0.988 ns with TNS -166.3 ns and 910,943 um2 of cells (run R: -0.861 ns, -115.7 ns). Denser
+fences gave no gain, so the setting stays. The trial was stopped before its clock tree.
