@@ -34,3 +34,10 @@ proc remove_buffer_chains {stage} {
     remove_buffers {*}$chained
   }
 }
+
+# Repair setup, take out the chains it left, and repair again by sizing and pin swaps
+proc repair_setup_without_chains {stage args} {
+  repair_timing -setup {*}$args
+  remove_buffer_chains $stage
+  repair_timing -setup -skip_buffering {*}$args
+}

@@ -193,15 +193,10 @@ proc mean_arrival {pins side} {
   return [expr {$total / [llength $pins]}]
 }
 
-# Share the loads of a clock buffer over the fanout limit with copies of it beside it
-# The tree builder can give a root buffer more children than the Liberty fanout limit allows. Each copy takes
-# the same input and a run of the loads sorted along the wider side of their spread, so every load keeps one
-# buffer above it. Returns the names of the nets whose pins changed.
-proc split_clock_fanout {stage limit} {
-  set block [ord::get_db_block]
-  set changed {}
-  set copies 0
-  foreach inst [$block getInsts] {
+# List the clock tree's buffers whose input and output are on nets, as {inst input output_net}
+proc clock_buffers {} {
+  set buffers {}
+  foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {![string match clkbuf_* $name] && ![string match *_trunk* $name]} continue
     set input [$inst findITerm A]
@@ -209,6 +204,40 @@ proc split_clock_fanout {stage limit} {
     if {$input eq "NULL" || $output eq "NULL"} continue
     set net [$output getNet]
     if {$net eq "NULL" || [$input getNet] eq "NULL"} continue
+    lappend buffers [list $inst $input $net]
+  }
+  return $buffers
+}
+
+# Place a copy of a clock buffer, fed from the same input net, and move the given load pins to the copy's net
+# The copy and its net take the buffer's and the net's names with the suffix. Returns the copy's net.
+proc copy_clock_buffer {inst input net suffix x y loads} {
+  set block [ord::get_db_block]
+  set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]$suffix]
+  $copy setLocation $x $y
+  $copy setOrient [$inst getOrient]
+  $copy setPlacementStatus PLACED
+  set copy_net [odb::dbNet_create $block [$net getName]$suffix]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [$input getNet]
+  [$copy findITerm X] connect $copy_net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  return $copy_net
+}
+
+# Share the loads of a clock buffer over the fanout limit with copies of it beside it
+# The tree builder can give a root buffer more children than the Liberty fanout limit allows. Each copy takes
+# the same input and a run of the loads sorted along the wider side of their spread, so every load keeps one
+# buffer above it. Returns the names of the nets whose pins changed.
+proc split_clock_fanout {stage limit} {
+  set changed {}
+  set copies 0
+  foreach buffer [clock_buffers] {
+    lassign $buffer inst input net
+    set name [$inst getName]
     set loads {}
     set xs {}
     set ys {}
@@ -228,19 +257,8 @@ proc split_clock_fanout {stage limit} {
     set size [expr {($count + $parts - 1) / $parts}]
     lassign [$inst getLocation] x0 y0
     for {set part 1} {$part < $parts} {incr part} {
-      set copy [odb::dbInst_create $block [$inst getMaster] "${name}_split$part"]
-      $copy setLocation $x0 $y0
-      $copy setOrient [$inst getOrient]
-      $copy setPlacementStatus PLACED
-      set copy_net [odb::dbNet_create $block "[$net getName]_split$part"]
-      $copy_net setSigType CLOCK
-      [$copy findITerm A] connect [$input getNet]
-      [$copy findITerm X] connect $copy_net
-      foreach load [lrange $loads [expr {$part * $size}] [expr {($part + 1) * $size - 1}]] {
-        set iterm [lindex $load 0]
-        $iterm disconnect
-        $iterm connect $copy_net
-      }
+      set moved [lmap load [lrange $loads [expr {$part * $size}] [expr {($part + 1) * $size - 1}]] {lindex $load 0}]
+      set copy_net [copy_clock_buffer $inst $input $net _split$part $x0 $y0 $moved]
       lappend changed [$copy_net getName]
       incr copies
     }
@@ -249,4 +267,37 @@ proc split_clock_fanout {stage limit} {
   }
   puts "$stage: $copies clock buffer copies made for a fanout limit of $limit"
   return [lsort -unique $changed]
+}
+
+# Rename every net that shares its name with an instance
+# insert_buffer numbers its buffers and nets from one counter, so a balance or trunk buffer of an older clock tree
+# can meet a net of the same name (clock_balance30420 in run M). A Verilog netlist cannot hold both, and the SPEF
+# node of such a net (shift_balance30696:8) reads as a pin of the instance, so the timer drops its parasitics.
+proc rename_nets_apart {stage} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+      set new_name ${name}_net
+      while {[$block findNet $new_name] ne "NULL" || [$block findInst $new_name] ne "NULL"} { append new_name _ }
+      $net rename $new_name
+      incr renamed
+    }
+  }
+  puts "$stage: $renamed nets renamed apart from instances of the same name"
+  return $renamed
+}
+
+# Count the entries of a router's violation or congestion report, none when it was not written
+proc count_report_violations {path} {
+  set count 0
+  if {[file exists $path]} {
+    set report [open $path]
+    while {[gets $report line] >= 0} {
+      if {[string match "violation type:*" $line]} { incr count }
+    }
+    close $report
+  }
+  return $count
 }

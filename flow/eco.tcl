@@ -20,14 +20,9 @@ proc split_clock_span {stage max_span_um} {
   set dbu [$block getDbUnitsPerMicron]
   set changed {}
   set copies 0
-  foreach inst [$block getInsts] {
+  foreach buffer [clock_buffers] {
+    lassign $buffer inst input net
     set name [$inst getName]
-    if {![string match clkbuf_* $name] && ![string match *_trunk* $name]} continue
-    set input [$inst findITerm A]
-    set output [$inst findITerm X]
-    if {$input eq "NULL" || $output eq "NULL"} continue
-    set net [$output getNet]
-    if {$net eq "NULL" || [$input getNet] eq "NULL"} continue
     # Leaf nets only: a net that feeds further tree cells is left to the tree's balance
     set loads {}
     set leaf 1
@@ -72,19 +67,7 @@ proc split_clock_span {stage max_span_um} {
       {incr index} {
       set suffix _near$index
     }
-    set copy [odb::dbInst_create $block [$inst getMaster] $name$suffix]
-    $copy setLocation $cx $cy
-    $copy setOrient [$inst getOrient]
-    $copy setPlacementStatus PLACED
-    set copy_net [odb::dbNet_create $block [$net getName]$suffix]
-    $copy_net setSigType CLOCK
-    [$copy findITerm A] connect [$input getNet]
-    [$copy findITerm X] connect $copy_net
-    foreach load $far {
-      set iterm [lindex $load 0]
-      $iterm disconnect
-      $iterm connect $copy_net
-    }
+    set copy_net [copy_clock_buffer $inst $input $net $suffix $cx $cy [lmap load $far {lindex $load 0}]]
     lappend changed [$copy_net getName] [$net getName] [[$input getNet] getName]
     incr copies
     puts [format "%s: %s spread its %d loads over %.0f um; %d of them now hang from a copy at (%.1f, %.1f)" \
@@ -113,20 +96,7 @@ read_db $::env(ECO_INPUT)
 set block [ord::get_db_block]
 
 # Rename every net that shares its name with an instance, ahead of the extraction
-# The clock-tree stage names balance buffers and their nets from one counter, and the SPEF node of such a net
-# (shift_balance30696:8) reads as a pin of the instance, so the timer left those clock nets without parasitics
-# (STA-1652 on run N's routed database). The finish stage renames the same way.
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] ne "NULL"} {
-    set new_name ${name}_net
-    while {[$block findNet $new_name] ne "NULL" || [$block findInst $new_name] ne "NULL"} { append new_name _ }
-    $net rename $new_name
-    incr renamed
-  }
-}
-puts "eco $mode $corner: $renamed nets renamed apart from instances of the same name"
+set renamed [rename_nets_apart "eco $mode $corner"]
 set extract_input $::env(ECO_INPUT)
 if {$renamed} {
   write_db $::env(ECO_OUTPUT)
@@ -248,16 +218,7 @@ set drc_report $reports/eco_${mode}_${corner}_drc.rpt
 detailed_route -output_drc $drc_report -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
 lift_macro_supply_rows $supply_rows
 
-# Count the router's markers
-set markers 0
-if {[file exists $drc_report]} {
-  set drc [open $drc_report]
-  while {[gets $drc line] >= 0} {
-    if {[string match "violation type:*" $line]} { incr markers }
-  }
-  close $drc
-}
-puts "eco $mode $corner: $markers router markers"
+puts "eco $mode $corner: [count_report_violations $drc_report] router markers"
 
 # Write the database, then time it from its own extraction
 write_db $::env(ECO_OUTPUT)

@@ -42,20 +42,7 @@ filler_placement $::env(FILL_CELLS)
 connect_supplies finish
 
 # Rename every net that shares its name with an instance
-# insert_buffer numbers its buffers and nets from one counter, so the clock-tree stage's balance and trunk
-# buffers can meet a net of the same name (clock_balance30420 in run M), which a Verilog netlist cannot hold.
-set block [ord::get_db_block]
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] ne "NULL"} {
-    set new_name ${name}_net
-    while {[$block findNet $new_name] ne "NULL" || [$block findInst $new_name] ne "NULL"} { append new_name _ }
-    $net rename $new_name
-    incr renamed
-  }
-}
-puts "finish: $renamed nets renamed apart from instances of the same name"
+rename_nets_apart finish
 check_placement
 
 # Write the database and DEF before any extraction, which drops the router's patches

@@ -15,37 +15,38 @@ set options [list -density $::env(PLACE_DENSITY) -pad_left $::env(CELL_PAD_SITES
 if { $::env(GPL_ROUTABILITY_DRIVEN) } {
   lappend options -routability_driven
 }
+set block [ord::get_db_block]
+set held {}
 if { $::env(GPL_TIMING_DRIVEN) } {
   read_sdc $::env(FUNC_SDC)
   lappend options -timing_driven
-}
-# Hold the nets between modules from the resizer while the fences exist
-# With fences in, timing-driven placement stopped with RSZ-2008 (wire step options empty) on nets whose buffers
-# would have to sit between regions, and then crashed. Nets inside one module and the ports are repaired as usual.
-set block [ord::get_db_block]
-set modules [dict create]
-set table [open $build/4_1_modules.tsv]
-while { [gets $table line] >= 0 } {
-  lassign [split $line "\t"] name module
-  dict set modules $name $module
-}
-close $table
-set held {}
-foreach net [$block getNets] {
-  if { [$net getSigType] ne "SIGNAL" } continue
-  set seen {}
-  foreach iterm [$net getITerms] {
-    set name [[$iterm getInst] getName]
-    if { [dict exists $modules $name] } {
-      lappend seen [dict get $modules $name]
+
+  # Hold the nets between modules from the resizer while the fences exist
+  # With fences in, timing-driven placement stopped with RSZ-2008 (wire step options empty) on nets whose buffers
+  # would have to sit between regions, and then crashed. Nets inside one module and the ports are repaired as usual.
+  set modules [dict create]
+  set table [open $build/4_1_modules.tsv]
+  while { [gets $table line] >= 0 } {
+    lassign [split $line "\t"] name module
+    dict set modules $name $module
+  }
+  close $table
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "SIGNAL" } continue
+    set seen {}
+    foreach iterm [$net getITerms] {
+      set name [[$iterm getInst] getName]
+      if { [dict exists $modules $name] } {
+        lappend seen [dict get $modules $name]
+      }
+    }
+    if { [llength [lsort -unique $seen]] > 1 || [llength [$net getBTerms]] } {
+      $net setDoNotTouch 1
+      lappend held $net
     }
   }
-  if { [llength [lsort -unique $seen]] > 1 || [llength [$net getBTerms]] } {
-    $net setDoNotTouch 1
-    lappend held $net
-  }
+  puts "global_place: [llength $held] nets between modules held from the resizer"
 }
-puts "global_place: [llength $held] nets between modules held from the resizer"
 global_placement {*}$options
 foreach net $held {
   $net setDoNotTouch 0
@@ -54,7 +55,6 @@ foreach net $held {
 # Drop the fences and put the placement blockages back
 # The fences serve global placement only. Detailed placement keeps every cell that is not in a fence's group
 # out of the fence, and the buffers that repair and the clock tree add join no group.
-set block [ord::get_db_block]
 foreach group [$block getGroups] {
   foreach inst [$group getInsts] {
     $group removeInst $inst

@@ -61,9 +61,7 @@ report_design_area
 
 # Repair setup before legalizing
 if { $::env(PLACE_REPAIR_TIMING) } {
-  repair_timing -setup -repair_tns $::env(PLACE_REPAIR_TNS_PCT) -max_utilization $::env(PLACE_MAX_UTILIZATION)
-  remove_buffer_chains place
-  repair_timing -setup -skip_buffering -repair_tns $::env(PLACE_REPAIR_TNS_PCT) \
+  repair_setup_without_chains place -repair_tns $::env(PLACE_REPAIR_TNS_PCT) \
     -max_utilization $::env(PLACE_MAX_UTILIZATION)
   report_design_area
 }
@@ -80,9 +78,7 @@ check_placement -verbose
 # Legalization moves cells by up to a few rows, which reopens some of the same-pixel loop's paths.
 if { $::env(PLACE_REPAIR_TIMING) } {
   estimate_parasitics -placement
-  repair_timing -setup -repair_tns $::env(PLACE_REPAIR_TNS_PCT) -max_utilization $::env(PLACE_MAX_UTILIZATION)
-  remove_buffer_chains place
-  repair_timing -setup -skip_buffering -repair_tns $::env(PLACE_REPAIR_TNS_PCT) \
+  repair_setup_without_chains place -repair_tns $::env(PLACE_REPAIR_TNS_PCT) \
     -max_utilization $::env(PLACE_MAX_UTILIZATION)
   connect_supplies place
   detailed_placement

@@ -37,10 +37,7 @@ if {$mode eq "func"} {
 # Repair setup
 # Bound the passes, because an endpoint that no move can mend holds repair for many minutes
 if {$mode in $::env(SETUP_MODES)} {
-  repair_timing -setup -repair_tns $::env(CTS_REPAIR_TNS_PCT) -max_utilization $::env(PLACE_MAX_UTILIZATION) \
-    -max_passes $::env(CTS_REPAIR_MAX_PASSES) -skip_last_gasp
-  remove_buffer_chains "repair_mode $mode"
-  repair_timing -setup -skip_buffering -repair_tns $::env(CTS_REPAIR_TNS_PCT) \
+  repair_setup_without_chains "repair_mode $mode" -repair_tns $::env(CTS_REPAIR_TNS_PCT) \
     -max_utilization $::env(PLACE_MAX_UTILIZATION) -max_passes $::env(CTS_REPAIR_MAX_PASSES) -skip_last_gasp
   puts "repair_mode $mode: setup repaired at [expr {[clock seconds] - $start}] s"
 }

@@ -30,14 +30,7 @@ file delete -force $congestion_report
 if {$overflow_limit > 0} {
   global_route -congestion_report_file $congestion_report -verbose -allow_congestion \
     -congestion_iterations $::env(GLOBAL_ROUTE_ITERATIONS)
-  set overflowed 0
-  if {[file exists $congestion_report]} {
-    set report [open $congestion_report]
-    while {[gets $report line] >= 0} {
-      if {[string match "violation type:*" $line]} { incr overflowed }
-    }
-    close $report
-  }
+  set overflowed [count_report_violations $congestion_report]
   puts "route: $overflowed congested edges left to detailed routing, limit $overflow_limit"
   if {$overflowed > $overflow_limit} {
     puts "route: ERROR $overflowed congested edges exceed the limit of $overflow_limit"
@@ -91,14 +84,7 @@ puts "route: detailed route done at [expr {[clock seconds] - $start}] s"
 lift_macro_supply_rows $supply_rows
 
 # Count the router's markers
-set markers 0
-if {[file exists $reports/route_drc.rpt]} {
-  set drc [open $reports/route_drc.rpt]
-  while {[gets $drc line] >= 0} {
-    if {[string match "violation type:*" $line]} { incr markers }
-  }
-  close $drc
-}
+set markers [count_report_violations $reports/route_drc.rpt]
 puts "route: $markers router markers"
 set figures [open $reports/route_figures.txt w]
 puts $figures "router_markers $markers"
