@@ -363,6 +363,15 @@ Run table
      -
      -
      - run R's placement, trees of ddd33f2, global part of route.tcl
+   * - :doc:`placed_r_ddd33f2` S, placed (trial)
+     - run R's flow with PLACE_DENSITY 0.75
+     - -0.988 (advance)
+     - -166
+     - -0.385
+     -
+     - 0
+     - 910,943
+     - ddd33f2, scratch build folder; stopped before the clock tree
 
 From run G on, the WNS column of a placement gives the figure with the macro advance modelled, while TNS and
 hold are still with ideal clocks. From run E on, the records also give the setup figure with the specified macro

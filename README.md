@@ -48,7 +48,7 @@ routable globally. Timing is not: the lanes' own paths still miss by about 1.1 n
 register sits at the far end of its 1.6 mm channel from its logic, with up to 0.69 ns of skew inside a lane's
 tree. None of the three was routed in detail to the end (run P's detailed route was stopped in its first pass).
 The current flow is run R's. `.ci/run` (the test command `make ci`) passes from a clean clone with an empty HOME
-at 6043081.
+at c8b3776.
 
 The timing ECO now runs on the routed database in eight sessions, every mode at the slow and the fast corner,
 and the finish stage repairs antennas after it; both are on by default (`runs/eco_n_92d2534.rst`). On run N's
