@@ -30,14 +30,14 @@ file delete -force $congestion_report
 if {$overflow_limit > 0} {
   global_route -congestion_report_file $congestion_report -verbose -allow_congestion \
     -congestion_iterations $::env(GLOBAL_ROUTE_ITERATIONS)
-  set overflowed [count_report_violations $congestion_report]
-  puts "route: $overflowed congested edges left to detailed routing, limit $overflow_limit"
-  if {$overflowed > $overflow_limit} {
-    puts "route: ERROR $overflowed congested edges exceed the limit of $overflow_limit"
-    exit 1
-  }
 } else {
   global_route -congestion_report_file $congestion_report -verbose
+}
+set overflowed [count_report_violations $congestion_report]
+puts "route: $overflowed congested edges left to detailed routing, limit $overflow_limit"
+if {$overflowed > $overflow_limit} {
+  puts "route: ERROR $overflowed congested edges exceed the limit of $overflow_limit"
+  exit 1
 }
 puts "route: global route done at [expr {[clock seconds] - $start}] s"
 
@@ -56,20 +56,57 @@ if {$guides_above > 0} {
 }
 puts "route: no guide above $::env(MAX_ROUTING_LAYER)"
 
+# Repair design rules with global-route parasitics
+# Placement estimates miss the detours that global routing takes where a lane channel's vertical tracks run
+# short, and so the load and slew of a long net on a weak gate. repair_design buffers those nets, followed by
+# legalization and an incremental global route of the nets that changed. Setup is not repaired here: on run R's
+# clock-tree database, repair_timing with global-route parasitics had not finished its first pass after
+# 45 minutes (8 threads), so setup is met before this stage and mended by the timing ECO after it.
+estimate_parasitics -global_routing
+puts "route: at global route before repair"
+report_worst_slack -max -digits 3
+report_tns -digits 3
+set repair_report $reports/global_route_repair.rpt
+file delete -force $repair_report
+if {$::env(GLOBAL_ROUTE_REPAIR) && $overflowed == 0} {
+  set_dont_use $::env(PLACE_DONT_USE)
+  # repair_design leaves constant nets alone, and test_mode reaches every clock mux
+  unset_case_analysis [get_ports {test_mode bist_mode}]
+  repair_design
+  set_case_analysis 0 [get_ports {test_mode bist_mode}]
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $repair_report
+  connect_supplies route
+  check_placement
+  set overflowed [count_report_violations $repair_report]
+  puts "route: design rules repaired at [expr {[clock seconds] - $start}] s, $overflowed congested edges after repair"
+  if {$overflowed > $overflow_limit} {
+    puts "route: ERROR $overflowed congested edges after repair exceed the limit of $overflow_limit"
+    exit 1
+  }
+} elseif {$::env(GLOBAL_ROUTE_REPAIR)} {
+  puts "route: repair at global route left out, because global routing left $overflowed congested edges"
+} else {
+  puts "route: repair at global route left out, GLOBAL_ROUTE_REPAIR is 0"
+}
+
 # Protect long nets with diodes ahead of detailed routing
 # Every later round of repair costs another detailed route, so the rule gets a margin here. With congestion
 # left, each round's incremental global route reroutes for the whole overflow again, for about a minute a
 # pass over many passes, so the diodes then wait for the finish stage, after detailed routing.
-if {$overflow_limit > 0} {
-  puts "route: antenna repair left to the finish stage, because global routing left congestion"
+if {$overflowed > 0} {
+  puts "route: antenna repair left to the finish stage, because global routing left $overflowed congested edges"
 } else {
   repair_antennas $::env(ANTENNA_CELL) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN_PCT)
   connect_supplies route
+  check_placement
   puts "route: antennas repaired at [expr {[clock seconds] - $start}] s"
 }
 
-# Judge timing at global route
+# Judge timing at global route, after repair and diodes
 estimate_parasitics -global_routing
+puts "route: at global route after repair"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3

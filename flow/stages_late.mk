@@ -32,8 +32,12 @@ HOLD_MAX_BUFFER_PCT := 10
 MIN_ROUTING_LAYER := Metal2
 MAX_ROUTING_LAYER := Metal5
 # Metal4 and Metal5 keep their whole capacity: over the turned macros Metal5 is blocked along the supply pin rows,
-# and the rest of the overflow of runs L and A lay there and in the channels beside them
-ROUTING_ADJUSTMENTS := Metal2 0.35 Metal3 0.15 Metal4 0 Metal5 0
+# and the rest of the overflow of runs L and A lay there and in the channels beside them. Vertical tracks bind in
+# the lane channels (Metal2 and Metal4 demand about 30 of 42 tracks in every 20 um across them on run R), and with
+# Metal2 at 0.35 global routing took long nets out through the west strip and back, 2.8 mm of guide for an
+# 880 um net: run R's clock-tree database read -3.378 ns at global route with 0.35 on Metal2, -2.193 ns with
+# 0.2 and -1.807 ns with 0.1, and with 0.65 on Metal2, 0.5 on Metal3 and 0.15 above it overflowed 10,438 edges.
+ROUTING_ADJUSTMENTS := Metal2 0.1 Metal3 0.15 Metal4 0 Metal5 0
 # Passes of detailed routing, bounded: run M's route took 20 to 40 markers off a pass after its fourth, so markers
 # left after this many are a listed miss rather than hours more of routing
 DETAILED_ROUTE_ITERATIONS := 24
@@ -44,6 +48,8 @@ ECO_ROUTE_ITERATIONS := 6
 # Fifty extra iterations of run A took the overflow only from 369 to 154 cells, all beside or over the macros
 GLOBAL_ROUTE_OVERFLOW_LIMIT := 600
 GLOBAL_ROUTE_ITERATIONS := 12
+# Repair design rules with global-route parasitics before detailed routing, 0 to leave out
+GLOBAL_ROUTE_REPAIR := 1
 
 # Timing ECO, as MODE:CORNER sessions: clock fanout and spread, design rules, setup and hold at slow, hold at fast
 # Every mode at both corners, because each has hold misses of its own after routing, with the fast sessions of
@@ -73,7 +79,7 @@ HOLD_BUFFER_LIMIT_PCT := 10
 
 export FAST_LIB MACRO_FAST_LIB SHIFT_SDC HOLD_MODES CTS_BUF_LIST CTS_ROOT_BUF CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
 export CTS_BUF_DISTANCE MACRO_ADVANCE_NS MACRO_ADVANCE_FAST_NS SETUP_MODES CTS_REPAIR_TNS_PCT CTS_REPAIR_MAX_PASSES HOLD_MARGIN_NS HOLD_MAX_BUFFER_PCT
-export MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENTS DETAILED_ROUTE_ITERATIONS ECO_ROUTE_ITERATIONS GLOBAL_ROUTE_OVERFLOW_LIMIT GLOBAL_ROUTE_ITERATIONS
+export GLOBAL_ROUTE_REPAIR MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENTS DETAILED_ROUTE_ITERATIONS ECO_ROUTE_ITERATIONS GLOBAL_ROUTE_OVERFLOW_LIMIT GLOBAL_ROUTE_ITERATIONS
 export ECO_SETUP_TNS_PCT CLOCK_MAX_FANOUT CLOCK_MAX_SPAN_UM FINISH_ANTENNA_REPAIR ANTENNA_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN_PCT FILL_CELLS RCX_RULES STDCELL_GDS MACRO_GDS LAYER_MAP REPORTS
 
 CONSTRAINT_FILES = $(wildcard constraints/*.sdc constraints/*.tcl)
@@ -119,7 +125,7 @@ $(B)/6_cts.odb: $(STAMPS)/cts
 route: $(B)/7_route.odb
 
 $(STAMPS)/route: $(B)/6_cts.odb FORCE
-	$(call stamp,$(B)/6_cts.odb flow/route.tcl flow/common.tcl,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) "$(ROUTING_ADJUSTMENTS)" $(DETAILED_ROUTE_ITERATIONS) $(GLOBAL_ROUTE_OVERFLOW_LIMIT) $(GLOBAL_ROUTE_ITERATIONS) $(ANTENNA_CELL) $(ANTENNA_ITERATIONS) $(ANTENNA_MARGIN_PCT))
+	$(call stamp,$(B)/6_cts.odb flow/route.tcl flow/common.tcl $(CONSTRAINT_FILES),"$(PLACE_DONT_USE)" $(GLOBAL_ROUTE_REPAIR) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) "$(ROUTING_ADJUSTMENTS)" $(DETAILED_ROUTE_ITERATIONS) $(GLOBAL_ROUTE_OVERFLOW_LIMIT) $(GLOBAL_ROUTE_ITERATIONS) $(ANTENNA_CELL) $(ANTENNA_ITERATIONS) $(ANTENNA_MARGIN_PCT))
 
 $(B)/7_route.odb: $(STAMPS)/route
 	@mkdir -p $(LOGS) $(REPORTS)
