@@ -135,6 +135,10 @@ for {set round 1} {$round <= 8} {incr round} {
       set cell sg13g2_dlygate4sd1_1
     } elseif {$need >= 0.12} {
       set cell sg13g2_buf_2
+    } elseif {$need >= 0.05} {
+      # Groups of one lane differ by up to 0.22 ns in median arrival without this step (run R), which every path
+      # between the groups of a lane carries
+      set cell sg13g2_buf_1
     } else {
       continue
     }

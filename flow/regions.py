@@ -15,6 +15,14 @@ MACRO_CLEARANCE = 5.0
 # The last lane's chain stage sits in the mid channel over its east macro column and this far into the east strip
 LAST_HOP_REACH = 60.0
 
+# A lane's core reaches this far north and south of the mid channel
+# Each macro's data pins run the whole 703 um of its edge (bit 0 toward the mid channel, bit 31 at the core's
+# edge) and its address and control pins lie at its centre. With one fence over the whole channel, run R's lane
+# logic spread evenly over its 1.6 mm, and its worst path ran 2.4 mm up and down the channel: wires cost it
+# 2.05 ns (placed slack +1.19 ns without wires, -0.861 ns with them). The core fence keeps the lane's logic
+# within reach of the macros' centres, and only the cells wired to a data pin beyond it sit at that pin.
+LANE_CORE_REACH = 520.0
+
 WEST_MODULES = ("u_ingress", "u_control", "u_mbist", "u_core_reset_sync", "u_core_reset_clock_mux")
 EAST_MODULES = ("u_readout", "u_result_fifo", "u_scan_stagger", "u_result_reset_sync", "u_result_reset_clock_mux")
 
@@ -90,11 +98,64 @@ def assign_modules(block):
             net = iterm.getNet()
             if iterm.isInputSignal() and net is not None and net.getSigType() not in ("CLOCK", "POWER", "GROUND"):
                 feeders.update(driver.getInst().getName() for driver in net.getITerms() if driver.isOutputSignal())
+    # The cone from the last chain stage into the readout belongs to the east strip, not to the lane
+    loads = collections.defaultdict(set)
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND", "CLOCK"):
+            continue
+        iterms = list(net.getITerms())
+        drivers = [iterm.getInst().getName() for iterm in iterms if iterm.isOutputSignal()]
+        for driver in drivers:
+            loads[driver].update(iterm.getInst().getName() for iterm in iterms if iterm.isInputSignal())
+    downstream = set()
+    changed = True
+    while changed:
+        changed = False
+        for name, module in labels.items():
+            if (module.startswith("chain") and not module_of_name(name) and name not in feeders
+                    and name not in downstream
+                    and any(labels.get(load) == "east" or load in downstream for load in loads[name])):
+                downstream.add(name)
+                changed = True
+    for name in downstream:
+        labels[name] = "east"
     for name, module in labels.items():
         if module.startswith("chain") and not module_of_name(name) and name not in feeders:
             labels[name] = "lane" + module[5:]
     unassigned = [inst.getName() for inst in cells if inst.getName() not in labels]
     return labels, unassigned
+
+
+def split_lane_cores(block, labels, macro_name):
+    # Put each lane's cells in its core, except those wired to macro pins beyond the core's reach
+    # A cell on a macro pin's net goes where the mean of its macro pins lies: in the core, or in the lane's
+    # edge boxes north and south of it.
+    dbu = block.getDbUnitsPerMicron()
+    mid_low, mid_high = mid_channel(block, macro_name)
+    low = mid_low - round(LANE_CORE_REACH * dbu)
+    high = mid_high + round(LANE_CORE_REACH * dbu)
+    pin_ys = collections.defaultdict(list)
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND", "CLOCK"):
+            continue
+        iterms = list(net.getITerms())
+        macro_ys = [iterm.getAvgXY()[2] for iterm in iterms
+                    if iterm.getInst().getMaster().getName() == macro_name and iterm.getAvgXY()[0]]
+        if not macro_ys or len(iterms) > MAX_NET_PINS:
+            continue
+        for iterm in iterms:
+            if iterm.getInst().getMaster().getName() != macro_name:
+                pin_ys[iterm.getInst().getName()].extend(macro_ys)
+    edge = 0
+    for name, module in labels.items():
+        if not re.fullmatch(r"lane\d+", module):
+            continue
+        ys = pin_ys.get(name)
+        if ys and not low <= sum(ys) / len(ys) <= high:
+            edge += 1
+        else:
+            labels[name] = module + "_core"
+    return edge
 
 
 def strip_window(block, x_low, x_high):
@@ -136,9 +197,14 @@ def module_regions(block, macro_name):
         if len(xs) != 2:
             raise ValueError(f"lane {lane} does not have two macro columns")
         spans.append(xs)
+    mid_low, mid_high = mid_channel(block, macro_name)
+    core_low = mid_low - round(LANE_CORE_REACH * dbu)
+    core_high = mid_high + round(LANE_CORE_REACH * dbu)
     for position, lane in enumerate(lanes):
         (west_low, west_high), (east_low, east_high) = spans[position]
-        regions[f"lane{lane}"] = [(west_high + clearance, core.yMin(), east_low - clearance, core.yMax())]
+        x_low, x_high = west_high + clearance, east_low - clearance
+        regions[f"lane{lane}"] = [(x_low, core.yMin(), x_high, core_low), (x_low, core_high, x_high, core.yMax())]
+        regions[f"lane{lane}_core"] = [(x_low, core_low, x_high, core_high)]
         if position + 1 < len(lanes):
             hop_end = spans[position + 1][0][1]
         else:
@@ -226,7 +292,9 @@ def main():
     design.readDb(input_odb)
     block = design.getBlock()
     labels, unassigned = assign_modules(block)
-    print(f"regions: {len(labels)} cells assigned, {len(unassigned)} without a module")
+    edge = split_lane_cores(block, labels, os.environ["MACRO_NAME"])
+    print(f"regions: {len(labels)} cells assigned, {len(unassigned)} without a module, "
+          f"{edge} lane cells at macro pins beyond the lane cores")
     if unassigned:
         print("regions: left unfenced: " + " ".join(unassigned[:10]))
     regions = module_regions(block, os.environ["MACRO_NAME"])

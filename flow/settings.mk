@@ -49,8 +49,10 @@ MIN_ROUTING_LAYER := Metal2
 MAX_ROUTING_LAYER := Metal5
 
 # Module fences for global placement
-# A fence may hold cells up to this share of its area before placement adds buffers
-REGION_MAX_UTILIZATION := 0.5
+# A fence may hold cells up to this share of its area before placement adds buffers, below PLACE_DENSITY with
+# room for the buffers of repair (about 15% of cell area); the east strip holds 50.7% since it takes the cone
+# from the last chain stage into the readout
+REGION_MAX_UTILIZATION := 0.55
 
 # Global placement
 PLACE_DENSITY := 0.62

@@ -13,6 +13,8 @@ HOLD_MODES := func mbist scan_capture scan_shift
 # slow corner's latency up to their stagger gates at the fast corner too, and in func the port budgets follow the
 # slow arrival, which hid fast-corner hold misses at the timestamp inputs.
 SINGLE_CORNER_MODES := func mbist scan_capture scan_shift
+# Mode of a last setup pass at the slow corner after every mode's hold repair, sizing only, empty for none
+FINAL_SETUP_MODE := func
 
 # Clock tree
 # Keep leaves and the root within the Liberty fanout limit of 8
@@ -103,7 +105,7 @@ endef
 cts: $(B)/6_cts.odb
 
 $(STAMPS)/cts: $(B)/5_place.odb FORCE
-	$(call stamp,$(B)/5_place.odb flow/cts_shift.tcl flow/cts.tcl flow/repair_mode.tcl flow/buffer_chains.tcl flow/common.tcl $(CONSTRAINT_FILES) $(FAST_LIB) $(MACRO_FAST_LIB),"$(CTS_BUF_LIST)" $(CTS_ROOT_BUF) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(MACRO_ADVANCE_NS) $(MACRO_ADVANCE_FAST_NS) $(CTS_REPAIR_TNS_PCT) $(CTS_REPAIR_MAX_PASSES) $(HOLD_MARGIN_NS) $(HOLD_MAX_BUFFER_PCT) "$(REPAIR_MODES)" "$(SETUP_MODES)" "$(HOLD_MODES)" "$(SINGLE_CORNER_MODES)")
+	$(call stamp,$(B)/5_place.odb flow/cts_shift.tcl flow/cts.tcl flow/repair_mode.tcl flow/buffer_chains.tcl flow/common.tcl $(CONSTRAINT_FILES) $(FAST_LIB) $(MACRO_FAST_LIB),"$(CTS_BUF_LIST)" $(CTS_ROOT_BUF) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(MACRO_ADVANCE_NS) $(MACRO_ADVANCE_FAST_NS) $(CTS_REPAIR_TNS_PCT) $(CTS_REPAIR_MAX_PASSES) $(HOLD_MARGIN_NS) $(HOLD_MAX_BUFFER_PCT) "$(REPAIR_MODES)" "$(SETUP_MODES)" "$(HOLD_MODES)" "$(SINGLE_CORNER_MODES)" "$(FINAL_SETUP_MODE)")
 
 $(B)/6_cts.odb: $(STAMPS)/cts
 	@mkdir -p $(LOGS) $(REPORTS)
@@ -118,6 +120,11 @@ $(B)/6_cts.odb: $(STAMPS)/cts
 	      $(OPENROAD) flow/repair_mode.tcl 2>&1 | tee $(LOGS)/6_2_$${mode}_$$corners.log; \
 	  done; \
 	done
+	if [[ -n "$(FINAL_SETUP_MODE)" ]]; then \
+	  MODE=$(FINAL_SETUP_MODE) CORNERS=slow FINAL_SETUP_PASS=1 \
+	    /usr/bin/time -f "repair_mode $(FINAL_SETUP_MODE) final setup: %e s elapsed, %M kB" \
+	    $(OPENROAD) flow/repair_mode.tcl 2>&1 | tee $(LOGS)/6_3_$(FINAL_SETUP_MODE)_final.log; \
+	fi
 	mv $(B)/6_2_modes.odb $@
 	$(call report_stage,cts,$@)
 

@@ -313,6 +313,9 @@ def check_regions(block, macro_name, modules_path):
         return
     labels = regions.read_modules(modules_path)
     boxes = regions.module_regions(block, macro_name)
+    # A lane's cells at macro pins beyond its core are fenced north and south of the core, but global placement
+    # keeps a fence of two boxes only to their bounding box, so they may lie anywhere in the lane's channel
+    allowed = {module: list(areas) + boxes.get(module + "_core", []) for module, areas in boxes.items()}
     reach = REGION_REACH * dbu
     outside = {}
     examples = []
@@ -325,7 +328,7 @@ def check_regions(block, macro_name, modules_path):
         x = (box.xMin() + box.xMax()) / 2
         y = (box.yMin() + box.yMax()) / 2
         if not any(area[0] - reach <= x <= area[2] + reach and area[1] - reach <= y <= area[3] + reach
-                   for area in boxes[module]):
+                   for area in allowed[module]):
             outside[module] = outside.get(module, 0) + 1
             if len(examples) < 4:
                 examples.append(f"{inst.getName()} ({module}) at ({x / dbu:.1f}, {y / dbu:.1f}) um")
@@ -342,11 +345,12 @@ def check_regions(block, macro_name, modules_path):
     for net in block.getNets():
         if net.getSigType() in ("POWER", "GROUND"):
             continue
-        modules = {labels[iterm.getInst().getName()] for iterm in net.getITerms()
+        # A lane's core and its edge boxes share the lane's channel
+        modules = {re.sub(r"_core$", "", labels[iterm.getInst().getName()]) for iterm in net.getITerms()
                    if iterm.getInst().getName() in labels}
         source = netlist_driver(net, labels)
         if source is not None:
-            modules.add(labels[source])
+            modules.add(re.sub(r"_core$", "", labels[source]))
         if len(modules) != 1 or net.getBTerms() or source is None:
             continue
         module = modules.pop()
