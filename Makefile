@@ -13,6 +13,7 @@ STAMPS := $(B)/stamps
 REPORTS := $(B)/reports
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
+OPENROAD_ROUTE := openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
 OPENROAD_PY := openroad -python -no_splash -exit -threads $(NUM_THREADS)
 PYTHON ?= python3
 
@@ -21,7 +22,7 @@ SDC_FILES = $(FUNC_SDC) $(dir $(FUNC_SDC))functional.tcl
 RTL_FILES = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
 # Tool environment
-export DESIGN_NAME BUILD_DIR NUM_THREADS FLOW_HOME PDK_ROOT PLATFORM_DIR
+export DESIGN_NAME BUILD_DIR NUM_THREADS ROUTE_THREADS FLOW_HOME PDK_ROOT PLATFORM_DIR
 export TECH_LEF SC_LEF MACRO_LEF MACRO_NAME SLOW_LIB MACRO_SLOW_LIB SET_RC_TCL
 export ABC_DRIVER_CELL ABC_LOAD_FF ABC_SCRIPT ADDER_MAP TIEHI_CELL TIELO_CELL LATCH_MAP
 export SYNTH_DONT_USE WRAPPER_MODULES

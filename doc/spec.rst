@@ -551,9 +551,13 @@ The 16 tie cells of the scan outputs stay unfenced.
    * - Region
      - Holds
      - Area
-   * - Lane L (x4)
-     - The lane's logic
-     - The lane channel, full core height, 5 um off the macros
+   * - Lane L core (x4)
+     - The lane's logic, except the cells below
+     - The lane channel, 5 um off the macros, from 520 um south to 520 um north of the mid channel
+   * - Lane L edges (x4)
+     - The lane's cells on nets whose macro pins lie, on average, more than 520 um from the mid channel (the
+       read and write data bits at the far ends of the macros' pin edges)
+     - The lane channel north and south of the lane core, to the core's edges
    * - Chain hop C0 to C3
      - The readout chain stage of the lane (125 registers, as synthesis removes the parity bits) and the muxes
        that feed it
@@ -563,18 +567,27 @@ The 16 tie cells of the scan outputs stay unfenced.
      - ``u_ingress``, ``u_control``, ``u_mbist``, the core reset synchronizer
      - The open part of the west strip
    * - East
-     - ``u_readout``, ``u_result_fifo``, ``u_scan_stagger``, the result reset synchronizer
+     - ``u_readout``, ``u_result_fifo``, ``u_scan_stagger``, the result reset synchronizer, and the unnamed cells
+       between lane 3's chain stage registers and the readout
      - The open part of the east strip beyond lane 3's chain hop
+
+A macro's data pins run along the whole 703 um of its pin edge, bit 0 toward the mid channel, while its
+address and control pins lie at the middle of that edge. With one region over the whole channel, placement
+spread a lane's logic evenly over its 1.6 mm (run R), and the lane's worst path ran 2.4 mm up and down the
+channel, with 2.05 ns of its placed delay in wires. The lane core keeps the logic within reach of the macros'
+address and control pins, and only the cells wired to far data pins sit in the edge boxes beside them. At a
+reach of 520 um the lane cores' cells take 49.4 to 49.5% of their area (run S).
 
 Each hop of the readout chain therefore runs from one chain region to the next through the mid channel and
 crosses no macro, and lane 3's chain stage feeds the readout beside it. Each side strip is open to placement
 from 250 um south of its first pin to 250 um north of its last pin and blocked beyond, which leaves
-100,600 um2 for the west region and 149,100 um2 for the east region. The cells of each region take 36 to 45% of
-it at the grid stage (run P). The regions are fences during global placement only. Repair buffers, tie cells and clock buffers are
+100,600 um2 for the west region and 149,100 um2 for the east region. The cells of each region take at most 55% of
+its area (``REGION_MAX_UTILIZATION``); the east region, which holds the cone into the readout, takes 50.7% and
+the lane cores up to 49.5% (``flow/regions.py``, run S). The regions are fences during global placement only. Repair buffers, tie cells and clock buffers are
 placed next to the cells they serve, and detailed placement moves no cell far.
 
 The floorplan check reads the recorded regions on the final database: every netlist cell lies within 20 um of
-its module's region, and every net whose netlist cells all belong to one lane has its pins, buffers included, in
+its module's region (for a lane, of its core or its edge boxes), and every net whose netlist cells all belong to one lane has its pins, buffers included, in
 that lane's channel or in the mid channel.
 
 Timing-driven global placement stops with RSZ-2008 and then crashes once any fence exists, unless the nets

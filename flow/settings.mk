@@ -5,6 +5,9 @@ DESIGN_JSON ?= design.json
 DESIGN_NAME := yaupon_pkt
 BUILD_DIR ?= build/flow
 NUM_THREADS ?= 8
+# Threads of the stages that route in detail (route, eco, finish); the router's result is the same for a given
+# count, so a run record names it
+ROUTE_THREADS ?= $(NUM_THREADS)
 
 # Kit views, read where they lie
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2

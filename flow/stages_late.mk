@@ -132,11 +132,11 @@ $(B)/6_cts.odb: $(STAMPS)/cts
 route: $(B)/7_route.odb
 
 $(STAMPS)/route: $(B)/6_cts.odb FORCE
-	$(call stamp,$(B)/6_cts.odb flow/route.tcl flow/common.tcl $(CONSTRAINT_FILES),"$(PLACE_DONT_USE)" $(GLOBAL_ROUTE_REPAIR) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) "$(ROUTING_ADJUSTMENTS)" $(DETAILED_ROUTE_ITERATIONS) $(GLOBAL_ROUTE_OVERFLOW_LIMIT) $(GLOBAL_ROUTE_ITERATIONS) $(ANTENNA_CELL) $(ANTENNA_ITERATIONS) $(ANTENNA_MARGIN_PCT))
+	$(call stamp,$(B)/6_cts.odb flow/route.tcl flow/common.tcl $(CONSTRAINT_FILES),"$(PLACE_DONT_USE)" $(GLOBAL_ROUTE_REPAIR) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) "$(ROUTING_ADJUSTMENTS)" $(DETAILED_ROUTE_ITERATIONS) $(GLOBAL_ROUTE_OVERFLOW_LIMIT) $(GLOBAL_ROUTE_ITERATIONS) $(ANTENNA_CELL) $(ANTENNA_ITERATIONS) $(ANTENNA_MARGIN_PCT) $(ROUTE_THREADS))
 
 $(B)/7_route.odb: $(STAMPS)/route
 	@mkdir -p $(LOGS) $(REPORTS)
-	/usr/bin/time -f "route: %e s elapsed, %M kB" $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/7_route.log
+	NUM_THREADS=$(ROUTE_THREADS) /usr/bin/time -f "route: %e s elapsed, %M kB" $(OPENROAD_ROUTE) flow/route.tcl 2>&1 | tee $(LOGS)/7_route.log
 	$(call report_stage,global_route,$(B)/7_1_global_route.odb)
 	$(call report_stage,route,$@)
 
@@ -144,13 +144,13 @@ $(B)/7_route.odb: $(STAMPS)/route
 eco: $(B)/7_eco.odb
 
 $(STAMPS)/eco: $(B)/7_route.odb FORCE
-	$(call stamp,$(B)/7_route.odb flow/eco.tcl flow/extract.tcl flow/common.tcl $(CONSTRAINT_FILES),"$(ECO_SESSIONS)" $(ECO_SETUP_TNS_PCT) $(CLOCK_MAX_FANOUT) $(CLOCK_MAX_SPAN_UM) $(PLACE_MAX_UTILIZATION) $(CTS_REPAIR_MAX_PASSES) $(HOLD_MARGIN_NS) $(HOLD_MAX_BUFFER_PCT) $(ECO_ROUTE_ITERATIONS) "$(ROUTING_ADJUSTMENTS)" $(GLOBAL_ROUTE_ITERATIONS))
+	$(call stamp,$(B)/7_route.odb flow/eco.tcl flow/extract.tcl flow/common.tcl $(CONSTRAINT_FILES),"$(ECO_SESSIONS)" $(ECO_SETUP_TNS_PCT) $(CLOCK_MAX_FANOUT) $(CLOCK_MAX_SPAN_UM) $(PLACE_MAX_UTILIZATION) $(CTS_REPAIR_MAX_PASSES) $(HOLD_MARGIN_NS) $(HOLD_MAX_BUFFER_PCT) $(ECO_ROUTE_ITERATIONS) "$(ROUTING_ADJUSTMENTS)" $(GLOBAL_ROUTE_ITERATIONS) $(ROUTE_THREADS))
 
 $(B)/7_eco.odb: $(STAMPS)/eco
 	cp $(B)/7_route.odb $(B)/7_eco_work.odb
 	for session in $(ECO_SESSIONS); do \
-	  MODE=$${session%:*} CORNER=$${session#*:} ECO_INPUT=$(B)/7_eco_work.odb ECO_OUTPUT=$(B)/7_eco_work.odb \
-	    /usr/bin/time -f "eco $$session: %e s elapsed, %M kB" $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/7_eco_$${session/:/_}.log; \
+	  NUM_THREADS=$(ROUTE_THREADS) MODE=$${session%:*} CORNER=$${session#*:} ECO_INPUT=$(B)/7_eco_work.odb ECO_OUTPUT=$(B)/7_eco_work.odb \
+	    /usr/bin/time -f "eco $$session: %e s elapsed, %M kB" $(OPENROAD_ROUTE) flow/eco.tcl 2>&1 | tee $(LOGS)/7_eco_$${session/:/_}.log; \
 	done
 	mv $(B)/7_eco_work.odb $@
 
@@ -158,10 +158,10 @@ $(B)/7_eco.odb: $(STAMPS)/eco
 finish: $(B)/final.odb
 
 $(STAMPS)/finish: $(B)/7_eco.odb FORCE
-	$(call stamp,$(B)/7_eco.odb flow/finish.tcl flow/common.tcl,$(ANTENNA_CELL) $(ANTENNA_ITERATIONS) "$(FILL_CELLS)" "$(ROUTING_ADJUSTMENTS)" $(GLOBAL_ROUTE_ITERATIONS) $(ECO_ROUTE_ITERATIONS) $(FINISH_ANTENNA_REPAIR))
+	$(call stamp,$(B)/7_eco.odb flow/finish.tcl flow/common.tcl,$(ANTENNA_CELL) $(ANTENNA_ITERATIONS) "$(FILL_CELLS)" "$(ROUTING_ADJUSTMENTS)" $(GLOBAL_ROUTE_ITERATIONS) $(ECO_ROUTE_ITERATIONS) $(FINISH_ANTENNA_REPAIR) $(ROUTE_THREADS))
 
 $(B)/final.odb: $(STAMPS)/finish
-	/usr/bin/time -f "finish: %e s elapsed, %M kB" $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/8_finish.log
+	NUM_THREADS=$(ROUTE_THREADS) /usr/bin/time -f "finish: %e s elapsed, %M kB" $(OPENROAD_ROUTE) flow/finish.tcl 2>&1 | tee $(LOGS)/8_finish.log
 	$(call report_stage,final,$@)
 	$(PYTHON) scripts/hold_buffer_area.py $(REPORTS)/final_cells.tsv --limit-pct $(HOLD_BUFFER_LIMIT_PCT) \
 	  2>&1 | tee $(REPORTS)/hold_buffer_area.txt
