@@ -8,6 +8,7 @@ set reports $::env(REPORTS)
 set mode $::env(MODE)
 set corner $::env(CORNER)
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] clock_leaves.tcl]
 
 # Give the far loads of a widely spread clock net a copy of its buffer beside them
 # The tree builder can leave a leaf net with a few registers hundreds of microns apart: in runs M and N the mbist
@@ -144,6 +145,9 @@ set_global_routing_layers
 global_route -start_incremental -allow_congestion -congestion_iterations $::env(GLOBAL_ROUTE_ITERATIONS)
 set touched [dict create]
 if {$corner eq "slow"} {
+  foreach name [move_far_clock_buffers "eco $mode $corner" $::env(CLOCK_MAX_DRIVER_DISTANCE_UM)] {
+    dict set touched $name [$block findNet $name]
+  }
   foreach name [split_clock_fanout "eco $mode $corner" $::env(CLOCK_MAX_FANOUT)] {
     dict set touched $name [$block findNet $name]
   }
