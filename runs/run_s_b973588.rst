@@ -1,0 +1,116 @@
+Run S: lane cores, a sizing pass after the hold repairs, and the first detailed route of the new floorplan
+=========================================================================================================
+
+Run S is the flow of commit b973588 from synthesis to the clock tree, made with ``make cts NUM_THREADS=8`` in
+the main checkout on a new machine, and routed with ``make route NUM_THREADS=8 ROUTE_THREADS=12`` at 09a9524,
+which adds only the route stages' thread count. Synthesis is run K's again (RTL of 1e23f2e).
+
+The change against run R is where each lane's logic may sit. In run R one fence covered the whole 1.6 mm
+channel, so placement spread the lane's logic evenly over it, and the worst placed path ran 2.4 mm up and down
+the channel with 2.05 ns of its delay in wires. Each lane now has a core box, 520 um north and south of the mid
+channel, and only the cells on nets to far macro data pins go to the two edge boxes beyond it
+(``flow/regions.py``). The cone from lane 3's chain stage into the readout joins the east strip. The clock-tree
+stage balances register branches down to 0.05 ns with ``buf_1`` cells, and after every mode's hold repair a
+sizing-only setup pass in func holds every hold buffer as it is.
+
+Placement
+---------
+
+.. image:: placed_s_b973588.png
+
+::
+
+   regions: 55839 cells assigned, 16 without a module, 1445 lane cells at macro pins beyond the lane cores
+   regions: east      3808 cells     75679 um2 in    149148 um2 ( 50.7%)
+   regions: lane0_core  11782 cells    159108 um2 in    321870 um2 ( 49.4%)
+   place: 0 rebuffer cells in chains of three or more removed
+   place: cells 63165, cell_area_um2 876979, utilization_pct 56.6
+   place: worst_setup_advanced_ns -0.055, tns -0.882 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run R
+     - Run S
+   * - Placed setup with the macro advance (ns)
+     - -0.861
+     - -0.055
+   * - Placed TNS (ns)
+     - -115.7
+     - -0.882
+   * - Wire length after legalization (m)
+     - 6.21
+     - 4.97
+   * - Cell area (um2)
+     - 904,478
+     - 876,979
+   * - Setup after the tree, func, slow (ns)
+     - -1.139 (TNS -261.7)
+     - -0.193 (TNS -50.5)
+   * - Global route wire length (m), overflow
+     - 9.30, 0
+     - 7.23, 0
+   * - Setup at global route, func, slow (ns)
+     - -3.378 (Metal2 adjustment 0.35)
+     - -0.850 (TNS -697.7, Metal2 adjustment 0.1)
+
+The placed misses are the lanes' read-word and sweep-slot paths, all within 0.055 ns. The placed target of
+-0.375 ns is met. The floorplan check on the placed database passes module regions and fails two items:
+70 nets between lanes cross a macro column north or south of the mid channel (run R: 62), 65 of them scan hops
+between the lanes' registers, and 7 lane nets reach outside their channel through a repair buffer (run R: 17).
+
+Clock trees
+-----------
+
+::
+
+   cts: func   lane 0  macros  16 pins  registers  1120  insertion slow 3.584 ns  advance slow 1.112 ns  fast 0.409 ns
+   cts: func   lane 3  macros  16 pins  registers  1120  insertion slow 3.583 ns  advance slow 1.049 ns  fast 0.403 ns
+   cts           func          slow  setup wns   -0.193 tns    -50.500 failing   593  hold wns    0.264
+   cts           func          fast  setup wns    1.404                               hold wns    0.032
+   cts           scan_shift    slow  setup wns    0.435                               hold wns    0.148
+   cts           scan_shift    fast                                                   hold wns    0.036
+   cts           scan_capture  fast                                                   hold wns    0.028
+
+The final sizing pass, with 372 hold buffers held, took func setup from -0.466 to -0.193 ns in 84 s and left
+every mode's hold as it was.
+The remaining func misses are the lanes' paths and the result port (m_axis_tready to m_axis_tlast, -0.188 ns,
+through a hold delay cell and a fanout tree over the east window), and the reset recovery into the result
+FIFO's read pointer synchronizer (-0.142 ns, a chain of seven ``buf_1`` fanout buffers).
+
+A clock-pin slew probe at the typical corner on this tree (placement parasitics) found 48 pins over 150 ps: the
+four stagger gates at 0.714 ns, because the tree builder moved them to the centre of the shift trees 1,487 um
+from the scan clock's leaf buffer, and the result FIFO's registers at up to 0.20 ns, whose leaf buffers stood up
+to 710 um from them. In all, 196 of 1,088 leaf buffers stood more than 150 um from their loads' centre. The ECO
+stage now moves every leaf buffer over 100 um from its loads to their centre (``flow/clock_leaves.tcl``, 8302f30);
+on this tree the probe then found no clock pin over 150 ps (worst 0.131 ns).
+
+Global route
+------------
+
+::
+
+   Metal2          690228        275600           39.93%             0 /  0 /  0
+   Metal3          809535        238944           29.52%             0 /  0 /  0
+   Metal4          803595        180086           22.41%             0 /  0 /  0
+   Metal5         1194333         87257            7.31%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 7225624 um
+   route: at global route before repair
+   worst slack max -0.850
+   tns max -697.662
+
+Global routing left no overflow in 101 s. Design-rule repair with global-route parasitics found 7 slew and 32
+capacitance violations and inserted 24 buffers, and left no congested edge. Antenna repair on the global route
+took 299 nets over the rule to none with 512 diodes and 104 jumpers in four rounds. Setup
+with global-route parasitics is 0.66 ns worse than after the tree. The same worst path reads -0.155 ns with
+placement parasitics on the global-route database while its guides are only 1.04 times its net length, so most
+of the difference is the parasitic estimate, not detours. Detailed routing was started at -0.850 ns, short of the
+-0.1 ns at which it should start.
+
+Detailed route
+--------------
+
+The first pass took about 80 minutes on 12 threads (run N: 23 minutes on 8), with 63,312 markers at 80% of it.
+Metal2 carries 39.9% of its capacity at global route with the 0.1 adjustment, against 0.35 before, and
+crowded Metal2 is what slows the router's first passes.
