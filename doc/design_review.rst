@@ -7,8 +7,8 @@ for none), and the test or run that covers it. Rows R1 to R11 come from that rev
 second reading of the plan, and rows R16 and R17 from the gate-level scan simulation. Rows R18 to R27 come from
 a review of the changed floorplan (die 3 : 2, module regions, chain hops in the mid channel, macro supply rows
 joined at every third row), which rebuilt the new outline through global placement and global routing before the
-first full run. Rows R28 to R35 come from a review of the lane cores and edge boxes against run S's placement,
-clock tree and global route, made while run S was routed in detail. Later work that changes the architecture is reviewed the same way and adds rows here.
+first full run. Rows R28 to R35 come from a review of the lane cores and edge boxes against run T's placement,
+clock tree and global route, made while run T was routed in detail. Later work that changes the architecture is reviewed the same way and adds rows here.
 
 Bench runs are named by their test (for example ``workload``). The model self-check is ``model/test_model.py``,
 flow and sign-off runs are recorded in ``runs/``, and the project's own checks are scripts under ``scripts/``.
@@ -220,14 +220,14 @@ flow and sign-off runs are recorded in ``runs/``, and the project's own checks a
      - None in the floorplan. The clock-tree stage stops if any lane's advance falls under its floor.
      - ``clock_advance.txt`` of run P's clock tree, fast-corner hold on the chain registers.
    * - R28
-     - Lane paths that meet after the tree read much worse at global route. Run S's func setup is -0.193 ns
+     - Lane paths that meet after the tree read much worse at global route. Run T's func setup is -0.193 ns
        after the tree and -0.850 ns (TNS -698 ns, 1,711 endpoints) with global-route parasitics, 1,649 of the
        endpoints in the lanes. The worst path (lane 1's read word of slot 2 to sweep slot 1) reads -0.155 ns
        with placement parasitics on the same database, and its guides are only 1.04 times its net length.
      - High
      - None in the floorplan. Global routing is judged by its own timing report on every run, and detailed
        routing starts short of the -0.1 ns entry target where that report misses.
-     - Run S's route log (``route: at global route``) and its extracted timing after detailed routing.
+     - Run T's route log (``route: at global route``) and its extracted timing after detailed routing.
    * - R29
      - Global placement measures the lane cores at 72.0 to 72.5% and the east region at 63.0% against a
        density of 0.62 (GPL-0019), raises them to 0.73 and 0.63 (GPL-0302), and ends routability mode short of
@@ -237,14 +237,14 @@ flow and sign-off runs are recorded in ``runs/``, and the project's own checks a
        (run R: 12.8 um).
      - Medium
      - None yet. The regions stage should compare the padded area with the placement density.
-     - ``5_1_global.log`` and ``5_3_place.log`` of run S.
+     - ``5_1_global.log`` and ``5_3_place.log`` of run T.
    * - R30
      - The readout path from lane 3's chain stage is local (18 cells within about 60 by 150 um) but misses by
        up to 0.475 ns at global route, because lane 3's chain registers are clocked at 3.749 ns and the readout's
        at 3.170 ns.
      - Medium
      - None yet. The branch balancing covers the lanes' register groups, not the east strip against lane 3.
-     - Routed func setup of run S on the readout endpoints.
+     - Routed func setup of run T on the readout endpoints.
    * - R31
      - The result port path from m_axis_tready to m_axis_tlast misses by 0.188 ns after the tree and 0.376 ns
        at global route. It runs through a 0.60 ns hold delay cell at the port and a fanout tree from y = 652 to
@@ -252,9 +252,9 @@ flow and sign-off runs are recorded in ``runs/``, and the project's own checks a
      - Medium
      - None yet. The per-mode report after the tree gives only each mode's worst slack, which hides this path
        behind the lanes'.
-     - Routed and extracted func setup of run S at the result port.
+     - Routed and extracted func setup of run T at the result port.
    * - R32
-     - Of the 70 nets between lanes that cross a macro column outside the mid channel on run S's placement, 65
+     - Of the 70 nets between lanes that cross a macro column outside the mid channel on run T's placement, 65
        are scan hops from one lane's register to the next lane's (431 um on average, up to 607 um). The
        stitcher snakes through bands by height, so each band changes lane at its own height. The other five
        are BIST broadcasts to per-macro registers 40 to 450 um south of the mid channel.
@@ -291,7 +291,7 @@ need about 2,446 um of width and 1,556 um of height), the ingress budget (about 
 lane 3 transport (about 2.4 ns of 7.275 ns), and the IR estimate with 30 um TopMetal1 edge bars (about 6 mV of
 17.3 mV at the load). These figures are estimates until the runs that measure them exist.
 
-The review of the lane cores also found these cases held on run S: no edge cell is a register, and the near
+The review of the lane cores also found these cases held on run T: no edge cell is a register, and the near
 data bits (0 to 14, -0.111 ns after the tree) rather than the far ones limit the read path; the busiest vertical
 tracks (lane 3 just north of the mid channel) carry 399 Metal2 and 456 Metal4 guides against 563 tracks each;
 the macro advance is 1.049 to 1.112 ns slow and 0.403 to 0.423 ns fast in func and at least 0.378 ns fast in

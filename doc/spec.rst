@@ -576,14 +576,14 @@ address and control pins lie at the middle of that edge. With one region over th
 spread a lane's logic evenly over its 1.6 mm (run R), and the lane's worst path ran 2.4 mm up and down the
 channel, with 2.05 ns of its placed delay in wires. The lane core keeps the logic within reach of the macros'
 address and control pins, and only the cells wired to far data pins sit in the edge boxes beside them. At a
-reach of 520 um the lane cores' cells take 49.4 to 49.5% of their area (run S).
+reach of 520 um the lane cores' cells take 49.4 to 49.5% of their area (run T).
 
 Each hop of the readout chain therefore runs from one chain region to the next through the mid channel and
 crosses no macro, and lane 3's chain stage feeds the readout beside it. Each side strip is open to placement
 from 250 um south of its first pin to 250 um north of its last pin and blocked beyond, which leaves
 100,600 um2 for the west region and 149,100 um2 for the east region. The cells of each region take at most 55% of
 its area (``REGION_MAX_UTILIZATION``); the east region, which holds the cone into the readout, takes 50.7% and
-the lane cores up to 49.5% (``flow/regions.py``, run S). The regions are fences during global placement only. Repair buffers, tie cells and clock buffers are
+the lane cores up to 49.5% (``flow/regions.py``, run T). The regions are fences during global placement only. Repair buffers, tie cells and clock buffers are
 placed next to the cells they serve, and detailed placement moves no cell far.
 
 The floorplan check reads the recorded regions on the final database: every netlist cell lies within 20 um of

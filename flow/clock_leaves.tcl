@@ -1,7 +1,7 @@
 # Move each leaf clock buffer that stands far from its loads to their centre
 # The tree builder places a small net's leaf buffers on the taps of an H-tree drawn over the loads' bounding box,
 # which can lie far from the loads themselves, and it moves a clock gate to the centre of the tree it drives. On
-# run S's tree 196 of 1,088 leaf buffers stood more than 150 um from their loads' centre: the result FIFO
+# run T's tree 196 of 1,088 leaf buffers stood more than 150 um from their loads' centre: the result FIFO
 # entries' up to 710 um, and the scan clock's leaf buffer 1,487 um from the four stagger gates (0.714 ns of slew at
 # the typical corner on the gates' clock pins and about 0.20 ns on the FIFO registers, in a placement estimate,
 # against 150 ps). A moved buffer leaves the long wire on its input net, which feeds tree buffers only.

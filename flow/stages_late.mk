@@ -63,7 +63,7 @@ CLOCK_MAX_FANOUT := 8
 # Widest spread (width plus height) of a clock buffer's loads before the far ones get a copy of the buffer
 CLOCK_MAX_SPAN_UM := 300
 # A leaf clock buffer farther than this from its loads' centre moves there (flow/clock_leaves.tcl)
-# At 100 um, a trial on run S's tree moved 209 leaf buffers and left no clock pin over 150 ps at the typical
+# At 100 um, a trial on run T's tree moved 209 leaf buffers and left no clock pin over 150 ps at the typical
 # corner in a placement estimate
 CLOCK_MAX_DRIVER_DISTANCE_UM := 100
 

@@ -372,6 +372,42 @@ Run table
      - 0
      - 910,943
      - ddd33f2, scratch build folder; stopped before the clock tree
+   * - :doc:`run_t_b973588` T, placed
+     - lane cores 520 um around the mid channel, edge boxes at far macro pins
+     - -0.055 (advance)
+     - -0.9
+     - 0.288 (advance)
+     -
+     - 0
+     - 876,979
+     - run K's synthesis, b973588
+   * - :doc:`run_t_b973588` T, clock trees and global route
+     - clock trees, final sizing pass, global route with Metal2 adjustment 0.1
+     - -0.193 (trees); -0.850 (global route)
+     - -51; -698
+     - 0.028 (scan_capture, fast)
+     - 0 (0 edges)
+     -
+     -
+     - b973588, route of 09a9524 on 12 threads
+   * - :doc:`run_t_b973588` T, detailed route
+     - first pass of the detailed route, then stopped
+     -
+     -
+     -
+     -
+     - 97,116 markers after the first pass (77 min)
+     -
+     - 09a9524, 12 threads
+   * - :doc:`run_t_b973588` T, global-route trials
+     - Metal2 adjustments 0.35, 0.5 and 0.65
+     - -1.762; -1.959; stopped
+     - -872; -1,247
+     -
+     - 0; 160; 3,624 edges
+     -
+     -
+     - run T's tree, scratch folder, 4 threads each
 
 From run G on, the WNS column of a placement gives the figure with the macro advance modelled, while TNS and
 hold are still with ideal clocks. From run E on, the records also give the setup figure with the specified macro

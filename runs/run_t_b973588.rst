@@ -1,7 +1,7 @@
-Run S: lane cores, a sizing pass after the hold repairs, and the first detailed route of the new floorplan
+Run T: lane cores, a sizing pass after the hold repairs, and the first detailed route of the new floorplan
 =========================================================================================================
 
-Run S is the flow of commit b973588 from synthesis to the clock tree, made with ``make cts NUM_THREADS=8`` in
+Run T is the flow of commit b973588 from synthesis to the clock tree, made with ``make cts NUM_THREADS=8`` in
 the main checkout on a new machine, and routed with ``make route NUM_THREADS=8 ROUTE_THREADS=12`` at 09a9524,
 which adds only the route stages' thread count. Synthesis is run K's again (RTL of 1e23f2e).
 
@@ -16,7 +16,7 @@ sizing-only setup pass in func holds every hold buffer as it is.
 Placement
 ---------
 
-.. image:: placed_s_b973588.png
+.. image:: placed_t_b973588.png
 
 ::
 
@@ -32,7 +32,7 @@ Placement
 
    * - Figure
      - Run R
-     - Run S
+     - Run T
    * - Placed setup with the macro advance (ns)
      - -0.861
      - -0.055
@@ -108,9 +108,60 @@ placement parasitics on the global-route database while its guides are only 1.04
 of the difference is the parasitic estimate, not detours. Detailed routing was started at -0.850 ns, short of the
 -0.1 ns at which it should start.
 
+Global-route trials on run T's tree
+-----------------------------------
+
+Global routing alone was repeated on run T's clock-tree database with larger layer adjustments, on 4 threads
+each in a scratch folder, without the design-rule and antenna repairs (``route.tcl`` up to the guide check, then
+setup with global-route parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Adjustments Metal2, Metal3, Metal4, Metal5
+     - Congested edges
+     - Wire (m)
+     - Func setup (ns)
+     - TNS (ns)
+   * - 0.1, 0.15, 0, 0 (run T)
+     - 0
+     - 7.23
+     - -0.850
+     - -697.7
+   * - 0.35, 0.25, 0.1, 0
+     - 0
+     - 7.63
+     - -1.762
+     - -872.3
+   * - 0.5, 0.35, 0.15, 0
+     - 160
+     - 8.29
+     - -1.959
+     - -1,246.9
+   * - 0.65, 0.5, 0.15, 0.15
+     - 3,624 (stopped)
+     - 8.57
+     -
+     -
+
+Every step away from Metal2 costs timing at global route, because the lane channels' vertical tracks are on
+Metal2 and Metal4 only and the nets that lose Metal2 detour.
+
 Detailed route
 --------------
 
-The first pass took about 80 minutes on 12 threads (run N: 23 minutes on 8), with 63,312 markers at 80% of it.
-Metal2 carries 39.9% of its capacity at global route with the 0.1 adjustment, against 0.35 before, and
-crowded Metal2 is what slows the router's first passes.
+The detailed route was stopped early in its second pass. Its first pass took 77 minutes on 12 threads and ended
+at 97,116 markers (run N: 51,547 in 23 minutes on 8 threads), and the second pass was at 20% after 12 minutes::
+
+   [INFO DRT-0199]   Number of violations = 97116.
+   Viol/Layer      Metal1   Via1 Metal2   Via2 Metal3   Via3 Metal4   Via4 Metal5
+   Metal Spacing      332      0  21812      0    602      0    913      0     39
+   Recheck            325      0   6605      0   3185      0   1478      0    450
+   Short              255     71  49258    254   8740     42   2258      5    465
+   [INFO DRT-0267] cpu time = 13:59:25, elapsed time = 01:16:56, memory = 6360.27 (MB), peak = 7348.11 (MB)
+
+Three quarters of the markers are Metal2 shorts and spacing. The global route had put 1.96 m of wire on Metal2
+with its adjustment of 0.1, and the lane cores hold their cells at 57 to 58% of their area after the tree,
+which global placement measured at 72% with its padding (``doc/design_review.rst``, R29). At that pass rate the
+route would not have ended within the session, and it had not started at the timing that detailed routing
+needs, so no routed database of run T exists and the ECO, finish and sign-off stages were not run.

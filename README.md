@@ -35,20 +35,23 @@ R18 to R27 of `doc/design_review.rst`):
 - `scripts/check_floorplan.py` checks the die's aspect and, on a legalized database, module regions, nets
   between lanes that cross a macro column outside the mid channel, and lane nets that leave their channel.
 
-Three runs took the new floorplan through global routing (run K's synthesis, 8 threads):
+Four runs took the new floorplan through global routing (run K's synthesis, 8 threads):
 
 | Run | Placement | Placed setup (ns) | After the tree (ns) | Global route |
 |---|---|---|---|---|
 | P, 155c70a (`runs/placed_p_155c70a.rst`) | fences, for wire length | -1.167 | -1.227 | no overflow, 9.30 m, -2.468 ns |
 | Q, ce7f11d (`runs/placed_q_ce7f11d.rst`) | fences, timing-driven with the nets between modules held | -0.859 | -1.034 | 12,278 overflow on 10,043 edges, 14.5 m |
 | R, ddd33f2 (`runs/placed_r_ddd33f2.rst`) | fences, for wire length, rebuffer chains removed | -0.861 | -1.139 | no overflow, 9.30 m, -3.378 ns |
+| T, b973588 (`runs/run_t_b973588.rst`) | lane cores around the mid channel, final sizing pass after the hold repairs | -0.055 | -0.193 | no overflow, 7.23 m, -0.850 ns |
 
 Run N had 29 overflow on 18 edges and run M 51 on 33, so the fences and the freed Metal5 rows make the block
-routable globally. Timing is not: the lanes' own paths still miss by about 1.1 ns after the tree, mostly where a
-register sits at the far end of its 1.6 mm channel from its logic, with up to 0.69 ns of skew inside a lane's
-tree. None of the three was routed in detail to the end (run P's detailed route was stopped in its first pass).
-The current flow is run R's. `.ci/run` (the test command `make ci`) passes from a clean clone with an empty HOME
-at c8b3776.
+routable globally. Run T keeps each lane's logic within 520 um of the mid channel, which took the placed miss
+from 0.861 to 0.055 ns and the miss after the tree from 1.139 to 0.193 ns. Its detailed route was stopped in
+the second pass: the first took 77 minutes on 12 threads and left 97,116 markers, three quarters of them Metal2
+shorts and spacing in the dense lane cores. Larger Metal2 adjustments at global route cost 0.9 ns or more of
+setup or overflowed. So no routed database of the current floorplan exists, and the classes after routing
+(ECO, antenna, DRC, LVS, the sign-off run) keep the figures of runs M and N. The current flow is run T's.
+`.ci/run` (the test command `make ci`) passes from a clean clone with an empty HOME at 8302f30.
 
 The timing ECO now runs on the routed database in eight sessions, every mode at the slow and the fast corner,
 and the finish stage repairs antennas after it; both are on by default (`runs/eco_n_92d2534.rst`). On run N's
@@ -75,8 +78,8 @@ figures come from run M and are marked as trial figures until a clean final data
 | Outline 3:2, long edges north and south, 53% starting utilization, die at most 4,750,000 um2 | die 2,633.76 x 1,753.92 um (1.502:1, 4,619,444 um2), core 2,613.60 x 1,632.96 um, 53.00% | floorplan of run P, 155c70a | met |
 | Sixteen chains, four per group, lengths within 5% | 354 to 359 flops (1.4%) | `scripts/scan_chains.py` on run M's final database | met |
 | Scan shift through every chain, one capture, stagger timing, no macro enable | every check passes; flops behind the macros capture unknown data | `scripts/scan_sim.sh` on run M's final netlist | met |
-| Placed WNS at 7.5 ns, slow corner, 5% OCV, at least -0.375 ns | -0.861 ns with the 0.85 ns macro advance modelled (run M on the old floorplan: -0.038 ns) | placement, run R, ddd33f2 | open |
-| Macro clock advance 0.85 ns slow, 0.35 ns fast | func 1.068 to 1.106 ns slow, 0.416 to 0.445 ns fast; shift 1.040 to 1.161 ns slow, 0.383 to 0.465 ns fast | clock tree, run R, ddd33f2 | met |
+| Placed WNS at 7.5 ns, slow corner, 5% OCV, at least -0.375 ns | -0.055 ns with the 0.85 ns macro advance modelled | placement, run T, b973588 | met |
+| Macro clock advance 0.85 ns slow, 0.35 ns fast | func 1.049 to 1.112 ns slow, 0.403 to 0.423 ns fast; shift 1.033 to 1.112 ns slow, 0.378 to 0.428 ns fast | clock tree, run T, b973588 | met |
 | Every mode closes at both corners | final, extracted, no ECO: func and mbist setup -4.746 ns (slow), hold -0.292 ns (slow) and -0.169 ns (fast); scan_shift setup met, hold -0.292 ns; scan_capture hold -0.470 ns; sign-off: func setup -5.53 ns. Run N after the ECO, final, extracted: func and mbist setup -0.728 ns (slow), scan_capture hold -0.020 ns (fast), the rest met; its sign-off run: func and mbist setup -0.902 ns (slow), every hold item met | run M, 675aaae; sign-off run at 08c7c0a; run N with the ECO of 92d2534 (`runs/eco_n_92d2534.rst`) | open |
 | Hold buffers under 10% of cell area, all modes | 0.81% (8,158 um2 of 1,010,073 um2) | `scripts/hold_buffer_area.py` on run M's final database | met |
 | Static IR drop 1.6% at the load (2% at 1.25 times) | VDD 0.42%, VSS 0.40% at 168 mW from the workload's peak window; static drop is linear in the load, so about 0.53% at 1.25 times | signoff ir on run M's final database | met on a layout that still has the router's shorts |
@@ -124,18 +127,23 @@ folder.
 - In scan capture the macros are held idle, so the flops behind their outputs capture unknown data (540 in the
   simulation of run K and of run M's final netlist). Pattern generation must treat the macro outputs as
   unknown (`doc/design_review.rst`, R16).
-- No routed database of the current floorplan exists. Runs P and Q show the new floorplan routing globally
-  without overflow, but neither has been routed in detail to the end, so routing, DRC, LVS and antenna stay
-  open with run M's figures.
-- Timing is not closed on the current floorplan. Timing-driven placement runs with the fences only because the
-  nets between modules are held from the resizer during global placement; the lanes' own paths (read word to
-  sweep slot, up to 866 um within a 1.6 mm tall channel) still miss after placement.
+- No routed database of the current floorplan exists. Run T routes globally without overflow, but its first
+  detailed pass took 77 minutes on 12 threads and left 97,116 markers, mostly Metal2 shorts in the lane cores,
+  so routing, DRC, LVS and antenna stay open with run M's figures.
+- Timing is not closed on the current floorplan. Run T misses func setup by 0.193 ns after the tree and by
+  0.850 ns with global-route parasitics (lane read word to sweep slot, the readout behind lane 3's chain stage,
+  and the result port), so detailed routing would start short of its -0.1 ns entry target.
 - `repair_timing` strings rebuffer cells in series on side paths (about 30 on one path of run Q). The flow removes
   such chains after each setup repair in placement and the clock-tree stage; the ECO stage repairs by sizing
   only.
-- The floorplan checks still list 57 nets between lanes that cross a macro column outside the mid channel
-  (through repair buffers and BIST broadcasts) and 7 lane nets with a repair buffer outside their channel (run
-  Q's placement).
+- The floorplan checks still list 70 nets between lanes that cross a macro column outside the mid channel (65
+  of them scan hops between lanes, 5 BIST broadcasts) and 7 lane nets with a repair buffer outside their channel
+  (run T's placement). The scan stitcher cuts each group into bands by height and snakes through them, so each
+  band changes lane at its own height, and the scan ports all lie on the east edge.
+- The tree builder moves each stagger gate to the centre of the shift tree it drives, out of the east region,
+  and leaves leaf buffers far from small groups of registers (48 clock pins over 150 ps at the typical corner
+  on run T's tree, in a placement estimate). The ECO stage moves such leaf buffers to their loads; this has not
+  yet run on a routed database.
 - The timestamp inputs have little room between setup and hold, and no dedicated ingress clock branch exists
   yet; the input window is not derived in the specification.
 - The hand-off views were built and checked on run M's final database, which still has router shorts.
