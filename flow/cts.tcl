@@ -26,6 +26,10 @@ clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BU
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) -apply_ndr none -dont_use_dummy_load -no_insertion_delay
 puts "cts: trees built at [expr {[clock seconds] - $start}] s"
 
+# Move leaf buffers that the builder left far from their registers to the registers' centre
+source [file join [file dirname [info script]] clock_leaves.tcl]
+move_far_clock_buffers cts $::env(CLOCK_MAX_DRIVER_DISTANCE_UM)
+
 # Drive each clock port's wire to its tree root with buffers
 # The builder puts the root at the centre of the sinks and leaves the wire from the pin to it unbuffered, which
 # the port's driving cell then has to charge.

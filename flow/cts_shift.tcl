@@ -36,6 +36,11 @@ clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BU
   -apply_ndr none -dont_use_dummy_load -no_insertion_delay -clk_nets [join $shift_nets " "]
 puts "cts_shift: trees built at [expr {[clock seconds] - $start}] s"
 
+# The builder moves each stagger gate to the centre of the shift tree it drives, far from the scan clock's leaf
+# buffer: move that buffer, and any other leaf buffer far from its loads, to its loads' centre
+source [file join [file dirname [info script]] clock_leaves.tcl]
+move_far_clock_buffers cts_shift $::env(CLOCK_MAX_DRIVER_DISTANCE_UM)
+
 # Time the trees
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

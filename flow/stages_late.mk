@@ -109,7 +109,7 @@ endef
 cts: $(B)/6_cts.odb
 
 $(STAMPS)/cts: $(B)/5_place.odb FORCE
-	$(call stamp,$(B)/5_place.odb flow/cts_shift.tcl flow/cts.tcl flow/repair_mode.tcl flow/buffer_chains.tcl flow/common.tcl $(CONSTRAINT_FILES) $(FAST_LIB) $(MACRO_FAST_LIB),"$(CTS_BUF_LIST)" $(CTS_ROOT_BUF) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(MACRO_ADVANCE_NS) $(MACRO_ADVANCE_FAST_NS) $(CTS_REPAIR_TNS_PCT) $(CTS_REPAIR_MAX_PASSES) $(HOLD_MARGIN_NS) $(HOLD_MAX_BUFFER_PCT) "$(REPAIR_MODES)" "$(SETUP_MODES)" "$(HOLD_MODES)" "$(SINGLE_CORNER_MODES)" "$(FINAL_SETUP_MODE)")
+	$(call stamp,$(B)/5_place.odb flow/cts_shift.tcl flow/cts.tcl flow/clock_leaves.tcl flow/repair_mode.tcl flow/buffer_chains.tcl flow/common.tcl $(CONSTRAINT_FILES) $(FAST_LIB) $(MACRO_FAST_LIB),"$(CTS_BUF_LIST)" $(CTS_ROOT_BUF) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(MACRO_ADVANCE_NS) $(MACRO_ADVANCE_FAST_NS) $(CTS_REPAIR_TNS_PCT) $(CTS_REPAIR_MAX_PASSES) $(HOLD_MARGIN_NS) $(HOLD_MAX_BUFFER_PCT) $(CLOCK_MAX_DRIVER_DISTANCE_UM) "$(REPAIR_MODES)" "$(SETUP_MODES)" "$(HOLD_MODES)" "$(SINGLE_CORNER_MODES)" "$(FINAL_SETUP_MODE)")
 
 $(B)/6_cts.odb: $(STAMPS)/cts
 	@mkdir -p $(LOGS) $(REPORTS)
