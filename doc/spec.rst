@@ -731,6 +731,37 @@ Budgets
 Placed timing at the slow corner, with scan flops, clock gates, 5% OCV and uncertainty, must be within 5% of the
 period (WNS no worse than -0.375 ns) before routing starts.
 
+Timestamp input window
+~~~~~~~~~~~~~~~~~~~~~~
+
+The timestamp inputs are budgeted from the reference arrival R of core_clk that the constraints take for the
+port registers (``at_mean_arrival``), and each is captured by an ingress register clocked at L. With the 5%
+derates, setup at the slow corner compares the register's early arrival with the reference's late one, and hold
+at the fast corner the register's late arrival with the reference's early one. Let d be the path from the pin to
+the register's D pin as the timer derates it. The register meets both checks when
+
+.. math::
+
+   L_{early} - R_{late} \ge 4.9 + d_{max} + t_{setup} + 0.225 - 7.5 \quad \text{(slow corner)}
+
+   L_{late} - R_{early} \le d_{min} - t_{hold} - 0.05 \quad \text{(fast corner)}
+
+The second term of each line is what the register's own clock branch must meet. On run T's tree, with placement
+parasitics (estimates), the path through the input buffer and two gates takes 0.97 ns at the slow corner and
+0.08 ns at the fast corner, the setup time is 0.37 ns and the hold time -0.09 ns, so the branch must satisfy
+L - R of at least -1.03 ns at the slow corner and at most +0.12 ns at the fast corner. Run T's ingress registers
+measure -0.44 ns at the slow corner (3.07 ns against 3.51 ns) and +0.28 ns at the fast corner (1.69 ns against
+1.41 ns), so without a hold buffer the fast-corner hold misses by 0.16 ns while setup keeps 0.59 ns.
+
+A hold buffer costs about 2.3 times at the slow corner what it adds at the fast corner. A cell adding the
+missing 0.16 ns would leave about 0.22 ns of setup, but the hold repair takes ``dlygate4sd3_1`` (0.26 ns fast,
+0.61 ns slow), and run T's worst timestamp input then misses setup by 0.018 ns. Taking the register-branch
+balance cells off the ingress branches moved the worst registers about 0.15 ns earlier at the slow corner and
+0.10 ns at the fast corner (a scratch run that also changed the lane regions), which still misses the fast limit, and the repair then put two such cells
+on ts_ctrl (setup -0.537 ns), so the balance cells stay. The window is therefore open in run T, and a fix needs
+either hold cells sized to the fast-corner need or an ingress branch that arrives about 0.2 ns earlier at the
+fast corner than at the slow one relative to the reference.
+
 Sign-off
 --------
 

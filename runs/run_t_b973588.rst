@@ -84,7 +84,15 @@ four stagger gates at 0.714 ns, because the tree builder moved them to the centr
 from the scan clock's leaf buffer, and the result FIFO's registers at up to 0.20 ns, whose leaf buffers stood up
 to 710 um from them. In all, 196 of 1,088 leaf buffers stood more than 150 um from their loads' centre. The ECO
 stage now moves every leaf buffer over 100 um from its loads to their centre (``flow/clock_leaves.tcl``, 8302f30);
-on this tree the probe then found no clock pin over 150 ps (worst 0.131 ns).
+on this tree the probe then found no clock pin over 150 ps (worst 0.131 ns). The clock-tree stage now does the
+same right after each tree is built (abf26c6). Its trial on run T's placement (scratch folder, 8 threads) moved
+206 functional and 3 shift leaf buffers, met 150 ps in the same probe, and read func setup after the tree at
+-0.242 ns (TNS -67.0 ns) against -0.193 ns, with every mode's fast hold at +0.027 ns or more.
+
+The timestamp inputs show the window of ``doc/spec.rst`` (Timestamp input window). At the slow corner the
+worst, ts_valid[3] into ``u_ingress.ingress_taken``, misses by 0.018 ns through a ``dlygate4sd3_1`` hold cell
+(0.613 ns) that the fast-corner hold repair added; at the fast corner the ingress registers are clocked 0.28 ns
+after the port reference, where 0.12 ns would need no hold cell.
 
 Global route
 ------------
@@ -165,3 +173,17 @@ with its adjustment of 0.1, and the lane cores hold their cells at 57 to 58% of 
 which global placement measured at 72% with its padding (``doc/design_review.rst``, R29). At that pass rate the
 route would not have ended within the session, and it had not started at the timing that detailed routing
 needs, so no routed database of run T exists and the ECO, finish and sign-off stages were not run.
+
+A first detailed pass on the global route with Metal2 at 0.35 (the second row of the trials above, scratch
+folder, 6 threads) ended at 53,599 markers in 60 minutes, 5 hours 54 minutes of processor time against run T's
+14 hours::
+
+   [INFO DRT-0199]   Number of violations = 53599.
+   Viol/Layer      Metal1   Via1 Metal2   Via2 Metal3   Via3 Metal4   Via4 Metal5
+   Metal Spacing      270      0  12989      0    358      0    785      0    210
+   Short              175     66  18938    109   4283     12   2375     11   1304
+
+That is run N's first-pass count (51,547), whose route ended at 73 markers after 25 passes. Metal2 shorts fell
+from 49,258 to 18,938, so the Metal2 adjustment of 0.1 is what overloads the router, and the price of 0.35 is
+0.9 ns of setup at global route. The trial was stopped in its second pass.
+

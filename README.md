@@ -145,7 +145,9 @@ folder.
   on run T's tree, in a placement estimate). The ECO stage moves such leaf buffers to their loads; this has not
   yet run on a routed database.
 - The timestamp inputs have little room between setup and hold, and no dedicated ingress clock branch exists
-  yet; the input window is not derived in the specification.
+  yet. The specification derives the window (Budgets, Timestamp input window): on run T's tree the ingress
+  registers need a hold buffer at the fast corner by 0.16 ns, and the repair's delay cell then costs the slow
+  corner 0.61 ns, which leaves setup at -0.018 ns.
 - The hand-off views were built and checked on run M's final database, which still has router shorts.
 - The timing ECO repairs setup by sizing and pin swaps only. On the routed database every rebuffering attempt
   failed (RSZ-0075), one stopped a session (RSZ-0074) and a buffer removal crashed one, so the detoured nets of
