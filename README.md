@@ -48,10 +48,12 @@ Run N had 29 overflow on 18 edges and run M 51 on 33, so the fences and the free
 routable globally. Run T keeps each lane's logic within 520 um of the mid channel, which took the placed miss
 from 0.861 to 0.055 ns and the miss after the tree from 1.139 to 0.193 ns. Its detailed route was stopped in
 the second pass: the first took 77 minutes on 12 threads and left 97,116 markers, three quarters of them Metal2
-shorts and spacing in the dense lane cores. Larger Metal2 adjustments at global route cost 0.9 ns or more of
-setup or overflowed. So no routed database of the current floorplan exists, and the classes after routing
-(ECO, antenna, DRC, LVS, the sign-off run) keep the figures of runs M and N. The current flow is run T's.
-`.ci/run` (the test command `make ci`) passes from a clean clone with an empty HOME at 8302f30.
+shorts and spacing in the dense lane cores. A Metal2 adjustment of 0.35 instead of 0.1 halves them (53,599
+after a first pass of 60 minutes on 6 threads, as many as run N's route began with) but costs 0.9 ns of setup at
+global route, and larger adjustments overflow. So no routed database of the current floorplan exists, and the classes after routing
+(ECO, antenna, DRC, LVS, the sign-off run) keep the figures of runs M and N. The current flow is run T's with
+the clock-tree stage's leaf buffer moves added (abf26c6).
+`.ci/run` (the test command `make ci`) passes from a clean clone with an empty HOME at 0290a22.
 
 The timing ECO now runs on the routed database in eight sessions, every mode at the slow and the fast corner,
 and the finish stage repairs antennas after it; both are on by default (`runs/eco_n_92d2534.rst`). On run N's
@@ -142,8 +144,9 @@ folder.
   band changes lane at its own height, and the scan ports all lie on the east edge.
 - The tree builder moves each stagger gate to the centre of the shift tree it drives, out of the east region,
   and leaves leaf buffers far from small groups of registers (48 clock pins over 150 ps at the typical corner
-  on run T's tree, in a placement estimate). The ECO stage moves such leaf buffers to their loads; this has not
-  yet run on a routed database.
+  on run T's tree, in a placement estimate). The clock-tree stage (abf26c6) and the ECO stage now move such
+  leaf buffers to their loads, which met 150 ps in the same estimate at a cost of 0.05 ns of func setup after
+  the tree; neither has run on a routed database yet.
 - The timestamp inputs have little room between setup and hold, and no dedicated ingress clock branch exists
   yet. The specification derives the window (Budgets, Timestamp input window): on run T's tree the ingress
   registers need a hold buffer at the fast corner by 0.16 ns, and the repair's delay cell then costs the slow
