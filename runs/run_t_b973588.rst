@@ -187,3 +187,15 @@ That is run N's first-pass count (51,547), whose route ended at 73 markers after
 from 49,258 to 18,938, so the Metal2 adjustment of 0.1 is what overloads the router, and the price of 0.35 is
 0.9 ns of setup at global route. The trial was stopped in its second pass.
 
+Lane cores of 620 um
+--------------------
+
+A scratch run of the same flow with ``LANE_CORE_REACH`` at 620 um (lane cores at 42.8% of their area instead of
+49.4%) and the edge cells left unfenced (global placement diverged with GPL-0305 on the sparse two-box edge
+fences) placed badly: lane 3's BIST compare from a far data bit spread over three gates with 0.1 pF each, -3.085
+ns with ideal clocks, and -1.905 ns after the tree. Routed globally at Metal2 0.1 it had no overflow (7.15 m).
+Its first detailed pass (8 threads) counted markers as run T's did at the same points, 20,738 at 30% (run T:
+21,106) and 41,996 at 70% (41,606), and was stopped there. The density of the lane cores therefore does not
+set the router's load at this adjustment, the Metal2 adjustment does, and unfenced edge cells are not a way to
+go.
+

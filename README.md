@@ -50,7 +50,7 @@ from 0.861 to 0.055 ns and the miss after the tree from 1.139 to 0.193 ns. Its d
 the second pass: the first took 77 minutes on 12 threads and left 97,116 markers, three quarters of them Metal2
 shorts and spacing in the dense lane cores. A Metal2 adjustment of 0.35 instead of 0.1 halves them (53,599
 after a first pass of 60 minutes on 6 threads, as many as run N's route began with) but costs 0.9 ns of setup at
-global route, and larger adjustments overflow. So no routed database of the current floorplan exists, and the classes after routing
+global route, and larger adjustments overflow. Looser lane cores (620 um) left the router's count as it was. So no routed database of the current floorplan exists, and the classes after routing
 (ECO, antenna, DRC, LVS, the sign-off run) keep the figures of runs M and N. The current flow is run T's with
 the clock-tree stage's leaf buffer moves added (abf26c6).
 `.ci/run` (the test command `make ci`) passes from a clean clone with an empty HOME at 0290a22.
