@@ -199,3 +199,8 @@ Its first detailed pass (8 threads) counted markers as run T's did at the same p
 set the router's load at this adjustment, the Metal2 adjustment does, and unfenced edge cells are not a way to
 go.
 
+The committed clock-tree stage (abf26c6, leaf buffers moved) was rerun in the main build on run T's placement
+and gave func setup -0.242 ns after the tree again. Global routing alone on that tree (scratch folders, 6
+threads each) gave no overflow at both adjustments, -1.025 ns (TNS -748 ns) at Metal2 0.1 and -1.718 ns
+(TNS -934 ns) at 0.35, against -0.850 and -1.762 ns on run T's own tree.
+
