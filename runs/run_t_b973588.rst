@@ -85,7 +85,7 @@ from the scan clock's leaf buffer, and the result FIFO's registers at up to 0.20
 to 710 um from them. In all, 196 of 1,088 leaf buffers stood more than 150 um from their loads' centre. The ECO
 stage now moves every leaf buffer over 100 um from its loads to their centre (``flow/clock_leaves.tcl``, 8302f30);
 on this tree the probe then found no clock pin over 150 ps (worst 0.131 ns). The clock-tree stage now does the
-same right after each tree is built (abf26c6). Its trial on run T's placement (scratch folder, 8 threads) moved
+same right after each tree is built (406662d). Its trial on run T's placement (scratch folder, 8 threads) moved
 206 functional and 3 shift leaf buffers, met 150 ps in the same probe, and read func setup after the tree at
 -0.242 ns (TNS -67.0 ns) against -0.193 ns, with every mode's fast hold at +0.027 ns or more.
 
@@ -199,7 +199,7 @@ Its first detailed pass (8 threads) counted markers as run T's did at the same p
 set the router's load at this adjustment, the Metal2 adjustment does, and unfenced edge cells are not a way to
 go.
 
-The committed clock-tree stage (abf26c6, leaf buffers moved) was rerun in the main build on run T's placement
+The committed clock-tree stage (406662d, leaf buffers moved) was rerun in the main build on run T's placement
 and gave func setup -0.242 ns after the tree again. Global routing alone on that tree (scratch folders, 6
 threads each) gave no overflow at both adjustments, -1.025 ns (TNS -748 ns) at Metal2 0.1 and -1.718 ns
 (TNS -934 ns) at 0.35, against -0.850 and -1.762 ns on run T's own tree.

@@ -52,7 +52,7 @@ shorts and spacing in the dense lane cores. A Metal2 adjustment of 0.35 instead 
 after a first pass of 60 minutes on 6 threads, as many as run N's route began with) but costs 0.9 ns of setup at
 global route, and larger adjustments overflow. Looser lane cores (620 um) left the router's count as it was. So no routed database of the current floorplan exists, and the classes after routing
 (ECO, antenna, DRC, LVS, the sign-off run) keep the figures of runs M and N. The current flow is run T's with
-the clock-tree stage's leaf buffer moves added (abf26c6).
+the clock-tree stage's leaf buffer moves added (406662d).
 `.ci/run` (the test command `make ci`) passes from a clean clone with an empty HOME at 0290a22.
 
 The timing ECO now runs on the routed database in eight sessions, every mode at the slow and the fast corner,
@@ -144,7 +144,7 @@ folder.
   band changes lane at its own height, and the scan ports all lie on the east edge.
 - The tree builder moves each stagger gate to the centre of the shift tree it drives, out of the east region,
   and leaves leaf buffers far from small groups of registers (48 clock pins over 150 ps at the typical corner
-  on run T's tree, in a placement estimate). The clock-tree stage (abf26c6) and the ECO stage now move such
+  on run T's tree, in a placement estimate). The clock-tree stage (406662d) and the ECO stage now move such
   leaf buffers to their loads, which met 150 ps in the same estimate at a cost of 0.05 ns of func setup after
   the tree; neither has run on a routed database yet.
 - The timestamp inputs have little room between setup and hold, and no dedicated ingress clock branch exists
