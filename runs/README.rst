@@ -408,6 +408,33 @@ Run table
      -
      -
      - run T's tree, scratch folder, 4 threads each
+   * - :doc:`run_t_b973588` T, detailed-route trial at Metal2 0.35
+     - first detailed pass on the 0.35 global route, then stopped
+     -
+     -
+     -
+     -
+     - 53,599 markers after the first pass (60 min)
+     -
+     - run T's tree, scratch folder, 6 threads
+   * - :doc:`run_t_b973588` lane cores of 620 um (trial)
+     - lane cores 620 um around the mid channel, edge cells unfenced, clock-tree leaf moves
+     - -3.085 (placed, ideal clocks); -1.905 (trees); -1.603 (global route)
+     - -10; -126; -722
+     - 0.030 (fast)
+     - 0 (0 edges)
+     - 41,996 markers at 70% of the first detailed pass, then stopped
+     -
+     - b973588 with 406662d's tree stage, scratch folder, 8 threads; not adopted
+   * - :doc:`run_t_b973588` T, committed tree stage
+     - run T's placement, clock trees with leaf buffers moved, global route alone at Metal2 0.1 and 0.35
+     - -0.242 (trees); -1.025; -1.718 (global route)
+     - -67; -748; -934
+     - 0.027 (fast)
+     - 0; 0 edges
+     -
+     -
+     - 406662d, main build (trees, 8 threads); scratch folders (global route, 6 threads each)
 
 From run G on, the WNS column of a placement gives the figure with the macro advance modelled, while TNS and
 hold are still with ideal clocks. From run E on, the records also give the setup figure with the specified macro
