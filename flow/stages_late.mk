@@ -39,7 +39,11 @@ MAX_ROUTING_LAYER := Metal5
 # Metal2 at 0.35 global routing took long nets out through the west strip and back, 2.8 mm of guide for an
 # 880 um net: run R's clock-tree database read -3.378 ns at global route with 0.35 on Metal2, -2.193 ns with
 # 0.2 and -1.807 ns with 0.1, and with 0.65 on Metal2, 0.5 on Metal3 and 0.15 above it overflowed 10,438 edges.
-ROUTING_ADJUSTMENTS := Metal2 0.1 Metal3 0.15 Metal4 0 Metal5 0
+# With the lane cores (run T) 0.1 on Metal2 overloads the detailed router instead: its first pass ended at 97,116
+# markers, 49,258 of them Metal2 shorts, in 77 minutes on 12 threads, where 0.35 on Metal2 and 0.25 on Metal3
+# gave no overflow and a first pass of 53,599 markers (18,938 Metal2 shorts), run N's count at its start, for
+# 0.7 to 0.9 ns of setup at global route (runs/run_t_b973588.rst).
+ROUTING_ADJUSTMENTS := Metal2 0.35 Metal3 0.25 Metal4 0.1 Metal5 0
 # Passes of detailed routing, bounded: run M's route took 20 to 40 markers off a pass after its fourth, so markers
 # left after this many are a listed miss rather than hours more of routing
 DETAILED_ROUTE_ITERATIONS := 24
