@@ -75,6 +75,10 @@ if {$corner eq "slow"} {
 }
 report_checks -path_delay min -group_path_count 5 -digits 3 > $reports/paths_${stage}_${mode}_hold_$corner.rpt
 
+# Report insertion delay, spread and slew by clock branch
+source [file join [file dirname [info script]] clock_branches.tcl]
+report_clock_branches $reports/clock_branches_${stage}_${mode}_$corner.txt "$stage $mode $corner ($parasitics)"
+
 # List the cells for the hold-buffer check
 if {$mode eq "func" && $corner eq "slow"} {
   set units [$block getDbUnitsPerMicron]
