@@ -435,6 +435,33 @@ Run table
      -
      -
      - 406662d, main build (trees, 8 threads); scratch folders (global route, 6 threads each)
+   * - :doc:`run_u_662389e` U, global route
+     - run T's placement and 406662d's tree, Metal2 0.35, Metal3 0.25, Metal4 0.1, then design-rule repair and diodes
+     - -1.718 (before repair); -1.706 (after)
+     - -934; -946
+     - -0.019 (slow, global-route parasitics)
+     - 0 edges
+     -
+     -
+     - 662389e, main build, 10 threads
+   * - :doc:`run_u_662389e` U, detailed route
+     - 25 passes from the global route above
+     - -2.618 (extracted, func slow)
+     - -1,394
+     - -0.052 (scan_capture fast)
+     -
+     - 0 router markers (2 h 36 min)
+     -
+     - 662389e, main build, 10 threads
+   * - :doc:`run_u_662389e` U, global-route trials
+     - setup repair at global route (stopped); critical nets 10%; Metal3 0.15 and Metal4 0
+     - stopped; -1.718; -1.147
+     - ; -934; -810
+     - ; ; 0.034
+     - 0; 0 edges
+     - 57,917 markers after the first pass at Metal3 0.15 and Metal4 0, then stopped
+     -
+     - 406662d's tree, scratch folders, 4 threads (5 for the detailed pass)
 
 From run G on, the WNS column of a placement gives the figure with the macro advance modelled, while TNS and
 hold are still with ideal clocks. From run E on, the records also give the setup figure with the specified macro

@@ -43,16 +43,19 @@ Four runs took the new floorplan through global routing (run K's synthesis, 8 th
 | Q, ce7f11d (`runs/placed_q_ce7f11d.rst`) | fences, timing-driven with the nets between modules held | -0.859 | -1.034 | 12,278 overflow on 10,043 edges, 14.5 m |
 | R, ddd33f2 (`runs/placed_r_ddd33f2.rst`) | fences, for wire length, rebuffer chains removed | -0.861 | -1.139 | no overflow, 9.30 m, -3.378 ns |
 | T, b973588 (`runs/run_t_b973588.rst`) | lane cores around the mid channel, final sizing pass after the hold repairs | -0.055 | -0.193 | no overflow, 7.23 m, -0.850 ns |
+| U, 662389e (`runs/run_u_662389e.rst`) | run T's placement, 406662d's tree, Metal2 0.35 and Metal3 0.25 at global route | -0.055 | -0.242 | no overflow, 7.63 m, -1.706 ns; detailed route 0 markers, -2.618 ns extracted |
 
 Run N had 29 overflow on 18 edges and run M 51 on 33, so the fences and the freed Metal5 rows make the block
 routable globally. Run T keeps each lane's logic within 520 um of the mid channel, which took the placed miss
-from 0.861 to 0.055 ns and the miss after the tree from 1.139 to 0.193 ns. Its detailed route was stopped in
-the second pass: the first took 77 minutes on 12 threads and left 97,116 markers, three quarters of them Metal2
-shorts and spacing in the dense lane cores. A Metal2 adjustment of 0.35 instead of 0.1 halves them (53,599
-after a first pass of 60 minutes on 6 threads, as many as run N's route began with) but costs 0.9 ns of setup at
-global route, and larger adjustments overflow. Looser lane cores (620 um) left the router's count as it was. So no routed database of the current floorplan exists, and the classes after routing
-(ECO, antenna, DRC, LVS, the sign-off run) keep the figures of runs M and N. The current flow is run T's with
-the clock-tree stage's leaf buffer moves added (406662d).
+from 0.861 to 0.055 ns and the miss after the tree from 1.139 to 0.193 ns, but its detailed route at a Metal2
+adjustment of 0.1 left 97,116 markers after the first pass and was stopped. Run U routes the same placement,
+with the clock-tree stage of 406662d, at 0.35 on Metal2 and 0.25 on Metal3 (662389e): the detailed route ended at
+0 router markers after 25 passes in 2 hours 36 minutes on 10 threads, the first clean detailed route of the
+block. Its price is timing: func setup is -1.706 ns at global route and -2.618 ns extracted after routing (TNS
+-1,394 ns), because the lane channels' vertical tracks (Metal2 and Metal4 across a 280 um channel holding about
+12,000 cells) are full and long lane nets detour through the west strip and the mid channel (congestion map in
+the record). Scan shift and capture miss fast hold by up to 0.052 ns after routing. The ECO, finish and sign-off
+figures below are still those of runs M and N until the ECO of run U has run.
 `.ci/run` (the test command `make ci`) passes from a clean clone with an empty HOME at 0290a22.
 
 The timing ECO now runs on the routed database in eight sessions, every mode at the slow and the fast corner,
