@@ -115,3 +115,57 @@ and read -1.147 ns (TNS -809.6 ns) against -1.718 ns, and hold +0.034 ns (scratc
 Its first detailed pass (5 threads, without the repair buffers and diodes) left 57,917 markers against 51,799,
 19,796 Metal2, 5,905 Metal3 and 4,419 Metal4 shorts, in 7 h 19 min of processor time against 6 h 9 min; it was
 stopped after that pass. The flow keeps 0.35, 0.25, 0.1 and 0 for this run.
+
+Slew repair at global route
+---------------------------
+
+The worst path's slow stages are slews of 1.0 to 2.0 ns, under the kit's limit of 2.51 ns, so the route stage's
+design-rule repair leaves them. With a maximum transition of 0.75 ns set for that repair alone (scratch folder,
+2 threads, same tree and adjustments), ``repair_design`` found 1,199 slew and 97 capacitance violations, resized
+897 cells and inserted 1,010 buffers in 1,286 nets in 430 s, and the incremental global route left no overflow.
+Setup with global-route parasitics went from -1.718 to -1.100 ns (TNS -934 to -783 ns), hold stayed at -0.019
+ns. The worst path is then lane 3's sweep-slot order count (-1.100 ns) with no stage over 0.37 ns of slew. This
+is not in the flow yet; it and the Metal3 and Metal4 adjustments above are the changes for the next route.
+
+Timing ECO, first session
+-------------------------
+
+The ECO of the committed flow was started on the routed database as ``make -o build/flow/7_route.odb eco
+NUM_THREADS=8 ROUTE_THREADS=14`` (the ``-o`` keeps make from routing again for the new thread count). Its first
+session, func at the slow corner, took 5,383 s (``7_eco_func_slow.log``)::
+
+   eco func slow: before
+   worst slack max -2.618
+   tns max -1393.687
+   eco func slow: 4 clock buffer copies made for a fanout limit of 8
+   eco func slow: 24 clock buffer copies made for a spread limit of 300 um
+   [INFO RSZ-0038] Inserted 68 buffers in 148 nets.        (design rules: 26 slew, 39 fanout, 83 capacitance)
+       final |  0 |  2269 |  0 |  0 |  652 |  +0.4% |  -1.399 |  -189.8 |  -21.9 |  164 |     (setup, estimate)
+   eco func slow: 11696 nets touched, 11600 wires stripped
+   eco func slow: 597 router markers
+   eco func slow: after
+   worst slack max -4.969
+   tns max -2111.217
+
+Setup repair sized 2,269 cells and swapped pins on 652, which its estimate put at -1.399 ns. Every net on a
+changed cell was stripped and routed again, 11,600 of them, through lane channels whose vertical tracks were
+already full: the incremental global route sent them round further, six detailed passes left 597 markers
+(56,048 after the first), and the session's own extraction read -4.969 ns (TNS -2,111 ns). An extraction of
+the session's database in a scratch session gives the same figure; its worst path is in lane 0 from a read
+word to an update slot through a ``nor4_1`` now driving 0.159 pF (3.32 ns) and an ``a22oi_1`` driving 0.109 pF.
+So on this floorplan the ECO makes timing worse: it cannot close a block whose channels are full, and the wide
+rip-up of a sizing ECO needs routing room. The remaining seven sessions were still running when this record was
+written; no finish stage, GDS or sign-off run of run U exists.
+
+What the next run changes
+-------------------------
+
+- The route stage's design-rule repair with a 0.75 ns transition limit (-1.718 to -1.100 ns at global route
+  above) and Metal3 at 0.15 and Metal4 at 0 (-1.718 to -1.147 ns), judged together at global route, then one
+  detailed route.
+- Room in the lane channels: Metal2 is full over every lane core and Metal4 over the middle of each channel,
+  while Metal5 is nearly free there. A floorplan or placement change that lowers the vertical demand in the
+  lane channels comes before any further ECO work.
+- The ECO's setup repair resized 2,269 cells for 1,839 endpoints, and every net on them was routed again. A
+  repair bounded to far fewer cells keeps that rip-up small; the ECO is to be judged on the nets it reroutes
+  as well as on its estimate.

@@ -54,9 +54,16 @@ with the clock-tree stage of 406662d, at 0.35 on Metal2 and 0.25 on Metal3 (6623
 block. Its price is timing: func setup is -1.706 ns at global route and -2.618 ns extracted after routing (TNS
 -1,394 ns), because the lane channels' vertical tracks (Metal2 and Metal4 across a 280 um channel holding about
 12,000 cells) are full and long lane nets detour through the west strip and the mid channel (congestion map in
-the record). Scan shift and capture miss fast hold by up to 0.052 ns after routing. The ECO, finish and sign-off
-figures below are still those of runs M and N until the ECO of run U has run.
-`.ci/run` (the test command `make ci`) passes from a clean clone with an empty HOME at 0290a22.
+the record). Scan shift and capture miss fast hold by up to 0.052 ns after routing. The ECO's first session (func, slow
+corner) made it worse: it sized 2,269 cells, rerouted the 11,600 nets on them through the full channels, and
+its extraction read -4.969 ns with 597 router markers left, so no finish stage, GDS or sign-off run of run U
+exists and the figures below for those classes are still runs M and N's. The next route takes a 0.75 ns
+transition limit in the route stage's design-rule repair (-1.718 to -1.100 ns at global route in a trial) and
+Metal3 at 0.15 and Metal4 at 0 (-1.147 ns in a trial), and the lane channels need vertical room before the ECO
+can help. The stage reports now give insertion delay, spread and worst clock-pin slew for each clock branch
+(`flow/clock_branches.tcl`); on run U's routed database the widest spread is 0.390 ns and the worst clock-pin
+slew 0.187 ns at the slow corner.
+`.ci/run` (the test command `make ci`) passes from a clean clone with an empty HOME at e3aa731.
 
 The timing ECO now runs on the routed database in eight sessions, every mode at the slow and the fast corner,
 and the finish stage repairs antennas after it; both are on by default (`runs/eco_n_92d2534.rst`). On run N's
