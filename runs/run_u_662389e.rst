@@ -126,6 +126,11 @@ design-rule repair leaves them. With a maximum transition of 0.75 ns set for tha
 Setup with global-route parasitics went from -1.718 to -1.100 ns (TNS -934 to -783 ns), hold stayed at -0.019
 ns. The worst path is then lane 3's sweep-slot order count (-1.100 ns) with no stage over 0.37 ns of slew. This
 is not in the flow yet; it and the Metal3 and Metal4 adjustments above are the changes for the next route.
+Both together (scratch folder, 6 threads: Metal2 0.35, Metal3 0.15, Metal4 0, Metal5 0, then the repair at
+0.75 ns, which made 1,140 slew fixes with 857 resized cells and 864 buffers in 326 s) read -1.123 ns (TNS -723
+ns) and hold -0.031 ns at global route, no overflow: the gains do not add. Its worst path, lane 3's read word to
+a sweep-slot order count, is about 35 stages of ``nand2_2`` and ``xnor2_1`` with no slew over 0.55 ns, so there
+the logic depth binds, not the wires.
 
 Timing ECO, first session
 -------------------------
