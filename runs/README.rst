@@ -462,6 +462,24 @@ Run table
      - 57,917 markers after the first pass at Metal3 0.15 and Metal4 0, then stopped
      -
      - 406662d's tree, scratch folders, 4 threads (5 for the detailed pass)
+   * - :doc:`run_u_662389e` U, slew repair at global route (trials)
+     - 0.75 ns transition limit in the route stage's design-rule repair; alone, then with Metal3 0.15 and Metal4 0
+     - -1.100; -1.123
+     - -783; -723
+     - -0.019; -0.031
+     - 0; 0 edges
+     -
+     -
+     - 406662d's tree, scratch folders, 2 and 6 threads; not in the flow
+   * - :doc:`run_u_662389e` U, timing ECO
+     - committed ECO on the routed database; func slow and func fast sessions, the other six stopped
+     - -4.969 (func slow, extracted, from -2.618)
+     - -2,111
+     - 0.033 (func fast)
+     -
+     - 597 then 567 router markers
+     -
+     - 662389e, main build, 14 threads (``make -o build/flow/7_route.odb eco``)
 
 From run G on, the WNS column of a placement gives the figure with the macro advance modelled, while TNS and
 hold are still with ideal clocks. From run E on, the records also give the setup figure with the specified macro

@@ -159,8 +159,10 @@ already full: the incremental global route sent them round further, six detailed
 the session's database in a scratch session gives the same figure; its worst path is in lane 0 from a read
 word to an update slot through a ``nor4_1`` now driving 0.159 pF (3.32 ns) and an ``a22oi_1`` driving 0.109 pF.
 So on this floorplan the ECO makes timing worse: it cannot close a block whose channels are full, and the wide
-rip-up of a sizing ECO needs routing room. The remaining seven sessions were still running when this record was
-written; no finish stage, GDS or sign-off run of run U exists.
+rip-up of a sizing ECO needs routing room. The second session, func at the fast corner, took fast hold from
+-0.019 to +0.033 ns, rerouted 114 nets and left 567 markers (1,924 s, ``7_eco_func_fast.log``). The other six
+sessions were stopped before they reported, so that the continuous-integration run had the cores; no finish
+stage, GDS or sign-off run of run U exists.
 
 What the next run changes
 -------------------------

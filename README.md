@@ -57,13 +57,13 @@ block. Its price is timing: func setup is -1.706 ns at global route and -2.618 n
 the record). Scan shift and capture miss fast hold by up to 0.052 ns after routing. The ECO's first session (func, slow
 corner) made it worse: it sized 2,269 cells, rerouted the 11,600 nets on them through the full channels, and
 its extraction read -4.969 ns with 597 router markers left, so no finish stage, GDS or sign-off run of run U
-exists and the figures below for those classes are still runs M and N's. The next route takes a 0.75 ns
-transition limit in the route stage's design-rule repair (-1.718 to -1.100 ns at global route in a trial) and
-Metal3 at 0.15 and Metal4 at 0 (-1.147 ns in a trial), and the lane channels need vertical room before the ECO
-can help. The stage reports now give insertion delay, spread and worst clock-pin slew for each clock branch
+exists and the figures below for those classes are still runs M and N's. Two changes for the next route were
+tried at global route only: a 0.75 ns transition limit in the route stage's design-rule repair (-1.718 to
+-1.100 ns) and Metal3 at 0.15 with Metal4 at 0 (-1.147 ns); together they read -1.123 ns, so the gains do not
+add, and the lane channels need vertical room before the ECO can help. The stage reports now give insertion delay, spread and worst clock-pin slew for each clock branch
 (`flow/clock_branches.tcl`); on run U's routed database the widest spread is 0.390 ns and the worst clock-pin
 slew 0.187 ns at the slow corner.
-`.ci/run` (the test command `make ci`) passes from a clean clone with an empty HOME at e3aa731.
+`.ci/run` (the test command `make ci`) passes from a clean clone with an empty HOME at 246afec.
 
 The timing ECO now runs on the routed database in eight sessions, every mode at the slow and the fast corner,
 and the finish stage repairs antennas after it; both are on by default (`runs/eco_n_92d2534.rst`). On run N's
@@ -92,7 +92,7 @@ figures come from run M and are marked as trial figures until a clean final data
 | Scan shift through every chain, one capture, stagger timing, no macro enable | every check passes; flops behind the macros capture unknown data | `scripts/scan_sim.sh` on run M's final netlist | met |
 | Placed WNS at 7.5 ns, slow corner, 5% OCV, at least -0.375 ns | -0.055 ns with the 0.85 ns macro advance modelled | placement, run T, b973588 | met |
 | Macro clock advance 0.85 ns slow, 0.35 ns fast | func 1.049 to 1.112 ns slow, 0.403 to 0.423 ns fast; shift 1.033 to 1.112 ns slow, 0.378 to 0.428 ns fast | clock tree, run T, b973588 | met |
-| Every mode closes at both corners | final, extracted, no ECO: func and mbist setup -4.746 ns (slow), hold -0.292 ns (slow) and -0.169 ns (fast); scan_shift setup met, hold -0.292 ns; scan_capture hold -0.470 ns; sign-off: func setup -5.53 ns. Run N after the ECO, final, extracted: func and mbist setup -0.728 ns (slow), scan_capture hold -0.020 ns (fast), the rest met; its sign-off run: func and mbist setup -0.902 ns (slow), every hold item met | run M, 675aaae; sign-off run at 08c7c0a; run N with the ECO of 92d2534 (`runs/eco_n_92d2534.rst`) | open |
+| Every mode closes at both corners | final, extracted, no ECO: func and mbist setup -4.746 ns (slow), hold -0.292 ns (slow) and -0.169 ns (fast); scan_shift setup met, hold -0.292 ns; scan_capture hold -0.470 ns; sign-off: func setup -5.53 ns. Run N after the ECO, final, extracted: func and mbist setup -0.728 ns (slow), scan_capture hold -0.020 ns (fast), the rest met; its sign-off run: func and mbist setup -0.902 ns (slow), every hold item met. Run U (current floorplan) routed, extracted, before the ECO: func and mbist setup -2.618 ns (slow), scan_capture hold -0.052 ns (fast); after the ECO's first session -4.969 ns | run M, 675aaae; sign-off run at 08c7c0a; run N with the ECO of 92d2534 (`runs/eco_n_92d2534.rst`); run U, 662389e (`runs/run_u_662389e.rst`) | open |
 | Hold buffers under 10% of cell area, all modes | 0.81% (8,158 um2 of 1,010,073 um2) | `scripts/hold_buffer_area.py` on run M's final database | met |
 | Static IR drop 1.6% at the load (2% at 1.25 times) | VDD 0.42%, VSS 0.40% at 168 mW from the workload's peak window; static drop is linear in the load, so about 0.53% at 1.25 times | signoff ir on run M's final database | met on a layout that still has the router's shorts |
 | Shift-load IR drop 1.6% at the load (2% at 1.25 times) | worst quarter 59.95 mW; VDD 0.567% at the load and 0.708% at 1.25 times, VSS 0.352% and 0.439% | `scripts/shift_ir.py` on run M's final database | met |
