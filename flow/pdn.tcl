@@ -101,6 +101,98 @@ dict for {band members} $bands {
 }
 puts "pdn: macro supply rows joined at $kept rows, $dropped rows left without vias"
 
+# Keep the rail via stacks under every fourth TopMetal1 strap of each rail only
+# pdngen drops a Metal1-to-TopMetal1 stack wherever a rail crosses a strap of its net, every 30 um along each
+# rail. Each stack is 1.52 um wide from Metal2 to Metal4 and so closes about four Metal2 and four Metal4
+# tracks along its whole column, an eighth of the vertical tracks in the lane channels, where vertical tracks
+# are what binds (run U's congestion map). A rail carries little current: at 168 mW over about 1,500 um of
+# cell rows per rail and a local density three times the mean, about 1.3 uA/um, so with feeds 120 um apart a
+# 0.44 um Metal1 rail drops I*R*L^2/8, below 1 mV, and each stack carries about 0.16 mA. Every rail segment
+# between macros keeps its first stack, every fourth after it, and its last one where the gap to the last
+# kept stack is half the stride or more, so each segment keeps at least one stack.
+set rail_stack_stride 4
+proc rail_stacks {net} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set anchors [dict create]
+  set members [dict create]
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if { ![$box isVia] } continue
+      set via [$box getBlockVia]
+      if { $via eq "NULL" } {
+        set via [$box getTechVia]
+      }
+      set bottom [[$via getBottomLayer] getName]
+      set cx [expr { ([$box xMin] + [$box xMax]) / 2 }]
+      set cy [expr { ([$box yMin] + [$box yMax]) / 2 }]
+      if { $bottom eq "Metal1" } {
+        dict lappend anchors $cy [list $cx $box]
+      } elseif { $bottom in {Metal2 Metal3 Metal4} || \
+                   ($bottom eq "Metal5" && [$box yMax] - [$box yMin] <= 1.3 * $dbu) } {
+        # A stack's Metal5-to-TopMetal1 via is 1.26 um high; the strap vias of Metal5 are 1.6 um
+        dict lappend members [list $cx $cy] $box
+      }
+    }
+  }
+  return [list $anchors $members]
+}
+set stacks_kept 0
+set stacks_removed 0
+set rail_segments 0
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+  lassign [rail_stacks $net] anchors members
+  # Index the upper vias of each stack by column, with the rows they sit in
+  set columns [dict create]
+  dict for {key boxes} $members {
+    lassign $key cx cy
+    foreach box $boxes {
+      dict lappend columns $cx [list $cy $box]
+    }
+  }
+  dict for {cy list} $anchors {
+    set segments {}
+    set segment {}
+    set last ""
+    foreach anchor [lsort -integer -index 0 $list] {
+      if { $last ne "" && [lindex $anchor 0] - $last > 40 * $dbu } {
+        lappend segments $segment
+        set segment {}
+      }
+      lappend segment $anchor
+      set last [lindex $anchor 0]
+    }
+    lappend segments $segment
+    foreach segment $segments {
+      incr rail_segments
+      set count [llength $segment]
+      set index 0
+      foreach anchor $segment {
+        lassign $anchor cx box
+        set keep [expr { $index % $rail_stack_stride == 0 || \
+                           ($index == $count - 1 && $index % $rail_stack_stride >= $rail_stack_stride / 2) }]
+        incr index
+        if { $keep } {
+          incr stacks_kept
+          continue
+        }
+        odb::dbSBox_destroy $box
+        dict for {column_x column} $columns {
+          if { abs($column_x - $cx) >= 0.1 * $dbu } continue
+          foreach member $column {
+            lassign $member member_y member_box
+            if { abs($member_y - $cy) <= 0.8 * $dbu } {
+              odb::dbSBox_destroy $member_box
+            }
+          }
+        }
+        incr stacks_removed
+      }
+    }
+  }
+}
+puts "pdn: rail via stacks kept under every ${rail_stack_stride}th strap: $stacks_kept kept, $stacks_removed removed\
+ over $rail_segments rail segments"
+
 # Edge bars and landing pads
 set bar_width 20.0
 set bar_gap 5.0

@@ -72,6 +72,9 @@ if {$::env(GLOBAL_ROUTE_REPAIR) && $overflowed == 0} {
   set_dont_use $::env(PLACE_DONT_USE)
   # repair_design leaves constant nets alone, and test_mode reaches every clock mux
   unset_case_analysis [get_ports {test_mode bist_mode}]
+  # Bound transitions well below the kit's 2.51 ns, whose limit leaves weak gates on detoured nets with 1 to 2 ns
+  # slews on the worst lane paths: on run U's tree this repair took setup at global route from -1.718 to -1.100 ns
+  set_max_transition $::env(GLOBAL_ROUTE_MAX_TRANSITION_NS) [current_design]
   repair_design
   set_case_analysis 0 [get_ports {test_mode bist_mode}]
   global_route -start_incremental
