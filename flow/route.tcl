@@ -59,9 +59,8 @@ puts "route: no guide above $::env(MAX_ROUTING_LAYER)"
 # Repair design rules with global-route parasitics
 # Placement estimates miss the detours that global routing takes where a lane channel's vertical tracks run
 # short, and so the load and slew of a long net on a weak gate. repair_design buffers those nets, followed by
-# legalization and an incremental global route of the nets that changed. Setup is not repaired here: on run R's
-# clock-tree database, repair_timing with global-route parasitics had not finished its first pass after
-# 45 minutes (8 threads), so setup is met before this stage and mended by the timing ECO after it.
+# legalization and an incremental global route of the nets that changed. A sizing pass for setup follows, bounded
+# to a share of the failing endpoints and a number of passes, since each move reroutes its nets globally.
 estimate_parasitics -global_routing
 puts "route: at global route before repair"
 report_worst_slack -max -digits 3
@@ -87,6 +86,29 @@ if {$::env(GLOBAL_ROUTE_REPAIR) && $overflowed == 0} {
   if {$overflowed > $overflow_limit} {
     puts "route: ERROR $overflowed congested edges after repair exceed the limit of $overflow_limit"
     exit 1
+  }
+
+  # Size for setup with global-route parasitics, on the worst share of the failing endpoints
+  # Sizing and pin swaps only, under the same transition limit. On run U's tree with the rail stacks under every
+  # fourth strap, after the design-rule repair, 20% of the endpoints over 30 passes took setup at global route
+  # from -1.104 to -0.741 ns and TNS from -714 to -148 ns (1,363 cells resized, 377 pin swaps, 2,728 s on
+  # 3 threads), with hold at +0.002 ns and no overflow after the incremental route.
+  if {$::env(GLOBAL_ROUTE_SETUP_TNS_PCT) > 0} {
+    estimate_parasitics -global_routing
+    repair_timing -setup -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_last_gasp \
+      -repair_tns $::env(GLOBAL_ROUTE_SETUP_TNS_PCT) -max_passes $::env(GLOBAL_ROUTE_SETUP_PASSES) \
+      -max_utilization $::env(PLACE_MAX_UTILIZATION)
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $repair_report
+    connect_supplies route
+    check_placement
+    set overflowed [count_report_violations $repair_report]
+    puts "route: setup sized at [expr {[clock seconds] - $start}] s, $overflowed congested edges after sizing"
+    if {$overflowed > $overflow_limit} {
+      puts "route: ERROR $overflowed congested edges after sizing exceed the limit of $overflow_limit"
+      exit 1
+    }
   }
 } elseif {$::env(GLOBAL_ROUTE_REPAIR)} {
   puts "route: repair at global route left out, because global routing left $overflowed congested edges"
