@@ -19,7 +19,10 @@ SC_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 MACRO_LEF := $(SRAM_DIR)/lef/$(MACRO_NAME).lef
 SLOW_LIB := $(STDCELL_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 MACRO_SLOW_LIB := $(SRAM_DIR)/lib/$(MACRO_NAME)_slow_1p08V_125C.lib
-SET_RC_TCL := $(PLATFORM_DIR)/setRC.tcl
+# Wire RC for the estimates of placement, the clock trees and global routing: the platform's values with each
+# layer's capacitance fitted to run U's routed extraction (flow/rc_correlate.py). With the platform's values run
+# U's global route read -1.706 ns against -2.618 ns extracted after routing; with the fitted ones -2.898 ns.
+SET_RC_TCL := flow/set_rc.tcl
 
 # Synthesis
 ABC_DRIVER_CELL := sg13g2_buf_4
