@@ -284,6 +284,19 @@ flow and sign-off runs are recorded in ``runs/``, and the project's own checks a
      - Low
      - The ECO stage repairs capacitance on the routed database.
      - Sign-off ``electrical`` on the final database.
+   * - R36
+     - The rail via stacks to TopMetal1 under every strap close about an eighth of the lane channels' vertical
+       tracks. Keeping one under every fourth strap of a net puts rail feeds 120 um apart: at 1.3 uA/um (three
+       times the mean functional density) a 0.44 um Metal1 rail drops under 1 mV between feeds, each stack
+       carries about 0.16 mA, and a rail segment between macros could be left without a stack if it were shorter
+       than the stride.
+     - Medium
+     - ``flow/pdn.tcl`` keeps the first stack of every rail segment, every fourth after it and the last where
+       the gap is half the stride or more (7,691 kept, 15,048 removed, 2,323 segments). The via current per cut
+       was not checked against the kit's electromigration limits.
+     - The power grid stage's connectivity check (PSM-0040, every supply shape connected); the early IR estimate
+       on run V's placement (0.92% VDD, 0.82% VSS, estimate); sign-off ``ir`` and ``grid`` on the next final
+       database.
 
 The review also checked the following cases, which held: the same-pixel bypass one to four cycles behind an
 update, macro port use in every stage, the skid buffer behind a registered stall, the outline (the macro columns

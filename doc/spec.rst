@@ -636,6 +636,15 @@ gives every row as a port of its own, but the macro joins the rows of each suppl
 Metal3, as a connectivity trace of its GDS shows. That lateral path of up to 17.7 um inside the macro is in no
 IR model. The router is kept off Metal5 only along the rows that carry vias.
 
+Each Metal1 rail joins the TopMetal1 straps of its net through stacked vias four cuts wide. A stack closes
+about four Metal2 and four Metal4 tracks along its whole column, and the lane channels are short of vertical
+tracks, so a rail keeps its stack under every fourth strap of its net only, 120 um apart, with at least one
+stack on every rail segment between macros. A rail carries little current (about 1.3 uA/um at three times the
+mean density of the functional load), so its own drop stays below 1 mV and each stack carries about 0.16 mA.
+The early IR estimate (an estimate, not the sign-off figure) of run U's tree with these stacks reads 1.10% (VDD)
+and 1.12% (VSS) against 0.82% and 1.00% with a stack under every strap, and of run V's placement 0.92% and
+0.82% (``runs/run_v_8bb8e7d.rst``).
+
 The block's only supply pins are five TopMetal1 landing pads per rail, under the chip's TopMetal2 taps. Three lie
 on the north edge at 1/6, 1/2 and 5/6 of the width and two on the south edge at 1/3 and 2/3. For a width of
 2,633.76 um that is x = 439, 1,317 and 2,195 um north and x = 878 and 1,756 um south. Because the taps are

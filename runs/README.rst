@@ -480,6 +480,78 @@ Run table
      - 597 then 567 router markers
      -
      - 662389e, main build, 14 threads (``make -o build/flow/7_route.odb eco``)
+   * - :doc:`final_u_no_eco` U, finish and sign-off without ECO sessions
+     - run U's routed database, finish stage (95 diodes, 4 passes), GDS, full ``signoff run``
+     - -2.626 (flow report); -3.185 (sign-off)
+     - -1,505
+     - -0.053 (flow, scan_capture fast); -0.022 (sign-off)
+     -
+     - 0 router markers; sign-off routing, DRC, LVS and clocks clean; antenna 2 nets
+     - 941,406
+     - 73c3199, scratch checkout, 4 threads (sign-off -j 3)
+   * - :doc:`run_v_8bb8e7d` V, rail stack trials
+     - run U's tree with the rail stacks under every second, every fourth strap, every fourth with Metal2 0.1
+     - -1.171; -1.283; -0.930
+     - -824; -791; -744
+     - 0.034; 0.029; -0.014
+     - 0; 0; 0 edges
+     -
+     -
+     - 406662d's tree, scratch folders, 4 threads
+   * - :doc:`run_v_8bb8e7d` V, global-route repair trials
+     - every fourth strap; 0.75 ns slew repair; then setup sizing on 20% of the failing endpoints
+     - -1.104; -0.741
+     - -714; -148
+     - 0.003; 0.002
+     - 0; 0 edges
+     -
+     -
+     - 406662d's tree, scratch folders, 4 and 3 threads
+   * - :doc:`run_v_8bb8e7d` V, placement
+     - rail stacks under every fourth strap (the grid changed, so placement ran again)
+     - -0.091
+     - -0.804
+     -
+     -
+     -
+     -
+     - 8bb8e7d, main build, 8 threads
+   * - :doc:`run_v_8bb8e7d` V, clock tree
+     - 406662d's clock-tree stage
+     - -0.323
+     - -88.2
+     - 0.030 (fast)
+     -
+     -
+     -
+     - 8bb8e7d, main build, 8 threads
+   * - :doc:`run_v_8bb8e7d` V, global route
+     - Metal2 0.35, Metal3 0.25, Metal4 0.1, repair at 0.75 ns (881 buffers, 822 resized), diodes
+     - -1.319 (before repair); -1.015 (after)
+     - -798; -726
+     - -0.016
+     - 0 edges
+     -
+     -
+     - 8bb8e7d, main build, 10 threads
+   * - :doc:`run_v_8bb8e7d` V, detailed route
+     - 6 passes from the global route above; the database was lost and the route repeated from the saved global route
+     - (repeat running)
+     -
+     -
+     -
+     - 0 router markers (1 h 51 min)
+     -
+     - 8bb8e7d, main build, 10 threads; the repeat in a scratch folder, 10 threads
+   * - :doc:`run_v_8bb8e7d` W, fitted wire RC (trial)
+     - 15774f5's settings from global placement to global route, stopped before detailed routing
+     - -0.489 (placed); -0.454 (tree); -1.138 (after the slew repair); -1.018 (after the sizing and diodes)
+     - -1.8; -109.3; -750; -213
+     - 0.024
+     - 0 edges
+     -
+     -
+     - 15774f5 in a scratch checkout, 8 threads, figures with the fitted wire RC
 
 From run G on, the WNS column of a placement gives the figure with the macro advance modelled, while TNS and
 hold are still with ideal clocks. From run E on, the records also give the setup figure with the specified macro

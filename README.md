@@ -9,70 +9,69 @@ measurement" (mert-dToF), sections IV-C to IV-E and V-B. The block has full scan
 clocks and a memory BIST, and it is implemented flat as one sign-off level, `yaupon_pkt`, so its sign-off
 timing is already flat timing.
 
-![Routed block](runs/routed_m_final.png)
+![Routed block](runs/final_u_no_eco.png)
 
-The picture is the final database of run M (RTL of commit 1e23f2e, `runs/routed_m_8bf6043.rst`): four lane
-columns of four turned macros, the mid channel between the north and south halves, the ingress pins on the west
-edge and the result and test pins on the east edge, with the TopMetal1 grid over all.
+The picture is run U's routed database after the finish stage, without ECO sessions (RTL of commit 1e23f2e,
+`runs/final_u_no_eco.rst`): four lane columns of four turned macros, each lane's logic in a core box around the
+mid channel between the north and south halves, the ingress pins on the west edge and the result and test pins
+on the east edge, with the TopMetal1 grid and the edge bars over all.
 
 ## Status
 
-The block is **not signed off**. The latest complete pass to a GDS and a full `signoff run` is still run M
-(SIGNOFF FAIL, 21 checks passed; routing, antenna, DRC 46 markers, LVS 52 shorts, slack, clocks and electrical
-open, figures in `signoff/pending` and `runs/signoff.csv`). Its layout is dirty because its floorplan let the
-strips' logic and the lanes' logic spread across the macro columns, where only Metal5 is free.
+The block is **not signed off**. The timing of every mode is open, and no final database of the flow with its
+timing ECO exists. The latest full `signoff run` of the current floorplan judged run U's routed database taken
+through the finish stage and the GDS without any ECO session, in a scratch checkout at 73c3199
+(`runs/final_u_no_eco.rst`): SIGNOFF FAIL, with routing, DRC, LVS and clocks clean (they fail only because
+their rows in `signoff/pending` have nothing left under them, so the rows were removed), grid, power, IR and
+parasitics passing, and antenna (2 nets), electrical (123 slew and 185 capacitance pins) and slack (func
+setup -3.185 ns) open. The last sign-off run from this checkout, with the figures in `runs/signoff.csv`, is
+still run M's, whose floorplan let the strips' and lanes' logic spread over the macro columns.
 
-The floorplan has since been changed, and the changed plan was reviewed by cases before its first run (rows
-R18 to R27 of `doc/design_review.rst`):
+The current floorplan was reviewed by cases before its first run (rows R18 to R27 of `doc/design_review.rst`):
 
 - The die, not the core, is 3:2: 2,633.76 x 1,753.92 um (1.502:1, 4.62 mm2 against the 4.75 mm2 limit), with
   20 um edge bars and 53.00% starting utilization of the core.
-- Every netlist cell has a module (`flow/regions.py`, registers by path, the rest by their nearest named
-  neighbours), and global placement fences each lane into its channel, each lane's readout chain stage into
-  the mid channel east of the lane, and the strips' logic into the open part of its strip.
+- Every netlist cell has a module (`flow/regions.py`), and global placement fences each lane's logic into a
+  core box 520 um north and south of the mid channel, each lane's readout chain stage into the mid channel
+  east of the lane, and the strips' logic into the open part of its strip.
 - Each band of macro supply pin rows joins the straps at every third row, so two thirds of the rows leave their
-  Metal5 tracks free, and the router is kept off Metal5 only along rows with vias.
+  Metal5 tracks free. Each Metal1 rail joins the TopMetal1 straps under every fourth strap of its net only
+  (8bb8e7d), which frees about an eighth of the vertical tracks in the lane channels.
 - `scripts/check_floorplan.py` checks the die's aspect and, on a legalized database, module regions, nets
   between lanes that cross a macro column outside the mid channel, and lane nets that leave their channel.
 
-Four runs took the new floorplan through global routing (run K's synthesis, 8 threads):
+Runs of the current floorplan (run K's synthesis, 8 threads):
 
-| Run | Placement | Placed setup (ns) | After the tree (ns) | Global route |
-|---|---|---|---|---|
-| P, 155c70a (`runs/placed_p_155c70a.rst`) | fences, for wire length | -1.167 | -1.227 | no overflow, 9.30 m, -2.468 ns |
-| Q, ce7f11d (`runs/placed_q_ce7f11d.rst`) | fences, timing-driven with the nets between modules held | -0.859 | -1.034 | 12,278 overflow on 10,043 edges, 14.5 m |
-| R, ddd33f2 (`runs/placed_r_ddd33f2.rst`) | fences, for wire length, rebuffer chains removed | -0.861 | -1.139 | no overflow, 9.30 m, -3.378 ns |
-| T, b973588 (`runs/run_t_b973588.rst`) | lane cores around the mid channel, final sizing pass after the hold repairs | -0.055 | -0.193 | no overflow, 7.23 m, -0.850 ns |
-| U, 662389e (`runs/run_u_662389e.rst`) | run T's placement, 406662d's tree, Metal2 0.35 and Metal3 0.25 at global route | -0.055 | -0.242 | no overflow, 7.63 m, -1.706 ns; detailed route 0 markers, -2.618 ns extracted |
+| Run | Change | Placed setup (ns) | After the tree (ns) | Global route | Detailed route |
+|---|---|---|---|---|---|
+| P, 155c70a (`runs/placed_p_155c70a.rst`) | fences, for wire length | -1.167 | -1.227 | no overflow, 9.30 m, -2.468 ns | |
+| Q, ce7f11d (`runs/placed_q_ce7f11d.rst`) | fences, timing-driven with the nets between modules held | -0.859 | -1.034 | 12,278 overflow, 14.5 m | |
+| R, ddd33f2 (`runs/placed_r_ddd33f2.rst`) | fences, rebuffer chains removed | -0.861 | -1.139 | no overflow, 9.30 m, -3.378 ns | |
+| T, b973588 (`runs/run_t_b973588.rst`) | lane cores around the mid channel | -0.055 | -0.193 | no overflow, 7.23 m, -0.850 ns (Metal2 0.1) | 97,116 markers after pass 0, stopped |
+| U, 662389e (`runs/run_u_662389e.rst`) | Metal2 0.35, Metal3 0.25 at global route | -0.055 | -0.242 | no overflow, 7.63 m, -1.706 ns | 0 markers after 25 passes, 2 h 36 min; -2.618 ns extracted |
+| V, 8bb8e7d (`runs/run_v_8bb8e7d.rst`) | rail stacks under every fourth strap, 0.75 ns slew repair at global route | -0.091 | -0.323 | no overflow, 7.40 m, -1.015 ns | 0 markers after 6 passes, 1 h 51 min; database lost, detailed route repeated from the saved global route |
 
-Run N had 29 overflow on 18 edges and run M 51 on 33, so the fences and the freed Metal5 rows make the block
-routable globally. Run T keeps each lane's logic within 520 um of the mid channel, which took the placed miss
-from 0.861 to 0.055 ns and the miss after the tree from 1.139 to 0.193 ns, but its detailed route at a Metal2
-adjustment of 0.1 left 97,116 markers after the first pass and was stopped. Run U routes the same placement,
-with the clock-tree stage of 406662d, at 0.35 on Metal2 and 0.25 on Metal3 (662389e): the detailed route ended at
-0 router markers after 25 passes in 2 hours 36 minutes on 10 threads, the first clean detailed route of the
-block. Its price is timing: func setup is -1.706 ns at global route and -2.618 ns extracted after routing (TNS
--1,394 ns), because the lane channels' vertical tracks (Metal2 and Metal4 across a 280 um channel holding about
-12,000 cells) are full and long lane nets detour through the west strip and the mid channel (congestion map in
-the record). Scan shift and capture miss fast hold by up to 0.052 ns after routing. The ECO's first session (func, slow
-corner) made it worse: it sized 2,269 cells, rerouted the 11,600 nets on them through the full channels, and
-its extraction read -4.969 ns with 597 router markers left, so no finish stage, GDS or sign-off run of run U
-exists and the figures below for those classes are still runs M and N's. Two changes for the next route were
-tried at global route only: a 0.75 ns transition limit in the route stage's design-rule repair (-1.718 to
--1.100 ns) and Metal3 at 0.15 with Metal4 at 0 (-1.147 ns); together they read -1.123 ns, so the gains do not
-add, and the lane channels need vertical room before the ECO can help. The stage reports now give insertion delay, spread and worst clock-pin slew for each clock branch
-(`flow/clock_branches.tcl`); on run U's routed database the widest spread is 0.390 ns and the worst clock-pin
-slew 0.187 ns at the slow corner.
-`.ci/run` (the test command `make ci`) passes from a clean clone with an empty HOME at 246afec.
+Setup figures are func at the slow corner with the platform's wire RC. Run V's detailed route converges in 6
+passes, which meets the aim of zero markers within about 10 passes; its global route still starts 0.9 ns short
+of the -0.1 ns entry target. Its routed database was lost when the stage script was edited during the run
+(the record says how) and was routed again from the saved global route for its figures. Two changes for the
+next run are committed and tried at global route only:
 
-The timing ECO now runs on the routed database in eight sessions, every mode at the slow and the fast corner,
-and the finish stage repairs antennas after it; both are on by default (`runs/eco_n_92d2534.rst`). On run N's
-routed database the ECO took func setup from -1.943 to -0.728 ns (TNS from -245 to -28 ns) by sizing and pin
-swaps, and met scan setup and hold at the slow corner, in the finish stage's extracted report. scan_capture
-misses fast hold by 0.020 ns at one endpoint. Antenna repair took the nets over the rule from 505 to 5 with 758
-diodes and 7 jumpers, but its six routing passes left 803 router markers over lanes 2 and 3 (73 before the
-ECO). A sign-off run of that database (not recorded) passed 21 checks and left slack (func and mbist setup
--0.902 ns), routing, antenna (5 nets), DRC (53 markers), LVS (49 shorts), clocks and electrical open.
+- Setup sizing with global-route parasitics on 20% of the failing endpoints (1de438e): on run U's tree with the
+  new rail stacks it took global-route setup from -1.104 to -0.741 ns (TNS -714 to -148 ns), hold +0.002 ns.
+- Wire capacitance per layer fitted to run U's routed extraction (`flow/rc_correlate.py`, `flow/set_rc.tcl`,
+  15774f5). The platform's values are 18% low on run U's nets (33% on nets over 300 um, half on Metal5): they
+  read run U's global route at -1.706 ns against -2.618 ns extracted, the fitted values at -2.898 ns. The
+  placement and clock-tree stages now see those loads: in a scratch run of this flow the placed setup reads
+  -0.489 ns and after the tree -0.454 ns, and the global route -1.138 ns (TNS -750 ns) after the slew repair,
+  against -1.751 ns (TNS -1,280 ns) for run V timed with the same values, and -1.018 ns (TNS -213 ns, hold
+  +0.024 ns) after the setup sizing and the diodes.
+
+The timing ECO made run U worse: its first session sized 2,269 cells, rerouted the 11,600 nets on them through
+the full channels and read -4.969 ns against -2.618 ns (`runs/run_u_662389e.rst`); it has not run on run V.
+The stage reports give insertion delay, spread and worst clock-pin slew for each clock branch
+(`flow/clock_branches.tcl`). `.ci/run` (the test command `make ci`) passes from a clean clone with an empty HOME
+at 15774f5.
 
 The hand-off views and reports (`make views`, `make handoff`, `doc/integration.rst`) are written and were tried
 on run M's final database, where every check passes and each was seen failing once on a broken input. Their
@@ -92,12 +91,12 @@ figures come from run M and are marked as trial figures until a clean final data
 | Scan shift through every chain, one capture, stagger timing, no macro enable | every check passes; flops behind the macros capture unknown data | `scripts/scan_sim.sh` on run M's final netlist | met |
 | Placed WNS at 7.5 ns, slow corner, 5% OCV, at least -0.375 ns | -0.055 ns with the 0.85 ns macro advance modelled | placement, run T, b973588 | met |
 | Macro clock advance 0.85 ns slow, 0.35 ns fast | func 1.049 to 1.112 ns slow, 0.403 to 0.423 ns fast; shift 1.033 to 1.112 ns slow, 0.378 to 0.428 ns fast | clock tree, run T, b973588 | met |
-| Every mode closes at both corners | final, extracted, no ECO: func and mbist setup -4.746 ns (slow), hold -0.292 ns (slow) and -0.169 ns (fast); scan_shift setup met, hold -0.292 ns; scan_capture hold -0.470 ns; sign-off: func setup -5.53 ns. Run N after the ECO, final, extracted: func and mbist setup -0.728 ns (slow), scan_capture hold -0.020 ns (fast), the rest met; its sign-off run: func and mbist setup -0.902 ns (slow), every hold item met. Run U (current floorplan) routed, extracted, before the ECO: func and mbist setup -2.618 ns (slow), scan_capture hold -0.052 ns (fast); after the ECO's first session -4.969 ns | run M, 675aaae; sign-off run at 08c7c0a; run N with the ECO of 92d2534 (`runs/eco_n_92d2534.rst`); run U, 662389e (`runs/run_u_662389e.rst`) | open |
-| Hold buffers under 10% of cell area, all modes | 0.81% (8,158 um2 of 1,010,073 um2) | `scripts/hold_buffer_area.py` on run M's final database | met |
-| Static IR drop 1.6% at the load (2% at 1.25 times) | VDD 0.42%, VSS 0.40% at 168 mW from the workload's peak window; static drop is linear in the load, so about 0.53% at 1.25 times | signoff ir on run M's final database | met on a layout that still has the router's shorts |
+| Every mode closes at both corners | Run U (current floorplan), final database without ECO sessions, sign-off: func and mbist setup -3.185 ns (slow; the flow's report -2.626 ns), reset recovery -1.306 ns, scan_shift and scan_capture setup -0.281 ns and fast hold -0.022 ns. Run U routed, after the ECO's first session: -4.969 ns. Run V at global route: -1.015 ns. Run N (old floorplan) after the ECO, sign-off: func setup -0.902 ns, every hold met | `runs/final_u_no_eco.rst` (scratch checkout at 73c3199); `runs/run_u_662389e.rst`; `runs/run_v_8bb8e7d.rst`, 8bb8e7d; `runs/eco_n_92d2534.rst` | open |
+| Hold buffers under 10% of cell area, all modes | 0.43% of 941,406 um2 | `scripts/hold_buffer_area.py` on run U's final database without ECO sessions (`runs/final_u_no_eco.rst`) | met; the ECO's hold buffers are not in it |
+| Static IR drop 1.6% at the load (2% at 1.25 times) | VDD 0.60%, VSS 0.61% at 162 mW from the workload's peak window, so about 0.76% at 1.25 times; early estimate with the rail stacks under every fourth strap (8bb8e7d): 0.92% and 0.82% on run V's placement | signoff ir on run U's final database without ECO sessions (`runs/final_u_no_eco.rst`), a stack under every strap; `flow/ir_estimate.tcl` on run V (`runs/run_v_8bb8e7d.rst`) | met on run U; the estimate only for the current grid |
 | Shift-load IR drop 1.6% at the load (2% at 1.25 times) | worst quarter 59.95 mW; VDD 0.567% at the load and 0.708% at 1.25 times, VSS 0.352% and 0.439% | `scripts/shift_ir.py` on run M's final database | met |
-| Signals on Metal1 to Metal5, TopMetal2 empty | sign-off routing items: 0 nets above Metal5, 0 supply nets above TopMetal1 | sign-off run of run M, 08c7c0a | met |
-| DRC and LVS clean, GDS | GDS streamed; 772 router markers; sign-off DRC 46 markers, LVS 52 shorts | run M, sign-off run at 08c7c0a | open |
+| Signals on Metal1 to Metal5, TopMetal2 empty | sign-off routing passes | sign-off run of run U's final database without ECO sessions (`runs/final_u_no_eco.rst`) | met on that database |
+| DRC and LVS clean, GDS | GDS streamed; 0 router markers; sign-off DRC and LVS clean; 2 nets over the antenna rule | sign-off run of run U's final database without ECO sessions (`runs/final_u_no_eco.rst`) | met on that database, which misses timing; no final database of the flow with its ECO |
 
 Run M's record gives each command and thread count. `runs/README.rst` lists every run.
 
@@ -139,24 +138,31 @@ folder.
 - In scan capture the macros are held idle, so the flops behind their outputs capture unknown data (540 in the
   simulation of run K and of run M's final netlist). Pattern generation must treat the macro outputs as
   unknown (`doc/design_review.rst`, R16).
-- No routed database of the current floorplan exists. Run T routes globally without overflow, but its first
-  detailed pass took 77 minutes on 12 threads and left 97,116 markers, mostly Metal2 shorts in the lane cores,
-  so routing, DRC, LVS and antenna stay open with run M's figures.
-- Timing is not closed on the current floorplan. Run T misses func setup by 0.193 ns after the tree and by
-  0.850 ns with global-route parasitics (lane read word to sweep slot, the readout behind lane 3's chain stage,
-  and the result port), so detailed routing would start short of its -0.1 ns entry target.
+- Timing is not closed on the current floorplan. Run V starts detailed routing at -1.015 ns (func, slow,
+  global-route parasitics with the platform's wire RC), not within the -0.1 ns entry target, and the lanes'
+  read-word and sweep-slot paths are about 35 logic stages. The setup sizing at global route and the fitted wire
+  RC are committed but have not run through a detailed route yet.
+- The timing ECO's setup repair sizes every cell it can on the failing paths and then strips and reroutes every
+  net on them; on run U's full lane channels the reroute detoured and took func setup from -2.618 to -4.969 ns.
+  A bounded repair is not written yet.
+- The flow's own extracted report and sign-off disagree on func setup by 0.56 ns on run U's final database
+  (-2.626 against -3.185 ns); the cause is not traced (finding F6).
+- OpenROAD reads its script as it runs, so editing a stage script while that stage runs corrupts the stage
+  (run V's route stage failed after its last command and make deleted its database). Stage scripts are not
+  copied before they run.
 - `repair_timing` strings rebuffer cells in series on side paths (about 30 on one path of run Q). The flow removes
   such chains after each setup repair in placement and the clock-tree stage; the ECO stage repairs by sizing
   only.
-- The floorplan checks still list 70 nets between lanes that cross a macro column outside the mid channel (65
-  of them scan hops between lanes, 5 BIST broadcasts) and 7 lane nets with a repair buffer outside their channel
-  (run T's placement). The scan stitcher cuts each group into bands by height and snakes through them, so each
-  band changes lane at its own height, and the scan ports all lie on the east edge.
+- The floorplan checks list 69 nets between lanes that cross a macro column outside the mid channel (scan hops
+  between lanes) and 80 lane nets that leave their channel through repair buffers, 53 of them in lane 3, on run
+  U's final database without ECO sessions. The scan stitcher cuts each group into bands by height and snakes
+  through them, so each band changes lane at its own height, and the scan ports all lie on the east edge.
 - The tree builder moves each stagger gate to the centre of the shift tree it drives, out of the east region,
   and leaves leaf buffers far from small groups of registers (48 clock pins over 150 ps at the typical corner
   on run T's tree, in a placement estimate). The clock-tree stage (406662d) and the ECO stage now move such
   leaf buffers to their loads, which met 150 ps in the same estimate at a cost of 0.05 ns of func setup after
-  the tree; neither has run on a routed database yet.
+  the tree. Runs U and V were built with it, and sign-off clocks passes on run U's final database without ECO
+  sessions; the stagger gates still stand outside the east region.
 - The timestamp inputs have little room between setup and hold, and no dedicated ingress clock branch exists
   yet. The specification derives the window (Budgets, Timestamp input window): on run T's tree the ingress
   registers need a hold buffer at the fast corner by 0.16 ns, and the repair's delay cell then costs the slow
