@@ -67,6 +67,23 @@ report_worst_slack -max -digits 3
 report_tns -digits 3
 set repair_report $reports/global_route_repair.rpt
 file delete -force $repair_report
+
+# Legalize the cells that a repair changed, route their nets again and stop on more overflow than the limit
+proc legalize_and_reroute {done what} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::repair_report
+  connect_supplies route
+  check_placement
+  set overflowed [count_report_violations $::repair_report]
+  puts "route: $done at [expr {[clock seconds] - $::start}] s, $overflowed congested edges after $what"
+  if {$overflowed > $::overflow_limit} {
+    puts "route: ERROR $overflowed congested edges after $what exceed the limit of $::overflow_limit"
+    exit 1
+  }
+  return $overflowed
+}
+
 if {$::env(GLOBAL_ROUTE_REPAIR) && $overflowed == 0} {
   set_dont_use $::env(PLACE_DONT_USE)
   # repair_design leaves constant nets alone, and test_mode reaches every clock mux
@@ -76,17 +93,7 @@ if {$::env(GLOBAL_ROUTE_REPAIR) && $overflowed == 0} {
   set_max_transition $::env(GLOBAL_ROUTE_MAX_TRANSITION_NS) [current_design]
   repair_design
   set_case_analysis 0 [get_ports {test_mode bist_mode}]
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $repair_report
-  connect_supplies route
-  check_placement
-  set overflowed [count_report_violations $repair_report]
-  puts "route: design rules repaired at [expr {[clock seconds] - $start}] s, $overflowed congested edges after repair"
-  if {$overflowed > $overflow_limit} {
-    puts "route: ERROR $overflowed congested edges after repair exceed the limit of $overflow_limit"
-    exit 1
-  }
+  set overflowed [legalize_and_reroute "design rules repaired" "repair"]
 
   # Size for setup with global-route parasitics, on the worst share of the failing endpoints
   # Sizing and pin swaps only, under the same transition limit. On run U's tree with the rail stacks under every
@@ -98,17 +105,7 @@ if {$::env(GLOBAL_ROUTE_REPAIR) && $overflowed == 0} {
     repair_timing -setup -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_last_gasp \
       -repair_tns $::env(GLOBAL_ROUTE_SETUP_TNS_PCT) -max_passes $::env(GLOBAL_ROUTE_SETUP_PASSES) \
       -max_utilization $::env(PLACE_MAX_UTILIZATION)
-    global_route -start_incremental
-    detailed_placement
-    global_route -end_incremental -congestion_report_file $repair_report
-    connect_supplies route
-    check_placement
-    set overflowed [count_report_violations $repair_report]
-    puts "route: setup sized at [expr {[clock seconds] - $start}] s, $overflowed congested edges after sizing"
-    if {$overflowed > $overflow_limit} {
-      puts "route: ERROR $overflowed congested edges after sizing exceed the limit of $overflow_limit"
-      exit 1
-    }
+    set overflowed [legalize_and_reroute "setup sized" "sizing"]
   }
 } elseif {$::env(GLOBAL_ROUTE_REPAIR)} {
   puts "route: repair at global route left out, because global routing left $overflowed congested edges"
