@@ -536,9 +536,9 @@ Run table
      - 8bb8e7d, main build, 10 threads
    * - :doc:`run_v_8bb8e7d` V, detailed route
      - 6 passes from the global route above; the database was lost and the route repeated from the saved global route
-     - (repeat running)
-     -
-     -
+     - -1.371 (extracted, func slow)
+     - -993
+     - 0.002 (scan_capture fast)
      -
      - 0 router markers (1 h 51 min)
      -

@@ -152,9 +152,28 @@ script may be edited while a stage that runs it is running. The detailed route w
 global route (``7_1_global_route.odb``, with its guides and the Metal5 obstructions of the macro supply rows) by
 the detailed-route part of 8bb8e7d's ``route.tcl`` alone, on 10 threads in a scratch folder.
 
-The repeat's first pass left the same 48,073 markers as the run's own, as a repeat at the same thread count
-should. It ran with other jobs on the machine and was still routing when this record was committed, so run
-V's extracted timing after routing is not in this record.
+The repeat left the same markers after every pass as the run's own (48,073, 27,216, 26,009, 1,545, 76, 0), as
+a repeat at the same thread count should, in 6,882 s with other jobs on the machine. Its database was timed by
+the route stage's report script (``flow/report_final.tcl``, the kit's extraction rules, one corner a session)::
+
+   report: route  func          slow  setup wns   -1.371 tns   -993.293 failing  1693  hold wns    0.220
+   report: route  func          fast  setup wns    1.212                                 hold wns    0.039
+   report: route  scan_shift    slow  setup wns    0.152                                 hold wns    0.131
+   report: route  scan_shift    fast  setup wns    1.788                                 hold wns    0.012
+   report: route  scan_capture  slow  setup wns    0.152                                 hold wns    0.035
+   report: route  scan_capture  fast  setup wns    1.788                                 hold wns    0.002
+   clock branches: 62 branches over 5775 clock pins, widest spread 0.340 ns, worst slew 0.168 ns (slow)
+
+mbist was not reported and reads as func in every earlier run. Against run U's routed database (-2.618 ns, TNS
+-1,394 ns, scan fast hold -0.046 and -0.052 ns, reset recovery -0.833 ns) func setup is 1.25 ns better, the
+scan modes meet setup and hold at both corners, and the reset recovery into the result FIFO meets with 0.924
+ns, since the 0.75 ns repair replaced its chain of ``buf_1`` fanout buffers' slews. The worst path is again
+lane 0's sweep-slot order count to a read word, through a ``nor2_2`` driving 0.141 pF (0.770 ns), a ``buf_1``
+fanout buffer and an ``inv_1`` (0.108 pF). The routed figure lies 0.36 ns below the global route's (-1.015 ns,
+platform values) and 0.38 ns above the same global route timed with the fitted values (-1.751 ns).
+
+.. image:: routed_v_8bb8e7d.png
+   :alt: Run V's routed database
 
 What the next run changes
 -------------------------

@@ -49,12 +49,14 @@ Runs of the current floorplan (run K's synthesis, 8 threads):
 | R, ddd33f2 (`runs/placed_r_ddd33f2.rst`) | fences, rebuffer chains removed | -0.861 | -1.139 | no overflow, 9.30 m, -3.378 ns | |
 | T, b973588 (`runs/run_t_b973588.rst`) | lane cores around the mid channel | -0.055 | -0.193 | no overflow, 7.23 m, -0.850 ns (Metal2 0.1) | 97,116 markers after pass 0, stopped |
 | U, 662389e (`runs/run_u_662389e.rst`) | Metal2 0.35, Metal3 0.25 at global route | -0.055 | -0.242 | no overflow, 7.63 m, -1.706 ns | 0 markers after 25 passes, 2 h 36 min; -2.618 ns extracted |
-| V, 8bb8e7d (`runs/run_v_8bb8e7d.rst`) | rail stacks under every fourth strap, 0.75 ns slew repair at global route | -0.091 | -0.323 | no overflow, 7.40 m, -1.015 ns | 0 markers after 6 passes, 1 h 51 min; database lost, detailed route repeated from the saved global route |
+| V, 8bb8e7d (`runs/run_v_8bb8e7d.rst`) | rail stacks under every fourth strap, 0.75 ns slew repair at global route | -0.091 | -0.323 | no overflow, 7.40 m, -1.015 ns | 0 markers after 6 passes, 1 h 51 min; -1.371 ns extracted, scan modes met (repeat from the saved global route) |
 
 Setup figures are func at the slow corner with the platform's wire RC. Run V's detailed route converges in 6
 passes, which meets the aim of zero markers within about 10 passes; its global route still starts 0.9 ns short
 of the -0.1 ns entry target. Its routed database was lost when the stage script was edited during the run
-(the record says how) and was routed again from the saved global route for its figures. Two changes for the
+(the record says how) and was routed again from the saved global route in a scratch folder: extracted, func
+setup reads -1.371 ns (TNS -993 ns) against run U's -2.618 ns, and the scan modes and the reset recovery now
+meet. Two changes for the
 next run are committed and tried at global route only:
 
 - Setup sizing with global-route parasitics on 20% of the failing endpoints (1de438e): on run U's tree with the
@@ -91,7 +93,7 @@ figures come from run M and are marked as trial figures until a clean final data
 | Scan shift through every chain, one capture, stagger timing, no macro enable | every check passes; flops behind the macros capture unknown data | `scripts/scan_sim.sh` on run M's final netlist | met |
 | Placed WNS at 7.5 ns, slow corner, 5% OCV, at least -0.375 ns | -0.055 ns with the 0.85 ns macro advance modelled | placement, run T, b973588 | met |
 | Macro clock advance 0.85 ns slow, 0.35 ns fast | func 1.049 to 1.112 ns slow, 0.403 to 0.423 ns fast; shift 1.033 to 1.112 ns slow, 0.378 to 0.428 ns fast | clock tree, run T, b973588 | met |
-| Every mode closes at both corners | Run U (current floorplan), final database without ECO sessions, sign-off: func and mbist setup -3.185 ns (slow; the flow's report -2.626 ns), reset recovery -1.306 ns, scan_shift and scan_capture setup -0.281 ns and fast hold -0.022 ns. Run U routed, after the ECO's first session: -4.969 ns. Run V at global route: -1.015 ns. Run N (old floorplan) after the ECO, sign-off: func setup -0.902 ns, every hold met | `runs/final_u_no_eco.rst` (scratch checkout at 73c3199); `runs/run_u_662389e.rst`; `runs/run_v_8bb8e7d.rst`, 8bb8e7d; `runs/eco_n_92d2534.rst` | open |
+| Every mode closes at both corners | Run U (current floorplan), final database without ECO sessions, sign-off: func and mbist setup -3.185 ns (slow; the flow's report -2.626 ns), reset recovery -1.306 ns, scan_shift and scan_capture setup -0.281 ns and fast hold -0.022 ns. Run U routed, after the ECO's first session: -4.969 ns. Run V routed (repeat from its saved global route), extracted, no ECO: func setup -1.371 ns (TNS -993 ns), reset recovery met, scan_shift and scan_capture setup and hold met at both corners. Run N (old floorplan) after the ECO, sign-off: func setup -0.902 ns, every hold met | `runs/final_u_no_eco.rst` (scratch checkout at 73c3199); `runs/run_u_662389e.rst`; `runs/run_v_8bb8e7d.rst`, 8bb8e7d; `runs/eco_n_92d2534.rst` | open |
 | Hold buffers under 10% of cell area, all modes | 0.43% of 941,406 um2 | `scripts/hold_buffer_area.py` on run U's final database without ECO sessions (`runs/final_u_no_eco.rst`) | met; the ECO's hold buffers are not in it |
 | Static IR drop 1.6% at the load (2% at 1.25 times) | VDD 0.60%, VSS 0.61% at 162 mW from the workload's peak window, so about 0.76% at 1.25 times; early estimate with the rail stacks under every fourth strap (8bb8e7d): 0.92% and 0.82% on run V's placement | signoff ir on run U's final database without ECO sessions (`runs/final_u_no_eco.rst`), a stack under every strap; `flow/ir_estimate.tcl` on run V (`runs/run_v_8bb8e7d.rst`) | met on run U; the estimate only for the current grid |
 | Shift-load IR drop 1.6% at the load (2% at 1.25 times) | worst quarter 59.95 mW; VDD 0.567% at the load and 0.708% at 1.25 times, VSS 0.352% and 0.439% | `scripts/shift_ir.py` on run M's final database | met |
@@ -140,8 +142,8 @@ folder.
   unknown (`doc/design_review.rst`, R16).
 - Timing is not closed on the current floorplan. Run V starts detailed routing at -1.015 ns (func, slow,
   global-route parasitics with the platform's wire RC), not within the -0.1 ns entry target, and the lanes'
-  read-word and sweep-slot paths are about 35 logic stages. The setup sizing at global route and the fitted wire
-  RC are committed but have not run through a detailed route yet.
+  read-word and sweep-slot paths are about 35 logic stages; routed, it reads -1.371 ns before any ECO. The setup
+  sizing at global route and the fitted wire RC are committed but have not run through a detailed route yet.
 - The timing ECO's setup repair sizes every cell it can on the failing paths and then strips and reroutes every
   net on them; on run U's full lane channels the reroute detoured and took func setup from -2.618 to -4.969 ns.
   A bounded repair is not written yet.
