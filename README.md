@@ -94,11 +94,11 @@ figures come from run M and are marked as trial figures until a clean final data
 | Placed WNS at 7.5 ns, slow corner, 5% OCV, at least -0.375 ns | -0.055 ns with the 0.85 ns macro advance modelled | placement, run T, b973588 | met |
 | Macro clock advance 0.85 ns slow, 0.35 ns fast | func 1.049 to 1.112 ns slow, 0.403 to 0.423 ns fast; shift 1.033 to 1.112 ns slow, 0.378 to 0.428 ns fast | clock tree, run T, b973588 | met |
 | Every mode closes at both corners | Run U (current floorplan), final database without ECO sessions, sign-off: func and mbist setup -3.185 ns (slow; the flow's report -2.626 ns), reset recovery -1.306 ns, scan_shift and scan_capture setup -0.281 ns and fast hold -0.022 ns. Run U routed, after the ECO's first session: -4.969 ns. Run V routed (repeat from its saved global route), extracted, no ECO: func setup -1.371 ns (TNS -993 ns), reset recovery met, scan_shift and scan_capture setup and hold met at both corners. Run N (old floorplan) after the ECO, sign-off: func setup -0.902 ns, every hold met | `runs/final_u_no_eco.rst` (scratch checkout at 73c3199); `runs/run_u_662389e.rst`; `runs/run_v_8bb8e7d.rst`, 8bb8e7d; `runs/eco_n_92d2534.rst` | open |
-| Hold buffers under 10% of cell area, all modes | 0.43% of 941,406 um2 | `scripts/hold_buffer_area.py` on run U's final database without ECO sessions (`runs/final_u_no_eco.rst`) | met; the ECO's hold buffers are not in it |
-| Static IR drop 1.6% at the load (2% at 1.25 times) | VDD 0.60%, VSS 0.61% at 162 mW from the workload's peak window, so about 0.76% at 1.25 times; early estimate with the rail stacks under every fourth strap (8bb8e7d): 0.92% and 0.82% on run V's placement | signoff ir on run U's final database without ECO sessions (`runs/final_u_no_eco.rst`), a stack under every strap; `flow/ir_estimate.tcl` on run V (`runs/run_v_8bb8e7d.rst`) | met on run U; the estimate only for the current grid |
+| Hold buffers under 10% of cell area, all modes | 0.43% of 941,406 um2 | `scripts/hold_buffer_area.py` on run U's final database without ECO sessions (`runs/final_u_no_eco.rst`, scratch checkout at 73c3199) | met; the ECO's hold buffers are not in it |
+| Static IR drop 1.6% at the load (2% at 1.25 times) | VDD 0.60%, VSS 0.61% at 162 mW from the workload's peak window, so about 0.76% at 1.25 times; early estimate with the rail stacks under every fourth strap (8bb8e7d): 0.92% and 0.82% on run V's placement | signoff ir on run U's final database without ECO sessions (`runs/final_u_no_eco.rst`, scratch checkout at 73c3199), a stack under every strap; `flow/ir_estimate.tcl` on run V (`runs/run_v_8bb8e7d.rst`) | met on run U; the estimate only for the current grid |
 | Shift-load IR drop 1.6% at the load (2% at 1.25 times) | worst quarter 59.95 mW; VDD 0.567% at the load and 0.708% at 1.25 times, VSS 0.352% and 0.439% | `scripts/shift_ir.py` on run M's final database | met |
-| Signals on Metal1 to Metal5, TopMetal2 empty | sign-off routing passes | sign-off run of run U's final database without ECO sessions (`runs/final_u_no_eco.rst`) | met on that database |
-| DRC and LVS clean, GDS | GDS streamed; 0 router markers; sign-off DRC and LVS clean; 2 nets over the antenna rule | sign-off run of run U's final database without ECO sessions (`runs/final_u_no_eco.rst`) | met on that database, which misses timing; no final database of the flow with its ECO |
+| Signals on Metal1 to Metal5, TopMetal2 empty | sign-off routing passes | sign-off run of run U's final database without ECO sessions (`runs/final_u_no_eco.rst`, scratch checkout at 73c3199) | met on that database |
+| DRC and LVS clean, GDS | GDS streamed; 0 router markers; sign-off DRC and LVS clean; 2 nets over the antenna rule | sign-off run of run U's final database without ECO sessions (`runs/final_u_no_eco.rst`, scratch checkout at 73c3199) | met on that database, which misses timing; no final database of the flow with its ECO |
 
 Run M's record gives each command and thread count. `runs/README.rst` lists every run.
 
