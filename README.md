@@ -73,7 +73,7 @@ The timing ECO made run U worse: its first session sized 2,269 cells, rerouted t
 the full channels and read -4.969 ns against -2.618 ns (`runs/run_u_662389e.rst`); it has not run on run V.
 The stage reports give insertion delay, spread and worst clock-pin slew for each clock branch
 (`flow/clock_branches.tcl`). `.ci/run` (the test command `make ci`) passes from a clean clone with an empty HOME
-at 15774f5 and 63a1450; the commits after 63a1450 change documents and run records only.
+at 15774f5, 63a1450 and 3985b1e; the commit after 3985b1e changes this line only.
 
 The hand-off views and reports (`make views`, `make handoff`, `doc/integration.rst`) are written and were tried
 on run M's final database, where every check passes and each was seen failing once on a broken input. Their
