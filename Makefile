@@ -114,7 +114,7 @@ $(B)/4_1_regions.odb: $(STAMPS)/regions
 	@test -s $@ || { echo "regions: $@ was not written"; exit 1; }
 
 $(STAMPS)/global_place: $(B)/4_1_regions.odb FORCE
-	$(call stamp,$(B)/4_1_regions.odb $(B)/4_1_blockages.tsv $(B)/4_1_modules.tsv flow/global_place.tcl $(SDC_FILES) $(SET_RC_TCL),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(PLACE_DENSITY) $(GPL_TIMING_DRIVEN) $(GPL_ROUTABILITY_DRIVEN) "$(PLACE_DONT_USE)" $(CELL_PAD_SITES))
+	$(call stamp,$(B)/4_1_regions.odb $(B)/4_1_blockages.tsv $(B)/4_1_modules.tsv flow/global_place.tcl $(SDC_FILES) $(SET_RC_FILES),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(PLACE_DENSITY) $(GPL_TIMING_DRIVEN) $(GPL_ROUTABILITY_DRIVEN) "$(PLACE_DONT_USE)" $(CELL_PAD_SITES))
 
 $(B)/5_1_global.odb: $(STAMPS)/global_place
 	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(LOGS)/5_1_global.log
@@ -129,7 +129,7 @@ $(B)/5_2_stitch.odb: $(STAMPS)/stitch
 place: $(B)/5_place.odb
 
 $(STAMPS)/place: $(B)/5_2_stitch.odb FORCE
-	$(call stamp,$(B)/5_2_stitch.odb flow/place.tcl flow/common.tcl flow/buffer_chains.tcl $(SDC_FILES) $(SET_RC_TCL),"$(PLACE_DONT_USE)" $(CELL_PAD_SITES) $(PLACE_REPAIR_TIMING) $(PLACE_REPAIR_TNS_PCT) $(PLACE_MAX_UTILIZATION) $(MACRO_CLOCK_ADVANCE_NS))
+	$(call stamp,$(B)/5_2_stitch.odb flow/place.tcl flow/common.tcl flow/buffer_chains.tcl $(SDC_FILES) $(SET_RC_FILES),"$(PLACE_DONT_USE)" $(CELL_PAD_SITES) $(PLACE_REPAIR_TIMING) $(PLACE_REPAIR_TNS_PCT) $(PLACE_MAX_UTILIZATION) $(MACRO_CLOCK_ADVANCE_NS))
 
 $(B)/5_place.odb: $(STAMPS)/place
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/5_3_place.log
@@ -140,7 +140,7 @@ $(B)/5_place.odb: $(STAMPS)/place
 report: $(REPORTS)/place_timing.rpt
 
 $(STAMPS)/report: $(B)/5_place.odb FORCE
-	$(call stamp,$(B)/5_place.odb flow/report_place.tcl flow/common.tcl $(SDC_FILES) $(SET_RC_TCL),$(SETUP_DERATE_EARLY) $(SETUP_DERATE_LATE) $(WNS_TARGET_NS) $(MACRO_CLOCK_ADVANCE_NS))
+	$(call stamp,$(B)/5_place.odb flow/report_place.tcl flow/common.tcl $(SDC_FILES) $(SET_RC_FILES),$(SETUP_DERATE_EARLY) $(SETUP_DERATE_LATE) $(WNS_TARGET_NS) $(MACRO_CLOCK_ADVANCE_NS))
 
 $(REPORTS)/place_timing.rpt: $(STAMPS)/report
 	$(OPENROAD) flow/report_place.tcl 2>&1 | tee $(LOGS)/6_report.log

@@ -9,6 +9,7 @@ set mode $::env(MODE)
 set corner $::env(CORNER)
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] clock_leaves.tcl]
+source [file join [file dirname [info script]] corner_rc.tcl]
 
 # Give the far loads of a widely spread clock net a copy of its buffer beside them
 # The tree builder can leave a leaf net with a few registers hundreds of microns apart: in runs M and N the mbist
@@ -114,7 +115,7 @@ source $::env(SET_RC_TCL)
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set_dont_use $::env(PLACE_DONT_USE)
-read_spef $spef
+read_corner_spef $spef $corner
 file delete $spef
 puts "eco $mode $corner: before"
 report_worst_slack -max -digits 3
@@ -167,7 +168,23 @@ if {$corner eq "slow"} {
 } else {
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PCT)
 }
+# Legalize with every unchanged cell locked, so that only new and resized cells move: a legalization that was free
+# to move any cell shifted the neighbours of run U's 2,269 resized cells too, and the 11,696 nets touched then
+# routed to 597 markers after six passes and -4.969 ns (from -2.618 ns)
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [instance_signature $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "eco $mode $corner: [llength $locked] unchanged cells locked for legalization"
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 connect_supplies eco
 puts "eco $mode $corner: repair done at [expr {[clock seconds] - $start}] s"
 
@@ -228,7 +245,7 @@ puts "eco $mode $corner: [count_report_violations $drc_report] router markers"
 write_db $::env(ECO_OUTPUT)
 set spef $reports/eco_${mode}_${corner}_after.spef
 extract_to_spef $::env(ECO_OUTPUT) $spef
-read_spef $spef
+read_corner_spef $spef $corner
 file delete $spef
 puts "eco $mode $corner: after"
 report_worst_slack -max -digits 3

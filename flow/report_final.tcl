@@ -17,11 +17,13 @@ if {$corner eq "slow"} {
   read_liberty $::env(MACRO_FAST_LIB)
 }
 source $::env(SET_RC_TCL)
+source [file join [file dirname [info script]] corner_rc.tcl]
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 
 # Estimate or extract parasitics
-# Extract a routed stage once with the kit's rules, and read the same SPEF in every later session of the stage
+# Extract a routed stage once with the kit's rules, and read the same SPEF in every later session of the stage, at
+# the corner's wire capacitance
 set block [ord::get_db_block]
 set routed 0
 foreach net [$block getNets] {
@@ -34,8 +36,8 @@ if {$routed} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $spef
   }
-  read_spef $spef
-  set parasitics extracted
+  read_corner_spef $spef $corner
+  set parasitics "extracted, capacitance x[corner_cap_scale $corner]"
 } else {
   estimate_parasitics -placement
   set parasitics placement

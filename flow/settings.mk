@@ -17,12 +17,20 @@ MACRO_NAME := RM_IHPSG13_2P_256x32_c2_bm_bist
 TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 SC_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 MACRO_LEF := $(SRAM_DIR)/lef/$(MACRO_NAME).lef
-SLOW_LIB := $(STDCELL_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# Standard-cell timing views: the flow platform's copies (revision 0.1.3), the views that sign-off times with. The
+# library's own folder holds revision 0.1.4, whose pin capacitance ranges are wider: timed with them, run U's final
+# database read func setup -3.359 ns at the slow corner where sign-off read -3.185 ns on the same SPEF, and with the
+# platform's views -3.185 ns (runs/f6_correlation.rst).
+STDCELL_LIB_DIR := $(PLATFORM_DIR)/lib
+SLOW_LIB := $(STDCELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib
 MACRO_SLOW_LIB := $(SRAM_DIR)/lib/$(MACRO_NAME)_slow_1p08V_125C.lib
 # Wire RC for the estimates of placement, the clock trees and global routing: the platform's values with each
 # layer's capacitance fitted to run U's routed extraction (flow/rc_correlate.py). With the platform's values run
 # U's global route read -1.706 ns against -2.618 ns extracted after routing; with the fitted ones -2.898 ns.
-SET_RC_TCL := flow/set_rc.tcl
+# flow/wire_rc.tcl applies those nominal values at each corner's capacitance scale (flow/corner_rc.tcl: the slow
+# corner at the maximum wire capacitance and the fast one at the minimum, as sign-off times them).
+SET_RC_TCL := flow/wire_rc.tcl
+SET_RC_FILES := $(SET_RC_TCL) flow/corner_rc.tcl flow/set_rc.tcl
 
 # Synthesis
 ABC_DRIVER_CELL := sg13g2_buf_4

@@ -2,7 +2,7 @@
 
 # Fast corner views
 # The kit's only fast view of the macro is characterized at -55 C
-FAST_LIB := $(STDCELL_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+FAST_LIB := $(STDCELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib
 MACRO_FAST_LIB := $(SRAM_DIR)/lib/$(MACRO_NAME)_fast_1p32V_m55C.lib
 SHIFT_SDC := constraints/scan_shift.sdc
 CHECK_MODES := func mbist scan_shift scan_capture
@@ -121,12 +121,12 @@ endef
 cts: $(B)/6_cts.odb
 
 $(STAMPS)/cts: $(B)/5_place.odb FORCE
-	$(call stamp,$(B)/5_place.odb flow/cts_shift.tcl flow/cts.tcl flow/clock_leaves.tcl flow/repair_mode.tcl flow/buffer_chains.tcl flow/common.tcl $(CONSTRAINT_FILES) $(FAST_LIB) $(MACRO_FAST_LIB) $(SET_RC_TCL),"$(CTS_BUF_LIST)" $(CTS_ROOT_BUF) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(MACRO_ADVANCE_NS) $(MACRO_ADVANCE_FAST_NS) $(CTS_REPAIR_TNS_PCT) $(CTS_REPAIR_MAX_PASSES) $(HOLD_MARGIN_NS) $(HOLD_MAX_BUFFER_PCT) $(CLOCK_MAX_DRIVER_DISTANCE_UM) "$(REPAIR_MODES)" "$(SETUP_MODES)" "$(HOLD_MODES)" "$(SINGLE_CORNER_MODES)" "$(FINAL_SETUP_MODE)")
+	$(call stamp,$(B)/5_place.odb flow/cts_shift.tcl flow/whole.tcl flow/cts.tcl flow/clock_leaves.tcl flow/repair_mode.tcl flow/buffer_chains.tcl flow/common.tcl $(CONSTRAINT_FILES) $(FAST_LIB) $(MACRO_FAST_LIB) $(SET_RC_FILES),"$(CTS_BUF_LIST)" $(CTS_ROOT_BUF) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(MACRO_ADVANCE_NS) $(MACRO_ADVANCE_FAST_NS) $(CTS_REPAIR_TNS_PCT) $(CTS_REPAIR_MAX_PASSES) $(HOLD_MARGIN_NS) $(HOLD_MAX_BUFFER_PCT) $(CLOCK_MAX_DRIVER_DISTANCE_UM) "$(REPAIR_MODES)" "$(SETUP_MODES)" "$(HOLD_MODES)" "$(SINGLE_CORNER_MODES)" "$(FINAL_SETUP_MODE)")
 
 $(B)/6_cts.odb: $(STAMPS)/cts
 	@mkdir -p $(LOGS) $(REPORTS)
-	/usr/bin/time -f "cts: %e s elapsed, %M kB" $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/6_0_cts.log
-	/usr/bin/time -f "cts_shift: %e s elapsed, %M kB" $(OPENROAD) flow/cts_shift.tcl 2>&1 | tee $(LOGS)/6_1_shift_tree.log
+	STAGE_SCRIPT=flow/cts.tcl /usr/bin/time -f "cts: %e s elapsed, %M kB" $(OPENROAD) flow/whole.tcl 2>&1 | tee $(LOGS)/6_0_cts.log
+	STAGE_SCRIPT=flow/cts_shift.tcl /usr/bin/time -f "cts_shift: %e s elapsed, %M kB" $(OPENROAD) flow/whole.tcl 2>&1 | tee $(LOGS)/6_1_shift_tree.log
 	cp $(B)/6_1_cts.odb $(B)/6_2_modes.odb
 	for mode in $(REPAIR_MODES); do \
 	  sessions="slow_fast"; \
@@ -148,11 +148,11 @@ $(B)/6_cts.odb: $(STAMPS)/cts
 route: $(B)/7_route.odb
 
 $(STAMPS)/route: $(B)/6_cts.odb FORCE
-	$(call stamp,$(B)/6_cts.odb flow/route.tcl flow/common.tcl $(CONSTRAINT_FILES) $(SET_RC_TCL),"$(PLACE_DONT_USE)" $(GLOBAL_ROUTE_REPAIR) $(GLOBAL_ROUTE_MAX_TRANSITION_NS) $(GLOBAL_ROUTE_SETUP_TNS_PCT) $(GLOBAL_ROUTE_SETUP_PASSES) $(PLACE_MAX_UTILIZATION) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) "$(ROUTING_ADJUSTMENTS)" $(DETAILED_ROUTE_ITERATIONS) $(GLOBAL_ROUTE_OVERFLOW_LIMIT) $(GLOBAL_ROUTE_ITERATIONS) $(ANTENNA_CELL) $(ANTENNA_ITERATIONS) $(ANTENNA_MARGIN_PCT) $(ROUTE_THREADS))
+	$(call stamp,$(B)/6_cts.odb flow/route.tcl flow/whole.tcl flow/common.tcl $(CONSTRAINT_FILES) $(SET_RC_FILES),"$(PLACE_DONT_USE)" $(GLOBAL_ROUTE_REPAIR) $(GLOBAL_ROUTE_MAX_TRANSITION_NS) $(GLOBAL_ROUTE_SETUP_TNS_PCT) $(GLOBAL_ROUTE_SETUP_PASSES) $(PLACE_MAX_UTILIZATION) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) "$(ROUTING_ADJUSTMENTS)" $(DETAILED_ROUTE_ITERATIONS) $(GLOBAL_ROUTE_OVERFLOW_LIMIT) $(GLOBAL_ROUTE_ITERATIONS) $(ANTENNA_CELL) $(ANTENNA_ITERATIONS) $(ANTENNA_MARGIN_PCT) $(ROUTE_THREADS))
 
 $(B)/7_route.odb: $(STAMPS)/route
 	@mkdir -p $(LOGS) $(REPORTS)
-	NUM_THREADS=$(ROUTE_THREADS) /usr/bin/time -f "route: %e s elapsed, %M kB" $(OPENROAD_ROUTE) flow/route.tcl 2>&1 | tee $(LOGS)/7_route.log
+	NUM_THREADS=$(ROUTE_THREADS) STAGE_SCRIPT=flow/route.tcl /usr/bin/time -f "route: %e s elapsed, %M kB" $(OPENROAD_ROUTE) flow/whole.tcl 2>&1 | tee $(LOGS)/7_route.log
 	$(call report_stage,global_route,$(B)/7_1_global_route.odb)
 	$(call report_stage,route,$@)
 
@@ -160,13 +160,13 @@ $(B)/7_route.odb: $(STAMPS)/route
 eco: $(B)/7_eco.odb
 
 $(STAMPS)/eco: $(B)/7_route.odb FORCE
-	$(call stamp,$(B)/7_route.odb flow/eco.tcl flow/clock_leaves.tcl flow/extract.tcl flow/common.tcl $(CONSTRAINT_FILES) $(SET_RC_TCL),"$(ECO_SESSIONS)" $(ECO_SETUP_TNS_PCT) $(CLOCK_MAX_FANOUT) $(CLOCK_MAX_SPAN_UM) $(CLOCK_MAX_DRIVER_DISTANCE_UM) $(PLACE_MAX_UTILIZATION) $(CTS_REPAIR_MAX_PASSES) $(HOLD_MARGIN_NS) $(HOLD_MAX_BUFFER_PCT) $(ECO_ROUTE_ITERATIONS) "$(ROUTING_ADJUSTMENTS)" $(GLOBAL_ROUTE_ITERATIONS) $(ROUTE_THREADS))
+	$(call stamp,$(B)/7_route.odb flow/eco.tcl flow/whole.tcl flow/clock_leaves.tcl flow/extract.tcl flow/corner_rc.tcl flow/common.tcl $(CONSTRAINT_FILES) $(SET_RC_FILES),"$(ECO_SESSIONS)" $(ECO_SETUP_TNS_PCT) $(CLOCK_MAX_FANOUT) $(CLOCK_MAX_SPAN_UM) $(CLOCK_MAX_DRIVER_DISTANCE_UM) $(PLACE_MAX_UTILIZATION) $(CTS_REPAIR_MAX_PASSES) $(HOLD_MARGIN_NS) $(HOLD_MAX_BUFFER_PCT) $(ECO_ROUTE_ITERATIONS) "$(ROUTING_ADJUSTMENTS)" $(GLOBAL_ROUTE_ITERATIONS) $(ROUTE_THREADS))
 
 $(B)/7_eco.odb: $(STAMPS)/eco
 	cp $(B)/7_route.odb $(B)/7_eco_work.odb
 	for session in $(ECO_SESSIONS); do \
 	  NUM_THREADS=$(ROUTE_THREADS) MODE=$${session%:*} CORNER=$${session#*:} ECO_INPUT=$(B)/7_eco_work.odb ECO_OUTPUT=$(B)/7_eco_work.odb \
-	    /usr/bin/time -f "eco $$session: %e s elapsed, %M kB" $(OPENROAD_ROUTE) flow/eco.tcl 2>&1 | tee $(LOGS)/7_eco_$${session/:/_}.log; \
+	    STAGE_SCRIPT=flow/eco.tcl /usr/bin/time -f "eco $$session: %e s elapsed, %M kB" $(OPENROAD_ROUTE) flow/whole.tcl 2>&1 | tee $(LOGS)/7_eco_$${session/:/_}.log; \
 	done
 	mv $(B)/7_eco_work.odb $@
 
@@ -174,10 +174,10 @@ $(B)/7_eco.odb: $(STAMPS)/eco
 finish: $(B)/final.odb
 
 $(STAMPS)/finish: $(B)/7_eco.odb FORCE
-	$(call stamp,$(B)/7_eco.odb flow/finish.tcl flow/common.tcl $(SET_RC_TCL),$(ANTENNA_CELL) $(ANTENNA_ITERATIONS) "$(FILL_CELLS)" "$(ROUTING_ADJUSTMENTS)" $(GLOBAL_ROUTE_ITERATIONS) $(ECO_ROUTE_ITERATIONS) $(FINISH_ANTENNA_REPAIR) $(ROUTE_THREADS))
+	$(call stamp,$(B)/7_eco.odb flow/finish.tcl flow/whole.tcl flow/common.tcl $(SET_RC_FILES),$(ANTENNA_CELL) $(ANTENNA_ITERATIONS) "$(FILL_CELLS)" "$(ROUTING_ADJUSTMENTS)" $(GLOBAL_ROUTE_ITERATIONS) $(ECO_ROUTE_ITERATIONS) $(FINISH_ANTENNA_REPAIR) $(ROUTE_THREADS))
 
 $(B)/final.odb: $(STAMPS)/finish
-	NUM_THREADS=$(ROUTE_THREADS) /usr/bin/time -f "finish: %e s elapsed, %M kB" $(OPENROAD_ROUTE) flow/finish.tcl 2>&1 | tee $(LOGS)/8_finish.log
+	NUM_THREADS=$(ROUTE_THREADS) STAGE_SCRIPT=flow/finish.tcl /usr/bin/time -f "finish: %e s elapsed, %M kB" $(OPENROAD_ROUTE) flow/whole.tcl 2>&1 | tee $(LOGS)/8_finish.log
 	$(call report_stage,final,$@)
 	$(PYTHON) scripts/hold_buffer_area.py $(REPORTS)/final_cells.tsv --limit-pct $(HOLD_BUFFER_LIMIT_PCT) \
 	  2>&1 | tee $(REPORTS)/hold_buffer_area.txt

@@ -8,7 +8,7 @@ VIEWS := $(HANDOFF_WORK)
 # Corners and modes
 VIEW_CORNERS := slow typ fast
 VIEW_MODES := func mbist scan_shift scan_capture
-TYP_LIB := $(STDCELL_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+TYP_LIB := $(STDCELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib
 MACRO_TYP_LIB := $(SRAM_DIR)/lib/$(MACRO_NAME)_typ_1p20V_25C.lib
 CORNER_LIBS_slow := $(SLOW_LIB) $(MACRO_SLOW_LIB)
 CORNER_LIBS_typ := $(TYP_LIB) $(MACRO_TYP_LIB)
@@ -55,7 +55,7 @@ views: $(HANDOFF)/$(DESIGN_NAME).gds $(VIEW_CHECKS)
 	@cat $(VIEW_CHECKS) | grep -E "PASS|FAIL"
 
 $(STAMPS)/views: $(VIEW_DATABASE) FORCE
-	$(call stamp,$(VIEW_DATABASE) flow/views.tcl flow/abstract_lef.py $(CONSTRAINT_FILES) $(TECH_LEF) $(SC_LEF) $(MACRO_LEF) $(foreach corner,$(VIEW_CORNERS),$(CORNER_LIBS_$(corner))) $(RCX_RULES) $(SET_RC_TCL) $(VIEW_ACTIVITY),"$(FILL_CELLS)" "$(VIEW_CORNERS)" "$(VIEW_MODES)" $(VIEW_PARASITICS) $(ABSTRACT_PIN_LAYER) $(ABSTRACT_CUTOUT_UM) "$(VIEW_ACTIVITY_MODES)")
+	$(call stamp,$(VIEW_DATABASE) flow/views.tcl flow/abstract_lef.py $(CONSTRAINT_FILES) $(TECH_LEF) $(SC_LEF) $(MACRO_LEF) $(foreach corner,$(VIEW_CORNERS),$(CORNER_LIBS_$(corner))) $(RCX_RULES) $(SET_RC_FILES) $(VIEW_ACTIVITY),"$(FILL_CELLS)" "$(VIEW_CORNERS)" "$(VIEW_MODES)" $(VIEW_PARASITICS) $(ABSTRACT_PIN_LAYER) $(ABSTRACT_CUTOUT_UM) "$(VIEW_ACTIVITY_MODES)")
 
 # Layout with fill, as streamed by the gds target
 $(HANDOFF)/$(DESIGN_NAME).gds: $(B)/final.gds

@@ -53,7 +53,8 @@ if {$view eq "physical"} {
   }
 
   # Extract one SPEF a corner
-  # The kit's rules hold one nominal model, so the SPEF of each corner holds the same extraction
+  # The kit's rules hold one nominal model. The SPEF of each corner holds that extraction with the corner's
+  # capacitance scale in its unit line (flow/corner_rc.tcl), as sign-off times the corners
   if {$parasitics eq "placement"} {
     foreach corner $corners {
       file delete $handoff/spef/${design}_$corner.spef
@@ -65,9 +66,14 @@ if {$view eq "physical"} {
   } else {
     define_process_corner -ext_model_index 0 nominal
     extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set nominal $work/${design}_nominal.spef
+    write_spef $nominal
+    source [file join [file dirname [info script]] corner_rc.tcl]
     foreach corner $corners {
-      write_spef $handoff/spef/${design}_$corner.spef
+      file rename -force [write_corner_spef $nominal $corner] $handoff/spef/${design}_$corner.spef
+      puts "views: SPEF of $corner at capacitance x[corner_cap_scale $corner]"
     }
+    file delete $nominal
     puts "views: extracted $routed nets into the [join $corners {, }] SPEF"
   }
 }
