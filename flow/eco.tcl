@@ -80,6 +80,37 @@ proc split_clock_span {stage max_span_um} {
   return [lsort -unique $changed]
 }
 
+# Put a buffer between every signal port and the logic it meets
+# place.tcl's buffer_ports leaves out ports whose value the functional constraints hold constant: on run U's
+# final database sign-off found scan_en, two scan_in ports and the sixteen scan_out gates meeting logic with no
+# buffer between (a hold delay cell at one load of a port, an inverter or an antenna diode count as buffers
+# there). Returns the number of buffers inserted; a later session finds none left.
+proc buffer_bare_ports {stage cell} {
+  set block [ord::get_db_block]
+  set inserted 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    set bare 0
+    foreach iterm [$net getITerms] {
+      if {![regexp {^sg13g2_(buf|inv|dlygate|antennanp)} [[[$iterm getInst] getMaster] getName]]} {
+        set bare 1
+        break
+      }
+    }
+    if {!$bare} continue
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -location [list $x $y] \
+      -buffer_name port_buffer -net_name port_buffer_net
+    puts "$stage: buffer at port [$bterm getName] ([format %.1f $x], [format %.1f $y])"
+    incr inserted
+  }
+  puts "$stage: $inserted port buffers inserted"
+  return $inserted
+}
+
 # Extract the routed wires in a session of their own
 # The timer sees extracted parasitics only once they are read as SPEF: without that, a session of an earlier
 # version timed run M's routed database at +0.33 ns of setup slack against -4.75 ns extracted. With the extraction
@@ -145,6 +176,7 @@ foreach inst [$block getInsts] {
 set_global_routing_layers
 global_route -start_incremental -allow_congestion -congestion_iterations $::env(GLOBAL_ROUTE_ITERATIONS)
 set touched [dict create]
+buffer_bare_ports "eco $mode $corner" $::env(PORT_BUFFER_CELL)
 if {$corner eq "slow"} {
   foreach name [move_far_clock_buffers "eco $mode $corner" $::env(CLOCK_MAX_DRIVER_DISTANCE_UM)] {
     dict set touched $name [$block findNet $name]
