@@ -393,9 +393,11 @@ rebuilding it, name the database as old (``make -o build/flow/final.odb -o build
 Parasitics
 ~~~~~~~~~~
 
-The kit has one extraction model, so every SPEF holds the same nominal extraction and not a maximum or minimum
-RC corner. Note that sign-off times the block with its own slow and fast extraction, about 11% from nominal, so
-its slacks differ from what you read with these SPEF files.
+The kit has one extraction model, which gives nominal values. Each SPEF holds that extraction with its
+corner's capacitance scale in the unit line: ``*C_UNIT 1.12 PF`` in the slow SPEF (maximum wire capacitance),
+``*C_UNIT 0.88 PF`` in the fast one (minimum) and ``*C_UNIT 1 PF`` in the typical one. Resistance is nominal in
+all three. These are the corners that the block's sign-off times; a reader that ignores the unit line's factor
+reads the nominal extraction.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -553,7 +555,8 @@ Known weaknesses
   input transition, and the earliest output arrivals are in separate early models (see Timing models).
 - The scan modes' models leave out scan_in, scan_out and the functional ports, which are timed against the shift
   clocks inside the block.
-- The SPEF files hold the nominal extraction only.
+- The SPEF files scale the nominal extraction's capacitance for each corner (1.12 slow, 0.88 fast); there is
+  no separate maximum or minimum extraction, and resistance is nominal at every corner.
 - The specification gives the block the whole 2% IR limit at 1.25 times its load. Its actual share must be
   reserved in the chip's budget (see IR budget).
 - In test mode the flops behind the macro outputs capture unknown values, and the BIST strobes toggle in shift.

@@ -552,6 +552,15 @@ Run table
      -
      -
      - 15774f5 in a scratch checkout, 8 threads, figures with the fitted wire RC
+   * - :doc:`run_x_e609c08` X
+     - platform Liberty, corner wire capacitance (1.12 slow), fitted RC, global-route sizing; from synthesis
+     - -0.055 (placed, advance); -0.675 (tree); -0.925 (global route); -0.909 (routed, extracted)
+     - -129.8; -318.7; -145.2
+     - -0.140 (scan_capture slow, routed)
+     - 0 edges
+     - 0 router markers after 9 passes
+     -
+     - e609c08, main build, 8 and 10 threads; figures at the corner capacitance
 
 From run G on, the WNS column of a placement gives the figure with the macro advance modelled, while TNS and
 hold are still with ideal clocks. From run E on, the records also give the setup figure with the specified macro

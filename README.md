@@ -27,6 +27,16 @@ parasitics passing, and antenna (2 nets), electrical (123 slew and 185 capacitan
 setup -3.185 ns) open. The last sign-off run from this checkout, with the figures in `runs/signoff.csv`, is
 still run M's, whose floorplan let the strips' and lanes' logic spread over the macro columns.
 
+**Latest (run X, e609c08, main checkout, `runs/run_x_e609c08.rst`):** the flow now times with the Liberty views
+and the corner wire capacitance that sign-off uses (slow 1.12, fast 0.88 times nominal; `runs/f6_correlation.rst`:
+on run U's final database the flow's report and sign-off now agree, -3.185 ns func setup both, where they
+differed by 0.56 ns). Run X routed to 0 markers in 9 passes and reads, extracted at sign-off's corners, func
+setup -0.909 ns (TNS -145 ns, 708 endpoints; run V the same way -1.775 ns), scan modes' setup met, scan_capture
+hold -0.140 ns slow and -0.092 ns fast. The ECO stage's setup sizing was tried on run V's routed database and
+made it worse (-1.961 to -3.963 ns: the rerouted nets detour); run X's ECO runs hold and design-rule sessions
+only. No final database of run X, no GDS and no sign-off run exist yet. CI passed at 4a53a09; later commits
+change documents and run records only.
+
 The current floorplan was reviewed by cases before its first run (rows R18 to R27 of `doc/design_review.rst`):
 
 - The die, not the core, is 3:2: 2,633.76 x 1,753.92 um (1.502:1, 4.62 mm2 against the 4.75 mm2 limit), with
@@ -147,11 +157,11 @@ folder.
 - The timing ECO's setup repair sizes every cell it can on the failing paths and then strips and reroutes every
   net on them; on run U's full lane channels the reroute detoured and took func setup from -2.618 to -4.969 ns.
   A bounded repair is not written yet.
-- The flow's own extracted report and sign-off disagree on func setup by 0.56 ns on run U's final database
-  (-2.626 against -3.185 ns); the cause is not traced (finding F6).
-- OpenROAD reads its script as it runs, so editing a stage script while that stage runs corrupts the stage
-  (run V's route stage failed after its last command and make deleted its database). Stage scripts are not
-  copied before they run.
+- The ECO stage's setup sizing reroutes every net on a resized cell, and on this floorplan the rerouted nets
+  detour (0.127 to 0.458 pF on one upsized driver's net); on run V it took func setup from -1.961 to -3.963 ns
+  even with the unchanged cells locked (`runs/run_x_e609c08.rst`). Setup must be closed before detailed routing.
+- OpenROAD reads the script on its command line as it runs; the long stages now source their script whole
+  through `flow/whole.tcl` (e609c08).
 - `repair_timing` strings rebuffer cells in series on side paths (about 30 on one path of run Q). The flow removes
   such chains after each setup repair in placement and the clock-tree stage; the ECO stage repairs by sizing
   only.
