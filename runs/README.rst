@@ -561,6 +561,24 @@ Run table
      - 0 router markers after 9 passes
      -
      - e609c08, main build, 8 and 10 threads; figures at the corner capacitance
+   * - :doc:`run_x_e609c08` ECO trial on run V
+     - ECO func:slow with the unchanged cells locked, on a copy of run V's routed database
+     - -1.961 (before); -3.963 (after, extracted)
+     - -1,754; -2,126
+     -
+     -
+     - 182 router markers after 10 passes
+     -
+     - 4a53a09's ECO stage without the port buffers, scratch folder, 4 threads; figures with the library folder's Liberty at the corner capacitance
+   * - :doc:`run_x_e609c08` X, ECO
+     - hold and design-rule sessions only (scan_capture slow and fast, scan_shift fast, func fast)
+     - 0.709 (scan_capture slow); func not timed
+     -
+     - 0.022 (scan_capture slow); 0.026 (fast)
+     -
+     - 0 router markers
+     -
+     - bf28066's flow, main build, 10 threads
 
 From run G on, the WNS column of a placement gives the figure with the macro advance modelled, while TNS and
 hold are still with ideal clocks. From run E on, the records also give the setup figure with the specified macro

@@ -59,3 +59,22 @@ upsized drivers' nets grew from 0.127 to 0.458 pF (``net1013``, buf_4 to buf_8),
 worse on a routed database of this floorplan, and is a listed miss; run X's ECO was run with the hold and
 design-rule sessions only (``ECO_SESSIONS="scan_capture:slow scan_capture:fast scan_shift:fast func:fast"``,
 whose slow session has no setup violation to size).
+
+Run X's ECO
+-----------
+
+``make eco NUM_THREADS=8 ROUTE_THREADS=10 ECO_SESSIONS="scan_capture:slow scan_capture:fast scan_shift:fast
+func:fast"`` at bf28066's flow (the ECO stage of 4a53a09) on run X's routed database::
+
+   eco scan_capture slow: before   setup 0.832   hold -0.140
+   eco scan_capture slow: 19 port buffers inserted; 1291 nets touched, 1161 wires stripped; 0 router markers
+   eco scan_capture slow: after    setup 0.709   hold  0.022
+   eco scan_capture fast: before   setup 2.074   hold -0.036
+   eco scan_capture fast: 105 nets touched, 65 wires stripped; 0 router markers
+   eco scan_capture fast: after    setup 2.074   hold  0.026
+   eco scan_shift fast:   hold 0.031, nothing changed
+   eco func fast:         hold 0.031, nothing changed
+
+Func setup after these sessions was not timed (the func slow session did not run), and the finish stage, the
+GDS and a sign-off run have not run on this database. No layout picture was made: the route stage draws one
+only for the final database.

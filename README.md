@@ -103,7 +103,7 @@ figures come from run M and are marked as trial figures until a clean final data
 | Scan shift through every chain, one capture, stagger timing, no macro enable | every check passes; flops behind the macros capture unknown data | `scripts/scan_sim.sh` on run M's final netlist | met |
 | Placed WNS at 7.5 ns, slow corner, 5% OCV, at least -0.375 ns | -0.055 ns with the 0.85 ns macro advance modelled | placement, run T, b973588 | met |
 | Macro clock advance 0.85 ns slow, 0.35 ns fast | func 1.049 to 1.112 ns slow, 0.403 to 0.423 ns fast; shift 1.033 to 1.112 ns slow, 0.378 to 0.428 ns fast | clock tree, run T, b973588 | met |
-| Every mode closes at both corners | Run U (current floorplan), final database without ECO sessions, sign-off: func and mbist setup -3.185 ns (slow; the flow's report -2.626 ns), reset recovery -1.306 ns, scan_shift and scan_capture setup -0.281 ns and fast hold -0.022 ns. Run U routed, after the ECO's first session: -4.969 ns. Run V routed (repeat from its saved global route), extracted, no ECO: func setup -1.371 ns (TNS -993 ns), reset recovery met, scan_shift and scan_capture setup and hold met at both corners. Run N (old floorplan) after the ECO, sign-off: func setup -0.902 ns, every hold met | `runs/final_u_no_eco.rst` (scratch checkout at 73c3199); `runs/run_u_662389e.rst`; `runs/run_v_8bb8e7d.rst`, 8bb8e7d; `runs/eco_n_92d2534.rst` | open |
+| Every mode closes at both corners | Run X routed (e609c08, `runs/run_x_e609c08.rst`), extracted at sign-off's corner capacitance, no setup ECO: func and mbist setup -0.909 ns (TNS -145 ns), scan setup met, scan_capture hold met after the hold ECO (+0.022 ns slow, +0.026 ns fast); no sign-off run on it. Run U (current floorplan), final database without ECO sessions, sign-off: func and mbist setup -3.185 ns (slow; the flow's report -2.626 ns), reset recovery -1.306 ns, scan_shift and scan_capture setup -0.281 ns and fast hold -0.022 ns. Run U routed, after the ECO's first session: -4.969 ns. Run V routed (repeat from its saved global route), extracted, no ECO: func setup -1.371 ns (TNS -993 ns), reset recovery met, scan_shift and scan_capture setup and hold met at both corners. Run N (old floorplan) after the ECO, sign-off: func setup -0.902 ns, every hold met | `runs/run_x_e609c08.rst`, e609c08; `runs/final_u_no_eco.rst` (scratch checkout at 73c3199); `runs/run_u_662389e.rst`; `runs/run_v_8bb8e7d.rst`, 8bb8e7d; `runs/eco_n_92d2534.rst` | open |
 | Hold buffers under 10% of cell area, all modes | 0.43% of 941,406 um2 | `scripts/hold_buffer_area.py` on run U's final database without ECO sessions (`runs/final_u_no_eco.rst`, scratch checkout at 73c3199) | met; the ECO's hold buffers are not in it |
 | Static IR drop 1.6% at the load (2% at 1.25 times) | VDD 0.60%, VSS 0.61% at 162 mW from the workload's peak window, so about 0.76% at 1.25 times; early estimate with the rail stacks under every fourth strap (8bb8e7d): 0.92% and 0.82% on run V's placement | signoff ir on run U's final database without ECO sessions (`runs/final_u_no_eco.rst`, scratch checkout at 73c3199), a stack under every strap; `flow/ir_estimate.tcl` on run V (`runs/run_v_8bb8e7d.rst`) | met on run U; the estimate only for the current grid |
 | Shift-load IR drop 1.6% at the load (2% at 1.25 times) | worst quarter 59.95 mW; VDD 0.567% at the load and 0.708% at 1.25 times, VSS 0.352% and 0.439% | `scripts/shift_ir.py` on run M's final database | met |
@@ -155,11 +155,10 @@ folder.
   read-word and sweep-slot paths are about 35 logic stages; routed, it reads -1.371 ns before any ECO. The setup
   sizing at global route and the fitted wire RC are committed but have not run through a detailed route yet.
 - The timing ECO's setup repair sizes every cell it can on the failing paths and then strips and reroutes every
-  net on them; on run U's full lane channels the reroute detoured and took func setup from -2.618 to -4.969 ns.
-  A bounded repair is not written yet.
-- The ECO stage's setup sizing reroutes every net on a resized cell, and on this floorplan the rerouted nets
-  detour (0.127 to 0.458 pF on one upsized driver's net); on run V it took func setup from -1.961 to -3.963 ns
-  even with the unchanged cells locked (`runs/run_x_e609c08.rst`). Setup must be closed before detailed routing.
+  net on them, and on this floorplan the rerouted nets detour (0.127 to 0.458 pF on one upsized driver's net):
+  it took func setup from -2.618 to -4.969 ns on run U, and from -1.961 to -3.963 ns on run V even with the
+  unchanged cells locked (`runs/run_x_e609c08.rst`). The default `ECO_SESSIONS` still lists func:slow; setup
+  must be closed before detailed routing.
 - OpenROAD reads the script on its command line as it runs; the long stages now source their script whole
   through `flow/whole.tcl` (e609c08).
 - `repair_timing` strings rebuffer cells in series on side paths (about 30 on one path of run Q). The flow removes
