@@ -66,10 +66,13 @@ GLOBAL_ROUTE_SETUP_TNS_PCT := 20
 GLOBAL_ROUTE_SETUP_PASSES := 30
 
 # Timing ECO, as MODE:CORNER sessions: clock fanout and spread, design rules, setup and hold at slow, hold at fast
-# Every mode at both corners, because each has hold misses of its own after routing, with the fast sessions of
-# the test modes last. On by default since all eight sessions and the finish stage ran through on run N's routed
-# database (runs/eco_n_92d2534.rst), so that make rebuilds every result with them.
-ECO_SESSIONS := func:slow func:fast scan_shift:slow scan_capture:slow mbist:slow scan_shift:fast scan_capture:fast mbist:fast
+# All eight sessions ran through on run N's routed database (runs/eco_n_92d2534.rst). A slow session's setup
+# sizing strips and reroutes every net on the cells it changes, and on the current floorplan those nets detour:
+# func:slow took run U from -2.618 to -4.969 ns and run V from -1.961 to -3.963 ns (runs/run_x_e609c08.rst).
+# The default list therefore holds the sessions that run X's hold misses need (scan_capture at both corners) and
+# the fast hold sessions of shift and func; func setup has to be met before detailed routing. A slow session
+# of func, mbist or scan_shift is a listed miss until its setup sizing stops detouring.
+ECO_SESSIONS := scan_capture:slow scan_capture:fast scan_shift:fast func:fast
 ECO_SETUP_TNS_PCT := 100
 # The buffer that the ECO stage puts at a port that meets logic directly (scan ports under case analysis)
 PORT_BUFFER_CELL := sg13g2_buf_4

@@ -131,7 +131,7 @@ the project's sign-off and a required tool. Only a `signoff run` that ends in SI
 | `make ci` | The test command: the bench with mutants, the model self-checks, the four-state reset check, the flow through global placement with its checks, and `signoff run --early` |
 | `make synth`, `floorplan`, `scan`, `pdn`, `global-place`, `place`, `report` | The flow up to placement, each stage saving a database under `build/flow/` |
 | `make ir-estimate` | The early static IR estimate on the placed database |
-| `make cts`, `route`, `eco`, `finish`, `gds` | Clock trees with per-mode repair, routing, the timing ECO on the routed database (clock fanout and spread, design rules, setup and hold at the slow corner, hold at the fast one, in every mode), antennas and fill, and the GDS |
+| `make cts`, `route`, `eco`, `finish`, `gds` | Clock trees with per-mode repair, routing, the timing ECO on the routed database (port buffers, clock fanout and spread, design rules and hold in the sessions of `ECO_SESSIONS`; setup sizing in a slow session of func is left out by default), antennas and fill, and the GDS |
 | `make views` | The hand-off views into `build/handoff/`: GDS, abstract LEF with pin cut-outs, Liberty per mode and corner, netlists, SPEF per corner and SDC per mode, each read back by its own check (`doc/integration.rst`) |
 | `make handoff` | The chain and stagger-group description, the gate-level scan and BIST simulations, and the IR reports of both modes, into `build/handoff/` |
 | `make scan-chains`, `scan-sim`, `shift-ir`, `hold-buffers`, `floorplan-targets`, `reset-xcheck` | The project's own checks on the final database; `make own-checks` runs them all |
@@ -157,8 +157,9 @@ folder.
 - The timing ECO's setup repair sizes every cell it can on the failing paths and then strips and reroutes every
   net on them, and on this floorplan the rerouted nets detour (0.127 to 0.458 pF on one upsized driver's net):
   it took func setup from -2.618 to -4.969 ns on run U, and from -1.961 to -3.963 ns on run V even with the
-  unchanged cells locked (`runs/run_x_e609c08.rst`). The default `ECO_SESSIONS` still lists func:slow; setup
-  must be closed before detailed routing.
+  unchanged cells locked (`runs/run_x_e609c08.rst`). The default `ECO_SESSIONS` therefore leaves out the slow
+  sessions of func, mbist and scan_shift (their setup sizing is a listed miss) and runs scan_capture at both
+  corners and the fast hold sessions of scan_shift and func; setup must be closed before detailed routing.
 - OpenROAD reads the script on its command line as it runs; the long stages now source their script whole
   through `flow/whole.tcl` (e609c08).
 - `repair_timing` strings rebuffer cells in series on side paths (about 30 on one path of run Q). The flow removes
