@@ -1,7 +1,9 @@
 # Timing ECO on the routed database, one mode and corner a session
 # At the slow corner the session shares clock buffers over the fanout limit, repairs slew, capacitance and
-# fanout, setup, and then hold at that corner. At the fast corner it repairs hold. The touched nets are then
-# routed again.
+# fanout, setup, and then hold at that corner. At the fast corner it repairs hold. A session of both corners
+# (CORNER slow_fast) clocks registers later where their inputs fail setup and their outputs have room
+# (flow/useful_skew.tcl), judged by setup at the slow corner and hold at the fast one, and then repairs hold at
+# both. The touched nets are then routed again.
 set start [clock seconds]
 set_thread_count $::env(NUM_THREADS)
 set reports $::env(REPORTS)
@@ -10,6 +12,29 @@ set corner $::env(CORNER)
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] clock_leaves.tcl]
 source [file join [file dirname [info script]] corner_rc.tcl]
+source [file join [file dirname [info script]] useful_skew.tcl]
+set corners [split $corner _]
+set known [expr {[llength $corners] in {1 2} && [llength [lsort -unique $corners]] == [llength $corners]}]
+foreach scene $corners {
+  if {$scene ni {slow fast}} { set known 0 }
+}
+if {!$known} {
+  puts "eco: ERROR session corner '$corner' is not slow, fast or slow_fast"
+  exit 1
+}
+# Read a nominal SPEF at every corner of the session
+proc read_session_spef {spef} {
+  if {[llength $::corners] == 1} {
+    read_corner_spef $spef $::corner
+    return
+  }
+  foreach scene $::corners {
+    set copy [write_corner_spef $spef $scene]
+    read_spef -corner $scene $copy
+    file delete $copy
+    puts "eco: read $spef at $scene with capacitance scaled by [corner_cap_scale $scene]"
+  }
+}
 
 # Give the far loads of a widely spread clock net a copy of its buffer beside them
 # The tree builder can leave a leaf net with a few registers hundreds of microns apart: in runs M and N the mbist
@@ -139,14 +164,23 @@ set spef $reports/eco_${mode}_${corner}_before.spef
 extract_to_spef $extract_input $spef
 
 # Time it with this corner alone and this mode's constraints
-set prefix [string toupper $corner]
-read_liberty $::env(${prefix}_LIB)
-read_liberty $::env(MACRO_${prefix}_LIB)
+if {[llength $corners] == 1} {
+  set prefix [string toupper $corner]
+  read_liberty $::env(${prefix}_LIB)
+  read_liberty $::env(MACRO_${prefix}_LIB)
+} else {
+  define_corners {*}$corners
+  foreach scene $corners {
+    set prefix [string toupper $scene]
+    read_liberty -corner $scene $::env(${prefix}_LIB)
+    read_liberty -corner $scene $::env(MACRO_${prefix}_LIB)
+  }
+}
 source $::env(SET_RC_TCL)
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set_dont_use $::env(PLACE_DONT_USE)
-read_corner_spef $spef $corner
+read_session_spef $spef
 file delete $spef
 puts "eco $mode $corner: before"
 report_worst_slack -max -digits 3
@@ -177,7 +211,42 @@ set_global_routing_layers
 global_route -start_incremental -allow_congestion -congestion_iterations $::env(GLOBAL_ROUTE_ITERATIONS)
 set touched [dict create]
 buffer_bare_ports "eco $mode $corner" $::env(PORT_BUFFER_CELL)
-if {$corner eq "slow"} {
+if {[llength $corners] == 2} {
+  # The new leaf nets have no extracted parasitics until the session times the routed result; their pins'
+  # capacitance stands for them while the skew is chosen
+  proc estimate_parasitics_for_skew {} {}
+  # Set the legalizer up before the first buffer goes in, with every cell locked so that none moves: an insertion
+  # before a single load pin stopped with a floating-point exception in the legalizer's macro check on run X's
+  # global-route database where no legalization had run in the session
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  foreach name [apply_useful_skew "eco $mode $corner" $::env(USEFUL_SKEW_MARGIN_NS) $::env(HOLD_MARGIN_NS) \
+    $::env(USEFUL_SKEW_FAST_RATIO) $::env(USEFUL_SKEW_MIN_NS) $::env(USEFUL_SKEW_ROUNDS)] {
+    set net [$block findNet $name]
+    dict set touched $name $net
+    # A register that only changed clock net keeps its other wires: take its new connections as its signature,
+    # so that the nets on its data pins are not stripped and it stays locked in legalization
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set inst_name [$inst getName]
+      if {![dict exists $before $inst_name]} continue
+      set now [instance_signature $inst]
+      if {[lrange [dict get $before $inst_name] 0 2] eq [lrange $now 0 2]} {
+        dict set before $inst_name $now
+      }
+    }
+  }
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PCT)
+} elseif {$corner eq "slow"} {
   foreach name [move_far_clock_buffers "eco $mode $corner" $::env(CLOCK_MAX_DRIVER_DISTANCE_UM)] {
     dict set touched $name [$block findNet $name]
   }
@@ -277,7 +346,7 @@ puts "eco $mode $corner: [count_report_violations $drc_report] router markers"
 write_db $::env(ECO_OUTPUT)
 set spef $reports/eco_${mode}_${corner}_after.spef
 extract_to_spef $::env(ECO_OUTPUT) $spef
-read_corner_spef $spef $corner
+read_session_spef $spef
 file delete $spef
 puts "eco $mode $corner: after"
 report_worst_slack -max -digits 3

@@ -25,6 +25,13 @@ CTS_CLUSTER_DIAMETER := 60
 CTS_BUF_DISTANCE := 150
 MACRO_ADVANCE_NS := 0.9
 MACRO_ADVANCE_FAST_NS := 0.35
+# Useful skew after the trees, before the repairs (flow/skew_cts.tcl), 0 to leave out
+# Tried as run Y on run X's placement (runs/skew_y.rst): after the tree func setup -0.265 ns (TNS -48.8 ns)
+# against -0.675 ns (TNS -129.8 ns), but at global route after its repair -0.972 ns (TNS -252.9 ns) against
+# -0.925 ns (TNS -318.7 ns), because the worst paths run round the read-word and sweep-slot loop, which skew
+# cannot shorten. Off until a detailed route shows it; the ECO's slow_fast session applies skew on the routed
+# database instead.
+CTS_USEFUL_SKEW := 0
 CTS_REPAIR_TNS_PCT := 0
 CTS_REPAIR_MAX_PASSES := 100
 HOLD_MARGIN_NS := 0.03
@@ -74,6 +81,13 @@ GLOBAL_ROUTE_SETUP_PASSES := 30
 # of func, mbist or scan_shift is a listed miss until its setup sizing stops detouring.
 ECO_SESSIONS := scan_capture:slow scan_capture:fast scan_shift:fast func:fast
 ECO_SETUP_TNS_PCT := 100
+# Useful skew in a session of both corners (MODE:slow_fast, flow/useful_skew.tcl): the setup slack each later
+# clocked register's input aims at, the fast corner's delay over the slow corner's for its hold budget, the least
+# delay worth a group of registers, and the rounds
+USEFUL_SKEW_MARGIN_NS := 0.05
+USEFUL_SKEW_FAST_RATIO := 0.45
+USEFUL_SKEW_MIN_NS := 0.08
+USEFUL_SKEW_ROUNDS := 3
 # The buffer that the ECO stage puts at a port that meets logic directly (scan ports under case analysis)
 PORT_BUFFER_CELL := sg13g2_buf_4
 CLOCK_MAX_FANOUT := 8
@@ -101,8 +115,9 @@ GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_.*
 HOLD_BUFFER_LIMIT_PCT := 10
 
 export FAST_LIB MACRO_FAST_LIB SHIFT_SDC HOLD_MODES CTS_BUF_LIST CTS_ROOT_BUF CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
-export CTS_BUF_DISTANCE MACRO_ADVANCE_NS MACRO_ADVANCE_FAST_NS SETUP_MODES CTS_REPAIR_TNS_PCT CTS_REPAIR_MAX_PASSES HOLD_MARGIN_NS HOLD_MAX_BUFFER_PCT
+export CTS_USEFUL_SKEW CTS_BUF_DISTANCE MACRO_ADVANCE_NS MACRO_ADVANCE_FAST_NS SETUP_MODES CTS_REPAIR_TNS_PCT CTS_REPAIR_MAX_PASSES HOLD_MARGIN_NS HOLD_MAX_BUFFER_PCT
 export GLOBAL_ROUTE_REPAIR GLOBAL_ROUTE_MAX_TRANSITION_NS GLOBAL_ROUTE_SETUP_TNS_PCT GLOBAL_ROUTE_SETUP_PASSES MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENTS DETAILED_ROUTE_ITERATIONS ECO_ROUTE_ITERATIONS GLOBAL_ROUTE_OVERFLOW_LIMIT GLOBAL_ROUTE_ITERATIONS
+export USEFUL_SKEW_MARGIN_NS USEFUL_SKEW_FAST_RATIO USEFUL_SKEW_MIN_NS USEFUL_SKEW_ROUNDS
 export PORT_BUFFER_CELL ECO_SETUP_TNS_PCT CLOCK_MAX_FANOUT CLOCK_MAX_SPAN_UM CLOCK_MAX_DRIVER_DISTANCE_UM FINISH_ANTENNA_REPAIR ANTENNA_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN_PCT FILL_CELLS RCX_RULES STDCELL_GDS MACRO_GDS LAYER_MAP REPORTS
 
 CONSTRAINT_FILES = $(wildcard constraints/*.sdc constraints/*.tcl)
@@ -126,13 +141,17 @@ endef
 cts: $(B)/6_cts.odb
 
 $(STAMPS)/cts: $(B)/5_place.odb FORCE
-	$(call stamp,$(B)/5_place.odb flow/cts_shift.tcl flow/whole.tcl flow/cts.tcl flow/clock_leaves.tcl flow/repair_mode.tcl flow/buffer_chains.tcl flow/common.tcl $(CONSTRAINT_FILES) $(FAST_LIB) $(MACRO_FAST_LIB) $(SET_RC_FILES),"$(CTS_BUF_LIST)" $(CTS_ROOT_BUF) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(MACRO_ADVANCE_NS) $(MACRO_ADVANCE_FAST_NS) $(CTS_REPAIR_TNS_PCT) $(CTS_REPAIR_MAX_PASSES) $(HOLD_MARGIN_NS) $(HOLD_MAX_BUFFER_PCT) $(CLOCK_MAX_DRIVER_DISTANCE_UM) "$(REPAIR_MODES)" "$(SETUP_MODES)" "$(HOLD_MODES)" "$(SINGLE_CORNER_MODES)" "$(FINAL_SETUP_MODE)")
+	$(call stamp,$(B)/5_place.odb flow/cts_shift.tcl flow/whole.tcl flow/cts.tcl flow/clock_leaves.tcl flow/skew_cts.tcl flow/useful_skew.tcl flow/repair_mode.tcl flow/buffer_chains.tcl flow/common.tcl $(CONSTRAINT_FILES) $(FAST_LIB) $(MACRO_FAST_LIB) $(SET_RC_FILES),"$(CTS_BUF_LIST)" $(CTS_ROOT_BUF) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(MACRO_ADVANCE_NS) $(MACRO_ADVANCE_FAST_NS) $(CTS_REPAIR_TNS_PCT) $(CTS_REPAIR_MAX_PASSES) $(HOLD_MARGIN_NS) $(HOLD_MAX_BUFFER_PCT) $(CLOCK_MAX_DRIVER_DISTANCE_UM) "$(REPAIR_MODES)" "$(SETUP_MODES)" "$(HOLD_MODES)" "$(SINGLE_CORNER_MODES)" "$(FINAL_SETUP_MODE)" $(CTS_USEFUL_SKEW) $(USEFUL_SKEW_MARGIN_NS) $(USEFUL_SKEW_FAST_RATIO) $(USEFUL_SKEW_MIN_NS) $(USEFUL_SKEW_ROUNDS))
 
 $(B)/6_cts.odb: $(STAMPS)/cts
 	@mkdir -p $(LOGS) $(REPORTS)
 	STAGE_SCRIPT=flow/cts.tcl /usr/bin/time -f "cts: %e s elapsed, %M kB" $(OPENROAD) flow/whole.tcl 2>&1 | tee $(LOGS)/6_0_cts.log
 	STAGE_SCRIPT=flow/cts_shift.tcl /usr/bin/time -f "cts_shift: %e s elapsed, %M kB" $(OPENROAD) flow/whole.tcl 2>&1 | tee $(LOGS)/6_1_shift_tree.log
 	cp $(B)/6_1_cts.odb $(B)/6_2_modes.odb
+	if [[ "$(CTS_USEFUL_SKEW)" == 1 ]]; then \
+	  STAGE_SCRIPT=flow/skew_cts.tcl /usr/bin/time -f "skew_cts: %e s elapsed, %M kB" $(OPENROAD) flow/whole.tcl 2>&1 \
+	    | tee $(LOGS)/6_2_skew.log; \
+	fi
 	for mode in $(REPAIR_MODES); do \
 	  sessions="slow_fast"; \
 	  if [[ " $(SINGLE_CORNER_MODES) " == *" $$mode "* ]]; then sessions="fast slow"; fi; \
@@ -165,7 +184,7 @@ $(B)/7_route.odb: $(STAMPS)/route
 eco: $(B)/7_eco.odb
 
 $(STAMPS)/eco: $(B)/7_route.odb FORCE
-	$(call stamp,$(B)/7_route.odb flow/eco.tcl flow/whole.tcl flow/clock_leaves.tcl flow/extract.tcl flow/corner_rc.tcl flow/common.tcl $(CONSTRAINT_FILES) $(SET_RC_FILES),"$(ECO_SESSIONS)" $(ECO_SETUP_TNS_PCT) $(PORT_BUFFER_CELL) $(CLOCK_MAX_FANOUT) $(CLOCK_MAX_SPAN_UM) $(CLOCK_MAX_DRIVER_DISTANCE_UM) $(PLACE_MAX_UTILIZATION) $(CTS_REPAIR_MAX_PASSES) $(HOLD_MARGIN_NS) $(HOLD_MAX_BUFFER_PCT) $(ECO_ROUTE_ITERATIONS) "$(ROUTING_ADJUSTMENTS)" $(GLOBAL_ROUTE_ITERATIONS) $(ROUTE_THREADS))
+	$(call stamp,$(B)/7_route.odb flow/eco.tcl flow/whole.tcl flow/clock_leaves.tcl flow/useful_skew.tcl flow/extract.tcl flow/corner_rc.tcl flow/common.tcl $(CONSTRAINT_FILES) $(SET_RC_FILES),"$(ECO_SESSIONS)" $(USEFUL_SKEW_MARGIN_NS) $(USEFUL_SKEW_FAST_RATIO) $(USEFUL_SKEW_MIN_NS) $(USEFUL_SKEW_ROUNDS) $(ECO_SETUP_TNS_PCT) $(PORT_BUFFER_CELL) $(CLOCK_MAX_FANOUT) $(CLOCK_MAX_SPAN_UM) $(CLOCK_MAX_DRIVER_DISTANCE_UM) $(PLACE_MAX_UTILIZATION) $(CTS_REPAIR_MAX_PASSES) $(HOLD_MARGIN_NS) $(HOLD_MAX_BUFFER_PCT) $(ECO_ROUTE_ITERATIONS) "$(ROUTING_ADJUSTMENTS)" $(GLOBAL_ROUTE_ITERATIONS) $(ROUTE_THREADS))
 
 $(B)/7_eco.odb: $(STAMPS)/eco
 	cp $(B)/7_route.odb $(B)/7_eco_work.odb
