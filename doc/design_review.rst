@@ -8,7 +8,8 @@ second reading of the plan, and rows R16 and R17 from the gate-level scan simula
 a review of the changed floorplan (die 3 : 2, module regions, chain hops in the mid channel, macro supply rows
 joined at every third row), which rebuilt the new outline through global placement and global routing before the
 first full run. Rows R28 to R35 come from a review of the lane cores and edge boxes against run T's placement,
-clock tree and global route, made while run T was routed in detail. Later work that changes the architecture is reviewed the same way and adds rows here.
+clock tree and global route, made while run T was routed in detail. Row R37 comes from reading run X's worst
+paths at global route. Later work that changes the architecture is reviewed the same way and adds rows here.
 
 Bench runs are named by their test (for example ``workload``). The model self-check is ``model/test_model.py``,
 flow and sign-off runs are recorded in ``runs/``, and the project's own checks are scripts under ``scripts/``.
@@ -297,6 +298,21 @@ flow and sign-off runs are recorded in ``runs/``, and the project's own checks a
      - The power grid stage's connectivity check (PSM-0040, every supply shape connected); the early IR estimate
        on run V's placement (0.92% VDD, 0.82% VSS, estimate); sign-off ``ir`` and ``grid`` on the next final
        database.
+
+   * - R37
+     - The worst func path at global route on run X (-0.925 ns) starts at a read-word count bit whose register
+       drives eight loads on 0.267 pF (0.944 ns clock to output) and runs through 20 alternating o21ai and
+       a21oi stages, the carry of a merge-partner sum (up to four 14-bit counts, saturated), into the merged
+       count select and the sweep-slot register. Every endpoint within 0.1 ns of it lies on the loop from the
+       read-word registers through the merge and sweep stages back to the bypass, so clocking registers later
+       moves slack round the loop without shortening it: 428 of the 1,124 failing data pins after run X's tree
+       launch paths with at most 0.1 ns of slack.
+     - High
+     - None yet. The partner sums need fewer levels (a carry-save sum ahead of one fast adder, or a synthesis
+       script that restructures the carry) or the loop another register, which changes the RTL and its tests.
+       Useful skew (``flow/useful_skew.tcl``) takes the paths off the loop: after the tree it moved run Y from
+       -0.675 to -0.265 ns, but not the loop.
+     - Run Y (``runs/skew_y.rst``); the path report at global route of run X.
 
 The review also checked the following cases, which held: the same-pixel bypass one to four cycles behind an
 update, macro port use in every stage, the skid buffer behind a registered stall, the outline (the macro columns

@@ -76,10 +76,13 @@ GLOBAL_ROUTE_SETUP_PASSES := 30
 # All eight sessions ran through on run N's routed database (runs/eco_n_92d2534.rst). A slow session's setup
 # sizing strips and reroutes every net on the cells it changes, and on the current floorplan those nets detour:
 # func:slow took run U from -2.618 to -4.969 ns and run V from -1.961 to -3.963 ns (runs/run_x_e609c08.rst).
-# The default list therefore holds the sessions that run X's hold misses need (scan_capture at both corners) and
-# the fast hold sessions of shift and func; func setup has to be met before detailed routing. A slow session
-# of func, mbist or scan_shift is a listed miss until its setup sizing stops detouring.
-ECO_SESSIONS := scan_capture:slow scan_capture:fast scan_shift:fast func:fast
+# The default list therefore holds no slow session of func, mbist or scan_shift (a listed miss until their setup
+# sizing stops detouring). It starts with func at both corners, which clocks registers later where their inputs
+# fail and their outputs have room (flow/useful_skew.tcl) and repairs hold at both corners: on run X's routed
+# database it took func setup from -0.909 to -0.783 ns and TNS from -145.2 to -82.3 ns, touching 684 nets
+# (runs/run_x_e609c08.rst). Then come the sessions that run X's hold misses need (scan_capture at both corners)
+# and the fast hold sessions of shift and func.
+ECO_SESSIONS := func:slow_fast scan_capture:slow scan_capture:fast scan_shift:fast func:fast
 ECO_SETUP_TNS_PCT := 100
 # Useful skew in a session of both corners (MODE:slow_fast, flow/useful_skew.tcl): the setup slack each later
 # clocked register's input aims at, the fast corner's delay over the slow corner's for its hold budget, the least

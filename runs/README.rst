@@ -579,6 +579,15 @@ Run table
      - 0 router markers
      -
      - bf28066's flow, main build, 10 threads
+   * - :doc:`skew_y` Y
+     - useful skew after the tree (``CTS_USEFUL_SKEW=1``) on run X's placement, through global route only
+     - -0.265 (tree); -1.469 (global route before repair); -0.972 (after repair)
+     - -48.8; -1,158.4; -252.9
+     - 0.008 (global route)
+     - 0 edges
+     -
+     -
+     - 9b79466's flow, scratch worktree, 4 threads, run X's placement; figures at the corner capacitance
 
 From run G on, the WNS column of a placement gives the figure with the macro advance modelled, while TNS and
 hold are still with ideal clocks. From run E on, the records also give the setup figure with the specified macro
