@@ -256,7 +256,14 @@ if {[llength $corners] == 2} {
   foreach name [split_clock_span "eco $mode $corner" $::env(CLOCK_MAX_SPAN_UM)] {
     dict set touched $name [$block findNet $name]
   }
-  repair_design
+  # Design rules only in the modes that list them: in run X's scan_capture slow session repair_design put 39
+  # buffers on 61 nets, and one sg13g2_buf_1 fanout buffer on a lane net was rerouted to 0.357 pF, which took func
+  # setup from -0.783 to -2.102 ns after the finish stage (the route around the full lane channels detours)
+  if {$mode in $::env(ECO_DESIGN_RULE_MODES)} {
+    repair_design
+  } else {
+    puts "eco $mode $corner: design-rule repair left out, $mode is not in ECO_DESIGN_RULE_MODES"
+  }
   # Size and swap pins only, because the moves that build a net's tree from its global route fail on the routed
   # database. Every rebuffering attempt failed (RSZ-0075), and in the third slow session on run N's database
   # one stopped the session (RSZ-0074); a buffer removal then crashed the session in Resizer::stitchTrees.

@@ -84,6 +84,10 @@ GLOBAL_ROUTE_SETUP_PASSES := 30
 # and the fast hold sessions of shift and func.
 ECO_SESSIONS := func:slow_fast scan_capture:slow scan_capture:fast scan_shift:fast func:fast
 ECO_SETUP_TNS_PCT := 100
+# Modes whose slow ECO session repairs slew, capacitance and fanout. Not scan_capture: on run X its repair put a
+# sg13g2_buf_1 fanout buffer on a lane net that rerouted to 0.357 pF and cost func setup 1.3 ns
+# (runs/run_x_e609c08.rst), since that mode's timing cannot see the functional paths it slows.
+ECO_DESIGN_RULE_MODES := func mbist scan_shift
 # Useful skew in a session of both corners (MODE:slow_fast, flow/useful_skew.tcl): the setup slack each later
 # clocked register's input aims at, the fast corner's delay over the slow corner's for its hold budget, the least
 # delay worth a group of registers, and the rounds
@@ -120,7 +124,7 @@ HOLD_BUFFER_LIMIT_PCT := 10
 export FAST_LIB MACRO_FAST_LIB SHIFT_SDC HOLD_MODES CTS_BUF_LIST CTS_ROOT_BUF CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
 export CTS_USEFUL_SKEW CTS_BUF_DISTANCE MACRO_ADVANCE_NS MACRO_ADVANCE_FAST_NS SETUP_MODES CTS_REPAIR_TNS_PCT CTS_REPAIR_MAX_PASSES HOLD_MARGIN_NS HOLD_MAX_BUFFER_PCT
 export GLOBAL_ROUTE_REPAIR GLOBAL_ROUTE_MAX_TRANSITION_NS GLOBAL_ROUTE_SETUP_TNS_PCT GLOBAL_ROUTE_SETUP_PASSES MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENTS DETAILED_ROUTE_ITERATIONS ECO_ROUTE_ITERATIONS GLOBAL_ROUTE_OVERFLOW_LIMIT GLOBAL_ROUTE_ITERATIONS
-export USEFUL_SKEW_MARGIN_NS USEFUL_SKEW_FAST_RATIO USEFUL_SKEW_MIN_NS USEFUL_SKEW_ROUNDS
+export ECO_DESIGN_RULE_MODES USEFUL_SKEW_MARGIN_NS USEFUL_SKEW_FAST_RATIO USEFUL_SKEW_MIN_NS USEFUL_SKEW_ROUNDS
 export PORT_BUFFER_CELL ECO_SETUP_TNS_PCT CLOCK_MAX_FANOUT CLOCK_MAX_SPAN_UM CLOCK_MAX_DRIVER_DISTANCE_UM FINISH_ANTENNA_REPAIR ANTENNA_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN_PCT FILL_CELLS RCX_RULES STDCELL_GDS MACRO_GDS LAYER_MAP REPORTS
 
 CONSTRAINT_FILES = $(wildcard constraints/*.sdc constraints/*.tcl)
@@ -187,7 +191,7 @@ $(B)/7_route.odb: $(STAMPS)/route
 eco: $(B)/7_eco.odb
 
 $(STAMPS)/eco: $(B)/7_route.odb FORCE
-	$(call stamp,$(B)/7_route.odb flow/eco.tcl flow/whole.tcl flow/clock_leaves.tcl flow/useful_skew.tcl flow/extract.tcl flow/corner_rc.tcl flow/common.tcl $(CONSTRAINT_FILES) $(SET_RC_FILES),"$(ECO_SESSIONS)" $(USEFUL_SKEW_MARGIN_NS) $(USEFUL_SKEW_FAST_RATIO) $(USEFUL_SKEW_MIN_NS) $(USEFUL_SKEW_ROUNDS) $(ECO_SETUP_TNS_PCT) $(PORT_BUFFER_CELL) $(CLOCK_MAX_FANOUT) $(CLOCK_MAX_SPAN_UM) $(CLOCK_MAX_DRIVER_DISTANCE_UM) $(PLACE_MAX_UTILIZATION) $(CTS_REPAIR_MAX_PASSES) $(HOLD_MARGIN_NS) $(HOLD_MAX_BUFFER_PCT) $(ECO_ROUTE_ITERATIONS) "$(ROUTING_ADJUSTMENTS)" $(GLOBAL_ROUTE_ITERATIONS) $(ROUTE_THREADS))
+	$(call stamp,$(B)/7_route.odb flow/eco.tcl flow/whole.tcl flow/clock_leaves.tcl flow/useful_skew.tcl flow/extract.tcl flow/corner_rc.tcl flow/common.tcl $(CONSTRAINT_FILES) $(SET_RC_FILES),"$(ECO_SESSIONS)" "$(ECO_DESIGN_RULE_MODES)" $(USEFUL_SKEW_MARGIN_NS) $(USEFUL_SKEW_FAST_RATIO) $(USEFUL_SKEW_MIN_NS) $(USEFUL_SKEW_ROUNDS) $(ECO_SETUP_TNS_PCT) $(PORT_BUFFER_CELL) $(CLOCK_MAX_FANOUT) $(CLOCK_MAX_SPAN_UM) $(CLOCK_MAX_DRIVER_DISTANCE_UM) $(PLACE_MAX_UTILIZATION) $(CTS_REPAIR_MAX_PASSES) $(HOLD_MARGIN_NS) $(HOLD_MAX_BUFFER_PCT) $(ECO_ROUTE_ITERATIONS) "$(ROUTING_ADJUSTMENTS)" $(GLOBAL_ROUTE_ITERATIONS) $(ROUTE_THREADS))
 
 $(B)/7_eco.odb: $(STAMPS)/eco
 	cp $(B)/7_route.odb $(B)/7_eco_work.odb
