@@ -9,33 +9,35 @@ measurement" (mert-dToF), sections IV-C to IV-E and V-B. The block has full scan
 clocks and a memory BIST, and it is implemented flat as one sign-off level, `yaupon_pkt`, so its sign-off
 timing is already flat timing.
 
-![Routed block](runs/final_u_no_eco.png)
+![Routed block](runs/final_x.png)
 
-The picture is run U's routed database after the finish stage, without ECO sessions (RTL of commit 1e23f2e,
-`runs/final_u_no_eco.rst`): four lane columns of four turned macros, each lane's logic in a core box around the
-mid channel between the north and south halves, the ingress pins on the west edge and the result and test pins
-on the east edge, with the TopMetal1 grid and the edge bars over all.
+The picture is run X's final database (`runs/run_x_e609c08.rst`; flow of commit 43462c2, RTL of commit
+1e23f2e): four lane columns of four turned macros, each lane's logic in a core box around the mid channel
+between the north and south halves, the ingress pins on the west edge and the result and test pins on the east
+edge, with the TopMetal1 grid and the edge bars over all.
 
 ## Status
 
-The block is **not signed off**. The timing of every mode is open, and no final database of the flow with its
-timing ECO exists. The latest full `signoff run` of the current floorplan judged run U's routed database taken
-through the finish stage and the GDS without any ECO session, in a scratch checkout at 73c3199
-(`runs/final_u_no_eco.rst`): SIGNOFF FAIL, with routing, DRC, LVS and clocks clean (they fail only because
-their rows in `signoff/pending` have nothing left under them, so the rows were removed), grid, power, IR and
-parasitics passing, and antenna (2 nets), electrical (123 slew and 185 capacitance pins) and slack (func
-setup -3.185 ns) open. The last sign-off run from this checkout, with the figures in `runs/signoff.csv`, is
-still run M's, whose floorplan let the strips' and lanes' logic spread over the macro columns.
+The block is **not signed off**. Functional (and mbist) setup is open; every other mode meets setup and hold
+at both corners in the flow's own extracted report, which matches sign-off's timing (`runs/f6_correlation.rst`).
 
-**Latest (run X, e609c08, main checkout, `runs/run_x_e609c08.rst`):** the flow now times with the Liberty views
-and the corner wire capacitance that sign-off uses (slow 1.12, fast 0.88 times nominal; `runs/f6_correlation.rst`:
-on run U's final database the flow's report and sign-off now agree, -3.185 ns func setup both, where they
-differed by 0.56 ns). Run X routed to 0 markers in 9 passes and reads, extracted at sign-off's corners, func
-setup -0.909 ns (TNS -145 ns, 708 endpoints; run V the same way -1.775 ns), scan modes' setup met, scan_capture
-hold -0.140 ns slow and -0.092 ns fast. The ECO stage's setup sizing was tried on run V's routed database and
-made it worse (-1.961 to -3.963 ns: the rerouted nets detour); run X's ECO runs hold and design-rule sessions
-only. No final database of run X, no GDS and no sign-off run exist yet. CI passed at 4a53a09; later commits
-change documents and run records only.
+**Latest: run X's final database (main checkout, flow of 43462c2; `runs/run_x_e609c08.rst`).** Run X was built
+again from synthesis (identical to the earlier run X at every stage), then taken through the timing ECO, the
+finish stage and the GDS. The ECO now starts with a session of both corners that clocks registers later where
+their inputs fail and their outputs have room (useful skew, `flow/useful_skew.tcl`): routed func setup went from
+-0.909 to -0.783 ns and TNS from -145 to -82 ns, touching only 684 nets. After the scan_capture hold sessions,
+the antenna repair and fill, the final database reads, extracted at sign-off's corner capacitance:
+func and mbist setup **-1.268 ns** (TNS -125.4 ns, 669 endpoints), hold met at both corners in every mode (fast
+0.018 ns at least), scan_shift and scan_capture setup +0.708 ns, 0 router markers, 2 nets over the antenna rule
+in the flow's check, hold buffers 0.36% of cell area. The 0.485 ns lost after the skew session is a 0.687 ns
+hold delay cell that scan_capture's hold repair put on a configuration register feeding the merge compare
+(a listed miss). The sign-off run of this database from the main checkout at 43462c2 ends in **SIGNOFF FAIL** (25 passed; failed: clocks; open: antenna, slack, electrical; `runs/signoff.csv`): DRC, LVS, routing, grid, IR (VDD 0.70%, VSS 0.69% at 164.8 mW), power, gate-level simulation, bench, coverage and mutants pass; slack is func and mbist setup; clocks is 11 clock pins at 276 ps against 150 ps at the typical corner, behind a weak useful-skew group buffer (stronger since 43462c2's successor); electrical is 30 macro output pins over 64 fF, 2 macro input slews and one clock fanout of 10; antenna is 2 nets (ratios 211 and 238 against 200).
+
+The worst paths all lie on the loop from the read-word registers through the merge-partner sums to the
+sweep-slot registers and back (`doc/design_review.rst`, R37): a saturated sum of up to four 14-bit counts
+that maps to a 20-stage carry, behind a register that drives 0.27 pF. Useful skew cannot shorten a loop, which is
+why run Y (skew after the tree, `runs/skew_y.rst`) gained 0.41 ns after the tree but nothing at global route.
+Closing func setup needs that sum restructured or the loop registered once more, which changes the RTL.
 
 The current floorplan was reviewed by cases before its first run (rows R18 to R27 of `doc/design_review.rst`):
 
@@ -60,30 +62,15 @@ Runs of the current floorplan (run K's synthesis, 8 threads):
 | T, b973588 (`runs/run_t_b973588.rst`) | lane cores around the mid channel | -0.055 | -0.193 | no overflow, 7.23 m, -0.850 ns (Metal2 0.1) | 97,116 markers after pass 0, stopped |
 | U, 662389e (`runs/run_u_662389e.rst`) | Metal2 0.35, Metal3 0.25 at global route | -0.055 | -0.242 | no overflow, 7.63 m, -1.706 ns | 0 markers after 25 passes, 2 h 36 min; -2.618 ns extracted |
 | V, 8bb8e7d (`runs/run_v_8bb8e7d.rst`) | rail stacks under every fourth strap, 0.75 ns slew repair at global route | -0.091 | -0.323 | no overflow, 7.40 m, -1.015 ns | 0 markers after 6 passes, 1 h 51 min; -1.371 ns extracted, scan modes met (repeat from the saved global route) |
+| X, e609c08 and 43462c2 (`runs/run_x_e609c08.rst`) | platform Liberty, corner capacitance, fitted RC, sizing at global route; ECO with useful skew | -0.055 | -0.675 | no overflow, 7.50 m, -0.925 ns | 0 markers after 9 passes; -0.909 ns extracted, -0.783 ns after the skew session, -1.268 ns on the final database |
+| Y, 9b79466 (`runs/skew_y.rst`) | useful skew after the tree, run X's placement | | -0.265 | no overflow, -0.972 ns | not routed |
 
-Setup figures are func at the slow corner with the platform's wire RC. Run V's detailed route converges in 6
-passes, which meets the aim of zero markers within about 10 passes; its global route still starts 0.9 ns short
-of the -0.1 ns entry target. Its routed database was lost when the stage script was edited during the run
-(the record says how) and was routed again from the saved global route in a scratch folder: extracted, func
-setup reads -1.371 ns (TNS -993 ns) against run U's -2.618 ns, and the scan modes and the reset recovery now
-meet. Two changes for the
-next run are committed and tried at global route only:
-
-- Setup sizing with global-route parasitics on 20% of the failing endpoints (1de438e): on run U's tree with the
-  new rail stacks it took global-route setup from -1.104 to -0.741 ns (TNS -714 to -148 ns), hold +0.002 ns.
-- Wire capacitance per layer fitted to run U's routed extraction (`flow/rc_correlate.py`, `flow/set_rc.tcl`,
-  15774f5). The platform's values are 18% low on run U's nets (33% on nets over 300 um, half on Metal5): they
-  read run U's global route at -1.706 ns against -2.618 ns extracted, the fitted values at -2.898 ns. The
-  placement and clock-tree stages now see those loads: in a scratch run of this flow the placed setup reads
-  -0.489 ns and after the tree -0.454 ns, and the global route -1.138 ns (TNS -750 ns) after the slew repair,
-  against -1.751 ns (TNS -1,280 ns) for run V timed with the same values, and -1.018 ns (TNS -213 ns, hold
-  +0.024 ns) after the setup sizing and the diodes.
-
-The timing ECO made run U worse: its first session sized 2,269 cells, rerouted the 11,600 nets on them through
-the full channels and read -4.969 ns against -2.618 ns (`runs/run_u_662389e.rst`); it has not run on run V.
-The stage reports give insertion delay, spread and worst clock-pin slew for each clock branch
-(`flow/clock_branches.tcl`). `.ci/run` (the test command `make ci`) passes from a clean clone with an empty HOME
-at 15774f5, 63a1450 and 3985b1e; the commit after 3985b1e changes this line only.
+Setup figures are func at the slow corner; up to run V with the platform's wire RC, from run X with the
+fitted wire RC at sign-off's corner capacitance. Runs U and V and the earlier run X records give the steps that
+led here: the setup sizing at global route, the fitted wire capacitance, the platform Liberty views, and the
+ECO's setup sizing, which detoured its rerouted nets (run U -2.618 to -4.969 ns, run V -1.961 to -3.963 ns) and
+is no longer in the default sessions. The stage reports give insertion delay, spread and worst clock-pin slew for
+each clock branch (`flow/clock_branches.tcl`). `.ci/run` (the test command `make ci`) passes from a clean clone with an empty HOME at 43462c2 (6 passed, 0 failed).
 
 The hand-off views and reports (`make views`, `make handoff`, `doc/integration.rst`) are written and were tried
 on run M's final database, where every check passes and each was seen failing once on a broken input. Their
@@ -91,24 +78,24 @@ figures come from run M and are marked as trial figures until a clean final data
 
 | Target (specification) | Measured | Run, commit | State |
 |---|---|---|---|
-| Stream efficiency at least 98% | 100.03% | bench workload, sign-off run of run M | met |
-| Intake lost at a mark at most 257 cycles | 257 | bench workload, sign-off run of run M | met |
-| Intake lost at a configuration write at most 1 cycle | 1 | bench workload, sign-off run of run M | met |
+| Stream efficiency at least 98% | 100.03% | bench workload, sign-off run of run X's final database (43462c2, `runs/run_x_e609c08.rst`) | met |
+| Intake lost at a mark at most 257 cycles | 257 | bench workload, sign-off run of run X's final database (43462c2, `runs/run_x_e609c08.rst`) | met |
+| Intake lost at a configuration write at most 1 cycle | 1 | bench workload, sign-off run of run X's final database (43462c2, `runs/run_x_e609c08.rst`) | met |
 | Bench runs pass, mutants caught (85% and 70%) | 16 of 16 bench items, mutants pass; 29 of 30 (96.7%) and 20 of 20 mutants caught | sign-off run of run M at 675aaae; the counts from `signoff run --only bench,coverage,mutants` at 7c18c02 (same RTL) | met; one survivor listed below |
 | Coverage 90% of lines and branches | 100% lines (862 of 862), 99.7% branches (325 of 326) | signoff coverage, sign-off run of run M | met |
 | No unknown control output after reset (four-state) | none | `scripts/reset_xcheck.sh`, `make ci` at 4000112 | met |
 | About 31,000 cells, at most 93,000 | 48,426 without buffers and ties | synthesis, run K, 1e23f2e | within bound, 1.6 times the estimate |
 | Outline 3:2, long edges north and south, 53% starting utilization, die at most 4,750,000 um2 | die 2,633.76 x 1,753.92 um (1.502:1, 4,619,444 um2), core 2,613.60 x 1,632.96 um, 53.00% | floorplan of run P, 155c70a | met |
-| Sixteen chains, four per group, lengths within 5% | 354 to 359 flops (1.4%) | `scripts/scan_chains.py` on run M's final database | met |
-| Scan shift through every chain, one capture, stagger timing, no macro enable | every check passes; flops behind the macros capture unknown data | `scripts/scan_sim.sh` on run M's final netlist | met |
+| Sixteen chains, four per group, lengths within 5% | 354 to 359 flops (1.4%) | `scripts/scan_chains.py` and `scripts/check_floorplan.py` on run X's final database | met |
+| Scan shift through every chain, one capture, stagger timing, no macro enable | every check passes; flops behind the macros capture unknown data | `scripts/scan_sim.sh` on run X's final netlist (43462c2) | met |
 | Placed WNS at 7.5 ns, slow corner, 5% OCV, at least -0.375 ns | -0.055 ns with the 0.85 ns macro advance modelled | placement, run T, b973588 | met |
 | Macro clock advance 0.85 ns slow, 0.35 ns fast | func 1.049 to 1.112 ns slow, 0.403 to 0.423 ns fast; shift 1.033 to 1.112 ns slow, 0.378 to 0.428 ns fast | clock tree, run T, b973588 | met |
-| Every mode closes at both corners | Run X routed (e609c08, `runs/run_x_e609c08.rst`), extracted at sign-off's corner capacitance, no setup ECO: func and mbist setup -0.909 ns (TNS -145 ns), scan setup met, scan_capture hold met after the hold ECO (+0.022 ns slow, +0.026 ns fast); no sign-off run on it. Run U (current floorplan), final database without ECO sessions, sign-off: func and mbist setup -3.185 ns (slow; the flow's report -2.626 ns), reset recovery -1.306 ns, scan_shift and scan_capture setup -0.281 ns and fast hold -0.022 ns. Run U routed, after the ECO's first session: -4.969 ns. Run V routed (repeat from its saved global route), extracted, no ECO: func setup -1.371 ns (TNS -993 ns), reset recovery met, scan_shift and scan_capture setup and hold met at both corners. Run N (old floorplan) after the ECO, sign-off: func setup -0.902 ns, every hold met | `runs/run_x_e609c08.rst`, e609c08; `runs/final_u_no_eco.rst` (scratch checkout at 73c3199); `runs/run_u_662389e.rst`; `runs/run_v_8bb8e7d.rst`, 8bb8e7d; `runs/eco_n_92d2534.rst` | open |
-| Hold buffers under 10% of cell area, all modes | 0.43% of 941,406 um2 | `scripts/hold_buffer_area.py` on run U's final database without ECO sessions (`runs/final_u_no_eco.rst`, scratch checkout at 73c3199) | met; the ECO's hold buffers are not in it |
-| Static IR drop 1.6% at the load (2% at 1.25 times) | VDD 0.60%, VSS 0.61% at 162 mW from the workload's peak window, so about 0.76% at 1.25 times; early estimate with the rail stacks under every fourth strap (8bb8e7d): 0.92% and 0.82% on run V's placement | signoff ir on run U's final database without ECO sessions (`runs/final_u_no_eco.rst`, scratch checkout at 73c3199), a stack under every strap; `flow/ir_estimate.tcl` on run V (`runs/run_v_8bb8e7d.rst`) | met on run U; the estimate only for the current grid |
-| Shift-load IR drop 1.6% at the load (2% at 1.25 times) | worst quarter 59.95 mW; VDD 0.567% at the load and 0.708% at 1.25 times, VSS 0.352% and 0.439% | `scripts/shift_ir.py` on run M's final database | met |
-| Signals on Metal1 to Metal5, TopMetal2 empty | sign-off routing passes | sign-off run of run U's final database without ECO sessions (`runs/final_u_no_eco.rst`, scratch checkout at 73c3199) | met on that database |
-| DRC and LVS clean, GDS | GDS streamed; 0 router markers; sign-off DRC and LVS clean; 2 nets over the antenna rule | sign-off run of run U's final database without ECO sessions (`runs/final_u_no_eco.rst`, scratch checkout at 73c3199) | met on that database, which misses timing; no final database of the flow with its ECO |
+| Every mode closes at both corners | func and mbist setup -1.268 ns at the slow corner (669 endpoints, TNS 125.5 ns); scan_shift and scan_capture setup met (+0.708 ns); hold met in every mode at both corners (+0.018 ns at least), reset recovery met; sign-off equals the flow's report | sign-off run of run X's final database (43462c2, `runs/run_x_e609c08.rst`) | open |
+| Hold buffers under 10% of cell area, all modes | 0.36% of 1,014,758 um2 | `scripts/hold_buffer_area.py` on run X's final database (43462c2) | met |
+| Static IR drop 1.6% at the load (2% at 1.25 times) | VDD 0.70%, VSS 0.69% at 164.8 mW from the workload's peak window, so about 0.88% at 1.25 times | signoff ir, sign-off run of run X's final database (43462c2, `runs/run_x_e609c08.rst`) | met |
+| Shift-load IR drop 1.6% at the load (2% at 1.25 times) | worst quarter 61.38 mW; VDD 0.469% at the load and 0.587% at 1.25 times, VSS 0.382% and 0.478% | `scripts/shift_ir.py` on run X's final database (43462c2) | met |
+| Signals on Metal1 to Metal5, TopMetal2 empty | sign-off routing passes | sign-off run of run X's final database (43462c2, `runs/run_x_e609c08.rst`) | met |
+| DRC and LVS clean, GDS | GDS streamed; 0 router markers; sign-off DRC and LVS clean; 2 nets over the antenna rule; clock-pin slew 276 ps at 11 pins against 150 ps; 33 electrical pins (macro pins, one clock fanout) | sign-off run of run X's final database (43462c2, `runs/run_x_e609c08.rst`) | DRC and LVS met; antenna, clocks and electrical open |
 
 Run M's record gives each command and thread count. `runs/README.rst` lists every run.
 
@@ -150,16 +137,27 @@ folder.
 - In scan capture the macros are held idle, so the flops behind their outputs capture unknown data (540 in the
   simulation of run K and of run M's final netlist). Pattern generation must treat the macro outputs as
   unknown (`doc/design_review.rst`, R16).
-- Timing is not closed on the current floorplan. Run V starts detailed routing at -1.015 ns (func, slow,
-  global-route parasitics with the platform's wire RC), not within the -0.1 ns entry target, and the lanes'
-  read-word and sweep-slot paths are about 35 logic stages; routed, it reads -1.371 ns before any ECO. The setup
-  sizing at global route and the fitted wire RC are committed but have not run through a detailed route yet.
+- Timing is not closed. Run X starts detailed routing at -0.925 ns (func, slow, global-route parasitics at the
+  corner capacitance), not within the -0.1 ns entry target, and ends at -1.268 ns on the final database. The
+  worst paths run round the read-word, merge and sweep-slot loop (R37), whose merge-partner sums map to a
+  20-stage carry; skew and sizing cannot shorten it.
 - The timing ECO's setup repair sizes every cell it can on the failing paths and then strips and reroutes every
   net on them, and on this floorplan the rerouted nets detour (0.127 to 0.458 pF on one upsized driver's net):
   it took func setup from -2.618 to -4.969 ns on run U, and from -1.961 to -3.963 ns on run V even with the
-  unchanged cells locked (`runs/run_x_e609c08.rst`). The default `ECO_SESSIONS` therefore leaves out the slow
-  sessions of func, mbist and scan_shift (their setup sizing is a listed miss) and runs scan_capture at both
-  corners and the fast hold sessions of scan_shift and func; setup must be closed before detailed routing.
+  unchanged cells locked (`runs/run_x_e609c08.rst`). The default `ECO_SESSIONS` leaves out the slow sessions of
+  func, mbist and scan_shift (their setup sizing is a listed miss); func is repaired by useful skew in a session
+  of both corners instead, and scan_capture's slow session no longer repairs design rules, since its fanout
+  buffer on a lane net rerouted to 0.357 pF and cost func 1.3 ns.
+- Hold repair in one mode cannot see another mode's setup: scan_capture's slow ECO session put a 0.687 ns delay
+  cell on `config_merge[1]`, which now starts the worst func path (-1.268 ns against -0.783 ns after the skew
+  session). The electrical misses that scan_capture's design-rule repair found (26 fanout, 34 capacitance, 1
+  slew on run X) are left to the sign-off electrical check.
+- The useful-skew step after the tree (`CTS_USEFUL_SKEW`) is off: run Y gained 0.41 ns after the tree but
+  nothing at global route (`runs/skew_y.rst`). The skew step estimates its new leaf nets without parasitics in
+  the ECO, and its hold budget uses a fixed ratio of 0.45 between the corners' delays.
+- Synthesis passes the Kogge-Stone adder map (`ADDER_MAP`) to `synth -run :fine`, which stops before the
+  techmap step that reads it, so the adders use Yosys's own carry-lookahead map. On a 14-bit four-operand
+  sum alone the map changes ABC's delay by under 0.1 ns (3.38 against 3.44 ns); on the block it was not tried.
 - OpenROAD reads the script on its command line as it runs; the long stages now source their script whole
   through `flow/whole.tcl` (e609c08).
 - `repair_timing` strings rebuffer cells in series on side paths (about 30 on one path of run Q). The flow removes
