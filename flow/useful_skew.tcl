@@ -20,26 +20,18 @@ proc skew_corners {} {
   return [lmap scene [sta::scenes] {$scene name}]
 }
 
-# The worst setup slack of a pin, or a large number where no path is timed
-proc skew_slack_max {pin} {
+# The worst slack of a pin, setup (max) or hold (min), or a large number where no path is timed
+proc skew_slack {pin side} {
   set pins [get_pins -quiet $pin]
   if {![llength $pins]} { return 1e9 }
-  set slack [get_property $pins slack_max]
-  if {$slack eq "INF" || $slack eq ""} { return 1e9 }
-  return $slack
-}
-
-proc skew_slack_min {pin} {
-  set pins [get_pins -quiet $pin]
-  if {![llength $pins]} { return 1e9 }
-  set slack [get_property $pins slack_min]
+  set slack [get_property $pins slack_$side]
   if {$slack eq "INF" || $slack eq ""} { return 1e9 }
   return $slack
 }
 
 # The delay cell put ahead of a group's buffer for a wanted delay at the slow corner, or "" for the buffer alone
-# The delays are the cells' at the slow corner into a buffer's input, measured on run X's tree: the buffer
-# about 0.12 ns, dlygate4sd1 about 0.3 ns and dlygate4sd3 about 0.7 ns with its buffer.
+# The delays are the cells' at the slow corner into a buffer's input: the buffer about 0.1 ns, dlygate4sd1
+# about 0.3 ns and dlygate4sd3 about 0.7 ns with its buffer (estimates from the Liberty tables).
 proc skew_delay_cell {want} {
   if {$want >= 0.75} { return sg13g2_dlygate4sd3_1 }
   if {$want >= 0.38} { return sg13g2_dlygate4sd1_1 }
@@ -68,12 +60,12 @@ proc apply_useful_skew {stage margin hold_margin fast_ratio min_want rounds} {
       set q [$inst findITerm Q]
       if {$clk eq "NULL" || $d eq "NULL" || $q eq "NULL" || [$clk getNet] eq "NULL"} continue
       set name [$inst getName]
-      set s [skew_slack_max "$name/D"]
+      set s [skew_slack "$name/D" max]
       if {$s >= $margin} continue
-      set qs [skew_slack_max "$name/Q"]
-      set hold [skew_slack_min "$name/D"]
+      set qs [skew_slack "$name/Q" max]
+      set hold [skew_slack "$name/D" min]
       if {[$inst findITerm RESET_B] ne "NULL"} {
-        set hold [expr {min($hold, [skew_slack_min "$name/RESET_B"])}]
+        set hold [expr {min($hold, [skew_slack "$name/RESET_B" min])}]
       }
       set want [expr {min($margin - $s, ($qs - $s) / 2.0)}]
       set hold_room [expr {($hold - $hold_margin) / $fast_ratio}]
@@ -124,7 +116,12 @@ proc apply_useful_skew {stage margin hold_margin fast_ratio min_want rounds} {
         set ys [lmap entry $members {lindex [[[lindex $entry 0] getInst] getLocation] 1}]
         set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
         set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]
-        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins -location [list $x $y] \
+        # The group's buffer by the spread of its registers: on run X a sg13g2_buf_2 driving three registers
+        # spread over 38 by 121 um gave 276 ps of clock slew at the typical corner against 150 ps
+        set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+          + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+        set group_cell [expr {$span > 100.0 ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
+        insert_buffer -buffer_cell $group_cell -load_pins $pins -location [list $x $y] \
           -buffer_name useful_skew -net_name useful_skew_net
         set buffer_inst ""
         foreach iterm [[[lindex $members 0 0] getNet] getITerms] {

@@ -173,8 +173,31 @@ peak window (164.8 mW): VDD 0.70%, VSS 0.69% worst drop against 1.6%. ``runs/sig
 figures (setup -1.26758 ns, hold +0.017581 ns, die 4,619,400 um2, wire 6.07 m).
 
 The clock slew miss lies behind a group buffer of the skew session: ``useful_skew12155``, an ``sg13g2_buf_2``
-driving three registers spread over 38 by 121 um. From the next commit the skew step takes ``sg13g2_buf_4``, or
-``sg13g2_buf_8`` where a group spreads over more than 100 um.
+driving three registers spread over 38 by 121 um. From the commit after f7d6739 the skew step takes
+``sg13g2_buf_4``, or ``sg13g2_buf_8`` where a group spreads over more than 100 um.
+
+Stronger skew buffers, scratch repeat of the ECO
+------------------------------------------------
+
+The ECO, finish and GDS ran again from the same routed database with that change, in a scratch worktree on four
+threads (``make -o build/flow/7_route.odb gds NUM_THREADS=4 ROUTE_THREADS=4``), and ``signoff run --only
+clocks,slack,electrical,antenna`` judged the result in its own output folder::
+
+   eco func slow_fast: -0.909 -> -0.757 ns; 297 register groups with 362 cells; 698 nets touched, 0 markers
+   report: final  func  slow  setup wns -1.256 tns -119.017 failing 626
+   report: final  scan_shift and scan_capture  hold wns -0.080 slow, -0.029 fast (1 endpoint)
+   FAIL  clocks  slew at typ_1p20V_25C: 159.99 ps (at most 150) at lane 2's g_chain_slot[2].word[24]/CLK;
+                 1 of 5711 pins over (against 11 at 275.82 ps)
+   OPEN  slack   func and mbist setup -1.2557 ns (626 endpoints); hold in scan_shift and scan_capture
+                 -0.0797 ns slow, -0.0351 typ, -0.0291 fast at g_lane[0].u_lane.read_bin[7]/SCD
+   OPEN  electrical, antenna  as on the main database
+
+The stronger buffers take the clock slew miss from 11 pins to one and func setup 0.012 ns further, but expose
+a weakness of the skew step: it bounds each register's delay by its hold slack in func, where the scan input
+(SCD) is not timed, so a later-clocked register at the end of a scan hop with no wire (``u_control``'s
+``g_lane_delay[3].pixel[1]`` to lane 0's ``read_bin[7]``, 0.715 ns of clock skew) misses shift hold, and the
+scan_shift fast session, which read +0.014 ns there before the finish stage, did not repair it. This scratch
+result is not the sign-off database; the main build keeps 43462c2's result.
 
 The project's own checks on this database (``make -o build/flow/final.odb scan-chains hold-buffers
 floorplan-targets scan-sim shift-ir NUM_THREADS=2``): chain description, scan simulation (shift through every
