@@ -31,7 +31,7 @@ func and mbist setup **-1.268 ns** (TNS -125.4 ns, 669 endpoints), hold met at b
 0.018 ns at least), scan_shift and scan_capture setup +0.708 ns, 0 router markers, 2 nets over the antenna rule
 in the flow's check, hold buffers 0.36% of cell area. The 0.485 ns lost after the skew session is a 0.687 ns
 hold delay cell that scan_capture's hold repair put on a configuration register feeding the merge compare
-(a listed miss). The sign-off run of this database from the main checkout at 43462c2 ends in **SIGNOFF FAIL** (25 passed; failed: clocks; open: antenna, slack, electrical; `runs/signoff.csv`): DRC, LVS, routing, grid, IR (VDD 0.70%, VSS 0.69% at 164.8 mW), power, gate-level simulation, bench, coverage and mutants pass; slack is func and mbist setup; clocks is 11 clock pins at 276 ps against 150 ps at the typical corner, behind a weak useful-skew group buffer (stronger since 43462c2's successor); electrical is 30 macro output pins over 64 fF, 2 macro input slews and one clock fanout of 10; antenna is 2 nets (ratios 211 and 238 against 200).
+(a listed miss). The sign-off run of this database from the main checkout at 43462c2 ends in **SIGNOFF FAIL** (25 passed; failed: clocks; open: antenna, slack, electrical; `runs/signoff.csv`): DRC, LVS, routing, grid, IR (VDD 0.70%, VSS 0.69% at 164.8 mW), power, gate-level simulation, bench, coverage and mutants pass; slack is func and mbist setup; clocks is 11 clock pins at 276 ps against 150 ps at the typical corner, behind a weak useful-skew group buffer (stronger since 47e9b05: a scratch repeat of the ECO then reads 1 pin at 160 ps, func -1.256 ns, and a new shift hold miss of -0.080 ns at a scan input; `runs/run_x_e609c08.rst`); electrical is 30 macro output pins over 64 fF, 2 macro input slews and one clock fanout of 10; antenna is 2 nets (ratios 211 and 238 against 200).
 
 The worst paths all lie on the loop from the read-word registers through the merge-partner sums to the
 sweep-slot registers and back (`doc/design_review.rst`, R37): a saturated sum of up to four 14-bit counts
@@ -70,7 +70,7 @@ fitted wire RC at sign-off's corner capacitance. Runs U and V and the earlier ru
 led here: the setup sizing at global route, the fitted wire capacitance, the platform Liberty views, and the
 ECO's setup sizing, which detoured its rerouted nets (run U -2.618 to -4.969 ns, run V -1.961 to -3.963 ns) and
 is no longer in the default sessions. The stage reports give insertion delay, spread and worst clock-pin slew for
-each clock branch (`flow/clock_branches.tcl`). `.ci/run` (the test command `make ci`) passes from a clean clone with an empty HOME at 43462c2 (6 passed, 0 failed).
+each clock branch (`flow/clock_branches.tcl`). `.ci/run` (the test command `make ci`) passes from a clean clone with an empty HOME at 43462c2 (6 passed, 0 failed); later commits change the skew step's buffer choice and documents.
 
 The hand-off views and reports (`make views`, `make handoff`, `doc/integration.rst`) are written and were tried
 on run M's final database, where every check passes and each was seen failing once on a broken input. Their
@@ -152,6 +152,10 @@ folder.
   cell on `config_merge[1]`, which now starts the worst func path (-1.268 ns against -0.783 ns after the skew
   session). The electrical misses that scan_capture's design-rule repair found (26 fanout, 34 capacitance, 1
   slew on run X) are left to the sign-off electrical check.
+- The useful-skew step bounds each register's delay by its hold slack in func, where the scan input is not
+  timed: in the scratch repeat with stronger group buffers a later-clocked register at the end of a wireless
+  scan hop missed shift hold by 0.080 ns (slow) and 0.029 ns (fast), which the scan_shift fast session did not
+  repair. Its shift hold is not yet part of the bound.
 - The useful-skew step after the tree (`CTS_USEFUL_SKEW`) is off: run Y gained 0.41 ns after the tree but
   nothing at global route (`runs/skew_y.rst`). The skew step estimates its new leaf nets without parasitics in
   the ECO, and its hold budget uses a fixed ratio of 0.45 between the corners' delays.
