@@ -18,8 +18,10 @@ edge, with the TopMetal1 grid and the edge bars over all.
 
 ## Status
 
-The block is **not signed off**. Functional (and mbist) setup is open; every other mode meets setup and hold
-at both corners in the flow's own extracted report, which matches sign-off's timing (`runs/f6_correlation.rst`).
+The block is **not signed off**. Functional (and mbist) setup, clock-pin slew, electrical limits at the macro
+pins and two antenna nets are open; every other mode meets setup and hold at both corners, and DRC and LVS are
+clean, on run X's final database. The flow's own extracted report matches sign-off's timing
+(`runs/f6_correlation.rst`).
 
 **Latest: run X's final database (main checkout, flow of 43462c2; `runs/run_x_e609c08.rst`).** Run X was built
 again from synthesis (identical to the earlier run X at every stage), then taken through the timing ECO, the
