@@ -206,6 +206,19 @@ and VSS 0.382% at the load, 0.587% and 0.478% at 1.25 times); the floorplan chec
 pins, layers and chains and fails module regions (the four stagger gates), macro crossings (65 nets) and lane
 nets (174, 106 of them in lane 3).
 
+Hand-off views
+--------------
+
+``make -o build/flow/final.odb views NUM_THREADS=8`` on the main build's final database (43462c2's flow; the
+views' own stamp in the build folder) took about 23 minutes::
+
+   views: PASS yaupon_pkt.v             (links with 163 ports and 70063 instances)
+   views: PASS yaupon_pkt_power.v
+   abstract_route: PASS build/handoff/yaupon_pkt.lef, every signal pin reached from outside the block on its own layer
+   model_timing: PASS                   (12 Liberty views against the flat extracted timing at the ports)
+
+``make handoff`` (chain description, gate-level scan and BIST simulations, IR reports) was not run on it.
+
 .. image:: final_x.png
 
 The picture is run X's final database (``reports/final.png`` of the finish stage).

@@ -74,9 +74,13 @@ ECO's setup sizing, which detoured its rerouted nets (run U -2.618 to -4.969 ns,
 is no longer in the default sessions. The stage reports give insertion delay, spread and worst clock-pin slew for
 each clock branch (`flow/clock_branches.tcl`). `.ci/run` (the test command `make ci`) passes from a clean clone with an empty HOME at 43462c2 and 287542e (6 passed, 0 failed each); the commit after 287542e changes documents only.
 
-The hand-off views and reports (`make views`, `make handoff`, `doc/integration.rst`) are written and were tried
-on run M's final database, where every check passes and each was seen failing once on a broken input. Their
-figures come from run M and are marked as trial figures until a clean final database exists.
+The hand-off views and reports (`make views`, `make handoff`, `doc/integration.rst`) are written; each check was
+seen failing once on a broken input. `make -o build/flow/final.odb views` ran on run X's final database (main
+build, 43462c2's flow, 8 threads, about 23 minutes): the netlists link (163 ports, 70,063 instances), the
+abstract LEF passes the test placement route (every signal pin reached on its own layer), and the Liberty
+views of the four modes at three corners match the flat extracted timing at the ports within the 2% tolerance
+(`model_timing: PASS`). `make handoff` has not run on it; the hand-off figures in `doc/integration.rst` still
+come from run M and are trial figures until a signed-off database exists.
 
 | Target (specification) | Measured | Run, commit | State |
 |---|---|---|---|
