@@ -15,11 +15,6 @@
 #
 # The session loads the timing it judges by; the caller times and repairs afterwards.
 
-# Names of the corners that this session has loaded
-proc skew_corners {} {
-  return [lmap scene [sta::scenes] {$scene name}]
-}
-
 # The worst slack of a pin, setup (max) or hold (min), or a large number where no path is timed
 proc skew_slack {pin side} {
   set pins [get_pins -quiet $pin]
