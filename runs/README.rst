@@ -579,6 +579,36 @@ Run table
      - 0 router markers
      -
      - bf28066's flow, main build, 10 threads
+   * - :doc:`run_x_e609c08` X rebuilt, ECO and finish, first try
+     - run X again from synthesis (identical figures); ECO with the func:slow_fast skew session, then
+       scan_capture with its design-rule repair; finish
+     - -0.909 (routed); -0.783 (after the skew session); -2.102 (final, extracted)
+     - -145.2; -82.3; -482.8
+     - -0.039 (after the skew session); 0.032 (final, fast)
+     -
+     - 0 router markers after the route; 1 left by each scan_capture session; 0 after the finish stage
+     -
+     - 0f04035's flow, main build, 8 and 10 threads; a scan_capture fanout buffer rerouted to 0.357 pF
+   * - :doc:`run_x_e609c08` X final, sign-off
+     - ECO without scan_capture's design-rule repair (``ECO_DESIGN_RULE_MODES``), finish, GDS, ``signoff run
+       --record``
+     - -0.783 (after the skew session); -1.268 (final, extracted and sign-off)
+     - -82.3; -125.4
+     - 0.018 (scan modes, fast)
+     -
+     - 0 router markers; sign-off DRC and LVS clean; SIGNOFF FAIL (clocks, slack, electrical, antenna)
+     - 1,014,758 (cells, sign-off)
+     - 43462c2's flow, main build, 8 and 10 threads; sign-off at 10 jobs
+   * - :doc:`run_x_e609c08` X, stronger skew buffers (scratch)
+     - the same ECO and finish with the skew step's group buffer sg13g2_buf_4 or sg13g2_buf_8, ``signoff run
+       --only clocks,slack,electrical,antenna``
+     - -0.757 (after the skew session); -1.256 (final)
+     - -119.0 (final)
+     - -0.080 (scan_shift and scan_capture slow, one scan input); -0.029 fast
+     -
+     - 0 router markers; clock-pin slew 1 pin at 159.99 ps (against 11 at 275.82 ps)
+     -
+     - 47e9b05's skew step on 43462c2's flow, scratch worktree, 4 threads
    * - :doc:`skew_y` Y
      - useful skew after the tree (``CTS_USEFUL_SKEW=1``) on run X's placement, through global route only
      - -0.265 (tree); -1.469 (global route before repair); -0.972 (after repair)

@@ -32,7 +32,7 @@ The step
 ``flow/useful_skew.tcl`` gives each failing register the delay that balances its input and output slack at
 the slow corner, at most its need plus 0.05 ns and no more than its hold slack at the fast corner allows (0.45
 times the slow delay, removal at the reset pin included). The registers of one leaf net that want about the
-same delay move behind a new ``sg13g2_buf_2`` (from the commit after 43462c2 ``sg13g2_buf_4``, or
+same delay move behind a new ``sg13g2_buf_2`` (from 47e9b05 ``sg13g2_buf_4``, or
 ``sg13g2_buf_8`` above a 100 um spread; see ``runs/run_x_e609c08.rst``), with a ``dlygate4sd1`` or ``dlygate4sd3`` ahead of it for the
 longer delays; later rounds add a cell ahead of a group whose registers all still want more. The worst clock
 pin slew stays that of the tree (0.238 ns slow, 0.159 ns fast, as in run X); the spread of arrivals in a branch
