@@ -72,7 +72,7 @@ fitted wire RC at sign-off's corner capacitance. Runs U and V and the earlier ru
 led here: the setup sizing at global route, the fitted wire capacitance, the platform Liberty views, and the
 ECO's setup sizing, which detoured its rerouted nets (run U -2.618 to -4.969 ns, run V -1.961 to -3.963 ns) and
 is no longer in the default sessions. The stage reports give insertion delay, spread and worst clock-pin slew for
-each clock branch (`flow/clock_branches.tcl`). `.ci/run` (the test command `make ci`) passes from a clean clone with an empty HOME at 43462c2 and 287542e (6 passed, 0 failed each); the commit after 287542e changes documents only.
+each clock branch (`flow/clock_branches.tcl`). `.ci/run` (the test command `make ci`) passes from a clean clone with an empty HOME at 43462c2, 287542e and 073bd7b (6 passed, 0 failed each).
 
 The hand-off views and reports (`make views`, `make handoff`, `doc/integration.rst`) are written; each check was
 seen failing once on a broken input. `make -o build/flow/final.odb views` ran on run X's final database (main
