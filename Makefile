@@ -40,7 +40,7 @@ export PYTHONDONTWRITEBYTECODE := 1
 FLOORPLAN_CMD ?= $(OPENROAD_PY) flow/floorplan.py && $(OPENROAD_PY) flow/pins.py
 PDN_CMD ?= $(OPENROAD) flow/pdn.tcl
 
-.PHONY: all synth floorplan scan pdn global-place place report ir-estimate ci clean-flow FORCE
+.PHONY: all synth floorplan scan pdn global-place place report ir-estimate ci lane-equiv clean-flow FORCE
 all: report
 
 # Rewrite a stamp only when the content of its inputs or its settings changed
@@ -154,9 +154,9 @@ $(STAMPS)/ir_estimate: $(B)/5_place.odb FORCE
 $(REPORTS)/ir_estimate.txt: $(STAMPS)/ir_estimate
 	$(OPENROAD) flow/ir_estimate.tcl 2>&1 | tee $(LOGS)/6_ir_estimate.log
 
-# Continuous integration: the bench and its mutants, the model, the reset check, then the flow through
-# global placement and its checks
-CI_CHECKS := ci-function ci-model ci-xcheck ci-flow ci-floorplan ci-early
+# Continuous integration: the bench and its mutants, the model, the reset check, the lane's equivalence with the
+# frozen RTL, then the flow through global placement and its checks
+CI_CHECKS := ci-function ci-model ci-xcheck ci-lane-equiv ci-flow ci-floorplan ci-early
 .PHONY: $(CI_CHECKS)
 
 # Run every check of a list, count the failures and fail at the end
@@ -186,6 +186,10 @@ ci-model:
 ci-xcheck:
 	@mkdir -p $(LOGS)
 	RESET_XCHECK_DIR=build/ci/xcheck bash scripts/reset_xcheck.sh 2>&1 | tee $(LOGS)/ci_xcheck.log
+
+ci-lane-equiv lane-equiv:
+	@mkdir -p $(LOGS)
+	LANE_EQUIV_DIR=build/ci/lane_equiv bash scripts/lane_equiv.sh 2>&1 | tee $(LOGS)/lane_equiv.log
 
 ci-flow: $(B)/5_2_stitch.odb
 	$(OPENROAD) flow/check_global.tcl 2>&1 | tee $(LOGS)/ci_flow.log

@@ -43,9 +43,10 @@ if { $wrappers == 0 } {
 }
 delete t:\$scopeinfo
 
-# Run generic synthesis
-synth -top $top -run :fine -extra-map $::env(ADDER_MAP)
-synth -top $top -run fine:check
+# Run generic synthesis. The adder map goes to the fine step, whose techmap reads it: given to the coarse step
+# only, as up to commit 1e23f2e's flow, it was read by no pass
+synth -top $top -run :fine
+synth -top $top -run fine:check -extra-map $::env(ADDER_MAP)
 
 # Name each flop after the register it holds
 yosys rename -wire t:\$_*DFF*

@@ -594,26 +594,71 @@ module pkt_lane
     end
   end
 
+  // Add two sums with a Kogge-Stone prefix over generate and propagate, written out so that synthesis keeps a
+  // logarithmic carry depth (the merge compares and partner sums lie on the loop from the read word to the sweep)
+  function automatic sum_t prefix_add(input sum_t a, input sum_t b, input logic carry_in);
+    sum_t generate_bits;
+    sum_t propagate_bits;
+    sum_t generate_next;
+    sum_t propagate_next;
+    generate_bits = a & b;
+    propagate_bits = a ^ b;
+    generate_bits[0] = generate_bits[0] | (propagate_bits[0] & carry_in);
+    for (int distance = 1; distance < SUM_BITS; distance = distance * 2) begin
+      generate_next = generate_bits;
+      propagate_next = propagate_bits;
+      for (int b = distance; b < SUM_BITS; b++) begin
+        generate_next[b] = generate_bits[b] | (propagate_bits[b] & generate_bits[b-distance]);
+        propagate_next[b] = propagate_bits[b] & propagate_bits[b-distance];
+      end
+      generate_bits = generate_next;
+      propagate_bits = propagate_next;
+    end
+    return (a ^ b) ^ {generate_bits[SUM_BITS-2:0], carry_in};
+  endfunction
+
+  // Reduce three sums to two in one full-adder level: a + b + c = sum_bits + carry_bits
+  function automatic void carry_save(input sum_t a, input sum_t b, input sum_t c, output sum_t sum_bits,
+                                     output sum_t carry_bits);
+    sum_bits = a ^ b ^ c;
+    carry_bits = ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
+
   // Find the merge partners of the sweep.
   // |ci - cj| <= merge holds when ci - cj - merge - 1 and cj - ci - merge - 1 are both negative, which
-  // needs only the carry out of two three-operand sums.
+  // needs only the sign of two three-operand sums: one carry-save level ahead of a prefix adder.
   logic                   close [CANDIDATES][CANDIDATES];
   logic                   merges_into [CANDIDATES][CANDIDATES];
   logic [CANDIDATES-1:0]  merged_away;
-  logic [CENTER_BITS+1:0] ahead;
-  logic [CENTER_BITS+1:0] behind;
+  sum_t                   merge_limit;
+  sum_t                   ahead_sum;
+  sum_t                   ahead_carry;
+  sum_t                   behind_sum;
+  sum_t                   behind_carry;
+  sum_t                   ahead;
+  sum_t                   behind;
+
+  assign merge_limit = ~{{(SUM_BITS-6){1'b0}}, config_merge};
 
   always_comb begin
     ahead = '0;
     behind = '0;
+    ahead_sum = '0;
+    ahead_carry = '0;
+    behind_sum = '0;
+    behind_carry = '0;
     for (int i = 0; i < CANDIDATES; i++) begin
       for (int j = 0; j < CANDIDATES; j++) begin
         close[i][j] = 1'b0;
       end
       for (int j = i + 1; j < CANDIDATES; j++) begin
-        ahead = {2'b00, read_center[i]} + ~{2'b00, read_center[j]} + ~{{(CENTER_BITS-4){1'b0}}, config_merge} + 1'b1;
-        behind = {2'b00, read_center[j]} + ~{2'b00, read_center[i]} + ~{{(CENTER_BITS-4){1'b0}}, config_merge} + 1'b1;
-        close[i][j] = ahead[CENTER_BITS+1] && behind[CENTER_BITS+1];
+        carry_save({{(SUM_BITS-CENTER_BITS){1'b0}}, read_center[i]}, ~{{(SUM_BITS-CENTER_BITS){1'b0}}, read_center[j]},
+                   merge_limit, ahead_sum, ahead_carry);
+        carry_save({{(SUM_BITS-CENTER_BITS){1'b0}}, read_center[j]}, ~{{(SUM_BITS-CENTER_BITS){1'b0}}, read_center[i]},
+                   merge_limit, behind_sum, behind_carry);
+        ahead = prefix_add(ahead_sum, ahead_carry, 1'b1);
+        behind = prefix_add(behind_sum, behind_carry, 1'b1);
+        close[i][j] = ahead[SUM_BITS-1] && behind[SUM_BITS-1];
       end
     end
   end
@@ -640,18 +685,47 @@ module pkt_lane
   localparam int PARTNER_SETS = 1 << (CANDIDATES - 1);
 
   logic [COUNT_BITS-1:0] partner_count [CANDIDATES][PARTNER_SETS];
+  sum_t                  operands [CANDIDATES];
+  int                    operand_count;
+  sum_t                  first_sum;
+  sum_t                  first_carry;
+  sum_t                  second_sum;
+  sum_t                  second_carry;
   sum_t                  total;
 
+  // Each sum takes carry-save levels down to two operands, then one prefix adder
   always_comb begin
     total = '0;
+    first_sum = '0;
+    first_carry = '0;
+    second_sum = '0;
+    second_carry = '0;
     for (int i = 0; i < CANDIDATES; i++) begin
       for (int set = 0; set < PARTNER_SETS; set++) begin
-        total = {2'b00, read_count[i]};
+        for (int k = 0; k < CANDIDATES; k++) begin
+          operands[k] = '0;
+        end
+        operands[0] = {2'b00, read_count[i]};
+        operand_count = 1;
         for (int b = 0; b < CANDIDATES - 1; b++) begin
           if (((set >> b) & 1) && (i + 1 + b < CANDIDATES)) begin
-            total = total + {2'b00, read_count[i+1+b]};
+            operands[operand_count] = {2'b00, read_count[i+1+b]};
+            operand_count = operand_count + 1;
           end
         end
+        case (operand_count)
+          1: total = operands[0];
+          2: total = prefix_add(operands[0], operands[1], 1'b0);
+          3: begin
+            carry_save(operands[0], operands[1], operands[2], first_sum, first_carry);
+            total = prefix_add(first_sum, first_carry, 1'b0);
+          end
+          default: begin
+            carry_save(operands[0], operands[1], operands[2], first_sum, first_carry);
+            carry_save(first_sum, first_carry, operands[3], second_sum, second_carry);
+            total = prefix_add(second_sum, second_carry, 1'b0);
+          end
+        endcase
         partner_count[i][set] = (total[SUM_BITS-1:COUNT_BITS] != 2'b00) ? '1 : total[COUNT_BITS-1:0];
       end
     end
