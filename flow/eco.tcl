@@ -229,8 +229,10 @@ if {[llength $corners] == 2} {
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
+  set mode_room [read_mode_hold_room $::env(USEFUL_SKEW_HOLD_FILES) $::env(HOLD_MARGIN_NS) $::env(USEFUL_SKEW_FAST_RATIO)]
+  puts "eco $mode $corner: test-mode hold room read for [dict size $mode_room] registers"
   foreach name [apply_useful_skew "eco $mode $corner" $::env(USEFUL_SKEW_MARGIN_NS) $::env(HOLD_MARGIN_NS) \
-    $::env(USEFUL_SKEW_FAST_RATIO) $::env(USEFUL_SKEW_MIN_NS) $::env(USEFUL_SKEW_ROUNDS)] {
+    $::env(USEFUL_SKEW_FAST_RATIO) $::env(USEFUL_SKEW_MIN_NS) $::env(USEFUL_SKEW_ROUNDS) $mode_room] {
     set net [$block findNet $name]
     dict set touched $name $net
     # A register that only changed clock net keeps its other wires: take its new connections as its signature,

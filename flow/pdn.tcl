@@ -117,7 +117,14 @@ proc rail_stacks {net} {
   set members [dict create]
   foreach wire [$net getSWires] {
     foreach box [$wire getWires] {
-      if { ![$box isVia] } continue
+      if { ![$box isVia] } {
+        # A stack at a rail's end, half under its strap, also has a Metal5 patch of its own
+        if { [[$box getTechLayer] getName] eq "Metal5" && [$box getDX] < 3 * $dbu && [$box getDY] < 3 * $dbu } {
+          dict lappend members [list [expr { ([$box xMin] + [$box xMax]) / 2 }] \
+                                     [expr { ([$box yMin] + [$box yMax]) / 2 }]] $box
+        }
+        continue
+      }
       set via [$box getBlockVia]
       if { $via eq "NULL" } {
         set via [$box getTechVia]
@@ -177,7 +184,9 @@ foreach net [list [$block findNet VDD] [$block findNet VSS]] {
         }
         odb::dbSBox_destroy $box
         dict for {column_x column} $columns {
-          if { abs($column_x - $cx) >= 0.1 * $dbu } continue
+          # Match the column within the stack's width, because a patch sits off the rail via's centre: on a die
+          # of 2,650.08 um a column of removed stacks left 189 Metal5 patches unconnected (PSM-0069)
+          if { abs($column_x - $cx) >= 1.0 * $dbu } continue
           foreach member $column {
             lassign $member member_y member_box
             if { abs($member_y - $cy) <= 0.8 * $dbu } {

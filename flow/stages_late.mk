@@ -95,6 +95,12 @@ USEFUL_SKEW_MARGIN_NS := 0.05
 USEFUL_SKEW_FAST_RATIO := 0.45
 USEFUL_SKEW_MIN_NS := 0.08
 USEFUL_SKEW_ROUNDS := 3
+# Test-mode hold that bounds the skew, timed on the routed database before the sessions (flow/hold_slack.tcl).
+# On run X the func-only bound let a later clock take a sweep register's hold in scan_capture at the slow corner,
+# and that session's hold repair put a 0.687 ns delay cell on config_merge[1], which then started the worst func
+# path (-0.783 to -1.268 ns).
+SKEW_HOLD_PROBES := scan_capture:slow scan_capture:fast scan_shift:slow scan_shift:fast mbist:fast
+SKEW_HOLD_FILES = $(foreach probe,$(SKEW_HOLD_PROBES),$(REPORTS)/skew_hold_$(subst :,_,$(probe)).tsv)
 # The buffer that the ECO stage puts at a port that meets logic directly (scan ports under case analysis)
 PORT_BUFFER_CELL := sg13g2_buf_4
 CLOCK_MAX_FANOUT := 8
@@ -191,12 +197,21 @@ $(B)/7_route.odb: $(STAMPS)/route
 eco: $(B)/7_eco.odb
 
 $(STAMPS)/eco: $(B)/7_route.odb FORCE
-	$(call stamp,$(B)/7_route.odb flow/eco.tcl flow/whole.tcl flow/clock_leaves.tcl flow/useful_skew.tcl flow/extract.tcl flow/corner_rc.tcl flow/common.tcl $(CONSTRAINT_FILES) $(SET_RC_FILES),"$(ECO_SESSIONS)" "$(ECO_DESIGN_RULE_MODES)" $(USEFUL_SKEW_MARGIN_NS) $(USEFUL_SKEW_FAST_RATIO) $(USEFUL_SKEW_MIN_NS) $(USEFUL_SKEW_ROUNDS) $(ECO_SETUP_TNS_PCT) $(PORT_BUFFER_CELL) $(CLOCK_MAX_FANOUT) $(CLOCK_MAX_SPAN_UM) $(CLOCK_MAX_DRIVER_DISTANCE_UM) $(PLACE_MAX_UTILIZATION) $(CTS_REPAIR_MAX_PASSES) $(HOLD_MARGIN_NS) $(HOLD_MAX_BUFFER_PCT) $(ECO_ROUTE_ITERATIONS) "$(ROUTING_ADJUSTMENTS)" $(GLOBAL_ROUTE_ITERATIONS) $(ROUTE_THREADS))
+	$(call stamp,$(B)/7_route.odb flow/eco.tcl flow/whole.tcl flow/clock_leaves.tcl flow/useful_skew.tcl flow/hold_slack.tcl flow/extract.tcl flow/corner_rc.tcl flow/common.tcl $(CONSTRAINT_FILES) $(SET_RC_FILES),"$(ECO_SESSIONS)" "$(ECO_DESIGN_RULE_MODES)" "$(SKEW_HOLD_PROBES)" $(USEFUL_SKEW_MARGIN_NS) $(USEFUL_SKEW_FAST_RATIO) $(USEFUL_SKEW_MIN_NS) $(USEFUL_SKEW_ROUNDS) $(ECO_SETUP_TNS_PCT) $(PORT_BUFFER_CELL) $(CLOCK_MAX_FANOUT) $(CLOCK_MAX_SPAN_UM) $(CLOCK_MAX_DRIVER_DISTANCE_UM) $(PLACE_MAX_UTILIZATION) $(CTS_REPAIR_MAX_PASSES) $(HOLD_MARGIN_NS) $(HOLD_MAX_BUFFER_PCT) $(ECO_ROUTE_ITERATIONS) "$(ROUTING_ADJUSTMENTS)" $(GLOBAL_ROUTE_ITERATIONS) $(ROUTE_THREADS))
 
 $(B)/7_eco.odb: $(STAMPS)/eco
+	rm -f $(SKEW_HOLD_FILES)
+	for probe in $(SKEW_HOLD_PROBES); do \
+	  NUM_THREADS=2 MODE=$${probe%:*} CORNER=$${probe#*:} DATABASE=$(B)/7_route.odb SPEF=$(B)/route.spef \
+	    OUTPUT=$(REPORTS)/skew_hold_$${probe/:/_}.tsv $(OPENROAD) flow/hold_slack.tcl \
+	    > $(LOGS)/7_skew_hold_$${probe/:/_}.log 2>&1 & \
+	done; \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	tail -n 3 $(LOGS)/7_skew_hold_*.log; test $$status -eq 0
 	cp $(B)/7_route.odb $(B)/7_eco_work.odb
 	for session in $(ECO_SESSIONS); do \
 	  NUM_THREADS=$(ROUTE_THREADS) MODE=$${session%:*} CORNER=$${session#*:} ECO_INPUT=$(B)/7_eco_work.odb ECO_OUTPUT=$(B)/7_eco_work.odb \
+	    USEFUL_SKEW_HOLD_FILES="$(SKEW_HOLD_FILES)" \
 	    STAGE_SCRIPT=flow/eco.tcl /usr/bin/time -f "eco $$session: %e s elapsed, %M kB" $(OPENROAD_ROUTE) flow/whole.tcl 2>&1 | tee $(LOGS)/7_eco_$${session/:/_}.log; \
 	done
 	mv $(B)/7_eco_work.odb $@

@@ -10,8 +10,9 @@
 # new net behind a buffer, which keeps the clock pins' slew that of a buffer driving a few pins a short way, and
 # a delay cell goes ahead of that buffer where the wanted delay is longer. Each register wants the delay that
 # balances its input and output slack at the slow corner, at most what its input lacks plus a margin, and no
-# more than its hold slack allows (removal at the reset pin included) at the corners loaded. A later round adds
-# a cell ahead of a group's buffer where every register of the group still wants more.
+# more than its hold slack allows (removal at the reset pin included) at the corners loaded, and in the test
+# modes that flow/hold_slack.tcl timed before the session. A later round adds a cell ahead of a group's buffer
+# where every register of the group still wants more.
 #
 # The session loads the timing it judges by; the caller times and repairs afterwards.
 
@@ -33,15 +34,65 @@ proc skew_delay_cell {want} {
   return ""
 }
 
+# The delay that a skew cell adds at the slow corner, as estimated above
+proc skew_cell_delay {cell} {
+  switch -- $cell {
+    sg13g2_dlygate4sd3_1 { return 0.8 }
+    sg13g2_dlygate4sd1_1 { return 0.4 }
+    sg13g2_buf_1 { return 0.2 }
+    default { return 0.1 }
+  }
+}
+
+# Read the test modes' hold slack into the delay that each register can take at the slow corner
+# A scan data pin of a register that the skew step clocks later loses that delay in scan_shift, where func does
+# not time it: the scratch repeat of run X's ECO with stronger skew buffers missed shift hold by 0.080 ns there.
+proc read_mode_hold_room {files hold_margin fast_ratio} {
+  set room [dict create]
+  foreach file $files {
+    set in [open $file r]
+    set header [gets $in]
+    if {![regexp {corner (slow|fast)} $header -> corner]} {
+      puts "useful_skew: ERROR $file does not name its corner in its first line"
+      exit 1
+    }
+    set ratio [expr {$corner eq "fast" ? $fast_ratio : 1.0}]
+    set lines 0
+    while {[gets $in line] >= 0} {
+      # Split at tabs, since the instance names carry escaped brackets that list parsing would undo
+      set fields [split $line "\t"]
+      if {[llength $fields] != 3 || ![string is double -strict [lindex $fields 2]]} {
+        puts "useful_skew: ERROR unreadable line in $file: $line"
+        exit 1
+      }
+      lassign $fields inst pin slack
+      set limit [expr {($slack - $hold_margin) / $ratio}]
+      if {![dict exists $room $inst] || $limit < [dict get $room $inst]} {
+        dict set room $inst $limit
+      }
+      incr lines
+    }
+    close $in
+    if {$lines == 0} {
+      puts "useful_skew: ERROR $file holds no register input"
+      exit 1
+    }
+  }
+  return $room
+}
+
 # Apply useful skew; returns the names of the nets whose pins changed
 # margin: setup slack wanted at the input; hold_margin: hold slack to keep; fast_ratio: the fast corner's delay
-# over the slow corner's, to keep hold; min_want: the least delay worth a group
-proc apply_useful_skew {stage margin hold_margin fast_ratio min_want rounds} {
+# over the slow corner's, to keep hold; min_want: the least delay worth a group; mode_room: from
+# read_mode_hold_room, or empty
+proc apply_useful_skew {stage margin hold_margin fast_ratio min_want rounds {mode_room {}}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set changed {}
   set groups_made 0
   set cells_made 0
+  set applied [dict create]
+  set bounded 0
   for {set round 1} {$round <= $rounds} {incr round} {
     estimate_parasitics_for_skew
     # What each failing register wants, by its clock net
@@ -65,6 +116,14 @@ proc apply_useful_skew {stage margin hold_margin fast_ratio min_want rounds} {
       set want [expr {min($margin - $s, ($qs - $s) / 2.0)}]
       set hold_room [expr {($hold - $hold_margin) / $fast_ratio}]
       set want [expr {min($want, $hold_room)}]
+      if {[dict exists $mode_room $name]} {
+        set done [expr {[dict exists $applied $name] ? [dict get $applied $name] : 0.0}]
+        set left [expr {[dict get $mode_room $name] - $done}]
+        if {$left < $want} {
+          set want $left
+          incr bounded
+        }
+      }
       if {$want < $min_want} continue
       incr candidates
       dict lappend wants [[$clk getNet] getName] [list $clk $want]
@@ -87,6 +146,11 @@ proc apply_useful_skew {stage margin hold_margin fast_ratio min_want rounds} {
         set least [tcl::mathfunc::min {*}[lmap entry $entries {lindex $entry 1}]]
         set cell [expr {$least >= 0.38 ? "sg13g2_dlygate4sd1_1" : ($least >= 0.2 ? "sg13g2_buf_1" : "")}]
         if {$cell eq ""} continue
+        foreach entry $entries {
+          set inst_name [[[lindex $entry 0] getInst] getName]
+          set done [expr {[dict exists $applied $inst_name] ? [dict get $applied $inst_name] : 0.0}]
+          dict set applied $inst_name [expr {$done + [skew_cell_delay $cell]}]
+        }
         set location [$driver getLocation]
         insert_buffer -buffer_cell $cell -load_pins [get_pins "[$driver getName]/A"] \
           -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
@@ -105,7 +169,11 @@ proc apply_useful_skew {stage margin hold_margin fast_ratio min_want rounds} {
       dict for {cell members} $classes {
         set pins {}
         foreach entry $members {
-          lappend pins [get_pins "[[[lindex $entry 0] getInst] getName]/CLK"]
+          set inst_name [[[lindex $entry 0] getInst] getName]
+          lappend pins [get_pins "$inst_name/CLK"]
+          set delay [skew_cell_delay ""]
+          if {$cell ne ""} { set delay [expr {$delay + [skew_cell_delay $cell]}] }
+          dict set applied $inst_name $delay
         }
         set xs [lmap entry $members {lindex [[[lindex $entry 0] getInst] getLocation] 0}]
         set ys [lmap entry $members {lindex [[[lindex $entry 0] getInst] getLocation] 1}]
@@ -138,7 +206,8 @@ proc apply_useful_skew {stage margin hold_margin fast_ratio min_want rounds} {
         incr made
       }
     }
-    puts "$stage: useful skew round $round, $candidates registers want a later clock, $made groups or delay cells added"
+    puts "$stage: useful skew round $round, $candidates registers want a later clock ($bounded bounded by test-mode hold), $made groups or delay cells added"
+    set bounded 0
     if {$made == 0} break
   }
   estimate_parasitics_for_skew
