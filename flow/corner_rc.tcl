@@ -17,7 +17,8 @@ proc corner_cap_scale {corner} {
 }
 
 # Write a copy of a nominal SPEF whose capacitance unit carries the corner's scale; returns the copy's path
-proc write_corner_spef {spef corner} {
+# Sessions that read one SPEF side by side give each copy a tag of its own.
+proc write_corner_spef {spef corner {tag ""}} {
   set scale [corner_cap_scale $corner]
   set in [open $spef r]
   set text [read $in]
@@ -29,7 +30,7 @@ proc write_corner_spef {spef corner} {
     puts "corner_rc: ERROR $spef has $count lines '*C_UNIT 1 PF', expected one"
     exit 1
   }
-  set copy [file rootname $spef]_$corner.spef
+  set copy [file rootname $spef]_$corner$tag.spef
   set out [open $copy w]
   puts -nonewline $out $text
   close $out
@@ -37,8 +38,8 @@ proc write_corner_spef {spef corner} {
 }
 
 # Read a nominal SPEF at the corner's capacitance
-proc read_corner_spef {spef corner} {
-  set copy [write_corner_spef $spef $corner]
+proc read_corner_spef {spef corner {tag ""}} {
+  set copy [write_corner_spef $spef $corner $tag]
   read_spef $copy
   file delete $copy
   puts "corner_rc: read $spef at $corner with capacitance scaled by [corner_cap_scale $corner]"

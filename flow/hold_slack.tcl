@@ -14,7 +14,7 @@ read_liberty $::env(MACRO_${prefix}_LIB)
 source $::env(SET_RC_TCL)
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
-read_corner_spef $::env(SPEF) $corner
+read_corner_spef $::env(SPEF) $corner _$mode
 
 # Write the slack of each timed register input
 set out [open $::env(OUTPUT) w]
