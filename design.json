@@ -69,6 +69,7 @@
       "+test=configuration",
       "+test=mbist",
       "+test=ranking",
+      "+test=merging",
       "+test=scan"
     ]
   },

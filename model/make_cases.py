@@ -2,11 +2,13 @@
 # Yaupon-PKT testbench cases
 
 import argparse
+import math
 import os
 import random
 import sys
 
 from yaupon_model import (
+    COUNT_MAX,
     LANES,
     OPCODE_CONFIG,
     OPCODE_MARK,
@@ -19,7 +21,10 @@ from yaupon_model import (
     arrival_update,
     control_beat,
     readout_word,
+    sweep_update,
     timestamp_beat,
+    word_center,
+    word_count,
     Config,
     EMPTY_SET,
 )
@@ -769,6 +774,338 @@ def build_ranking(seed=1006):
     return builder
 
 
+# merging
+
+MERGE_GROUPS = (63, 62, 41, 40, 17, 16, 9, 8, 5, 4, 3, 2, 1, 0)
+CENTER_LIMIT = 2 * BIN_LIMIT
+SPREAD = 80
+PARTNER_SETS = (
+    (0, (1,)), (0, (2,)), (0, (3,)), (0, (1, 2)), (0, (1, 3)), (0, (2, 3)), (0, (1, 2, 3)),
+    (1, (2,)), (1, (3,)), (1, (2, 3)),
+    (2, (3,)),
+)
+CHAIN_STEPS = ((1, 2, 3), (1, 2), (1,))
+
+
+def spread_centers(rng, taken, number):
+    """Draw even centers that no merge or window reaches from the taken ones or from each other."""
+    centers = []
+    while len(centers) < number:
+        center = 2 * rng.randrange(BIN_LIMIT)
+        if all(abs(center - other) >= SPREAD for other in list(taken) + centers):
+            centers.append(center)
+    return centers
+
+
+def fill_counts(rng, counts, ceiling):
+    """Fill the free slots (None) so that the counts strictly decrease, or return None."""
+    counts = list(counts)
+    for slot, count in enumerate(counts):
+        if count is not None:
+            continue
+        upper = counts[slot - 1] - 1 if slot else ceiling
+        lower = 1
+        for below, value in enumerate(counts[slot + 1:], start=1):
+            if value is not None:
+                lower = value + below
+                break
+        else:
+            lower = len(counts) - slot
+        if lower > upper:
+            return None
+        counts[slot] = rng.randint(lower, upper)
+    return counts
+
+
+def merge_partners(words, merge):
+    """Return the slots that each slot absorbs in a sweep, as the model merges them."""
+    centers = [word_center(word) for word in words]
+    live = [word_count(word) > 0 for word in words]
+    partners = {}
+    for source in range(1, SLOTS):
+        if not live[source]:
+            continue
+        for target in range(source):
+            if live[target] and abs(centers[target] - centers[source]) <= merge:
+                partners.setdefault(target, []).append(source)
+                live[source] = False
+                break
+    return {target: tuple(sources) for target, sources in partners.items()}
+
+
+def pair_pixel(rng, pair, high_first, low, distance, merge):
+    """Put two slots at centers low and low + distance, and every other slot beyond the merge distance."""
+    first, second = pair
+    high = low + distance
+    slots = second + 1 + rng.randint(0, SLOTS - 1 - second)
+
+    # keep every count above half the peak, so that any two merged slots make a new peak
+    peak = rng.randint(8, 20)
+    counts = [peak] + sorted(rng.sample(range(peak // 2 + 1, peak), slots - 1), reverse=True)
+    others = spread_centers(rng, (low, high), slots - 2)
+    centers = []
+    for slot in range(slots):
+        if slot == first:
+            centers.append(high if high_first else low)
+        elif slot == second:
+            centers.append(low if high_first else high)
+        else:
+            centers.append(others.pop())
+    merges = {first: (second,)} if distance <= merge else {}
+    return [(merge, list(zip(centers, counts)), merges)]
+
+
+def straddle_pixel(rng, pair, high_first, boundary, merge, inside):
+    """Put two slots on both sides of a power-of-two center, at the merge distance or one beyond it."""
+    distance = merge if inside else merge + 1
+
+    # keep both centers even for an even distance, because two odd centers of one pixel must lie far apart
+    below = rng.randint(1, min(distance, boundary))
+    if distance % 2 == 0:
+        below += below % 2
+    return pair_pixel(rng, pair, high_first, boundary - below, distance, merge)
+
+
+def near_pixel(rng, pair, merge):
+    """Put two slots at a random place, up to eight centers inside or outside the merge distance."""
+    distance = max(merge + rng.randint(-8, 8), 1)
+    low = rng.randrange(CENTER_LIMIT - distance)
+    if distance % 2 == 0:
+        low -= low % 2
+    return pair_pixel(rng, pair, rng.random() < 0.5, low, distance, merge)
+
+
+def cluster_values(rng, size, kind):
+    """Draw the counts of a target and its partners, largest first."""
+    if kind == "disjoint":
+
+        # share out the bits of an 8-bit count, so that no bit of the sum carries
+        values = [0] * size
+        for bit in range(8):
+            owner = rng.randrange(size + 1)
+            if owner < size:
+                values[owner] |= 1 << bit
+    elif kind == "ripple":
+
+        # split a power of two with the two largest parts odd, so that the carry runs up from bit 0
+        total = 1 << rng.randint(8, 10)
+        cuts = sorted(rng.sample(range(1, total), size - 1))
+        values = sorted((high - low for low, high in zip([0] + cuts, cuts + [total])), reverse=True)
+        if size > 1 and values[1] % 2 == 0:
+            values[0] -= 1
+            values[1] += 1
+    else:
+        scale = round(math.exp(rng.uniform(math.log(8), math.log(160))))
+        values = [rng.randint(1, scale) for _ in range(size)]
+    return sorted(values, reverse=True)
+
+
+def cluster_pixel(rng, target, partners, merge, kind):
+    """Place a target slot with its partners within the merge distance and every other slot beyond it."""
+    members = (target,) + partners
+    slots = members[-1] + 1 + rng.randint(0, SLOTS - 1 - members[-1])
+    while True:
+        values = cluster_values(rng, len(members), kind)
+        if len(set(values)) < len(values) or values[-1] < 1:
+            continue
+        counts = [None] * slots
+        for slot, value in zip(members, values):
+            counts[slot] = value
+        counts = fill_counts(rng, counts, sum(values) - 1)
+        if counts is not None:
+            break
+    center = 2 * rng.randrange(40, BIN_LIMIT - 40)
+    reach = merge - merge % 2
+    offsets = [offset for offset in range(-reach, reach + 1, 2) if offset and 0 <= center + offset < CENTER_LIMIT]
+    cluster = [center] + [center + offset for offset in rng.sample(offsets, len(partners))]
+    others = spread_centers(rng, cluster, slots - len(members))
+    centers = [cluster[members.index(slot)] if slot in members else others.pop() for slot in range(slots)]
+    return [(merge, list(zip(centers, counts)), {target: partners})]
+
+
+def chain_plan(rng, groups, total, last_step):
+    """Choose the sweeps, partner sets and running totals that grow one candidate to a merged total."""
+    steps = [step for step in CHAIN_STEPS if step != last_step]
+    rng.shuffle(steps)
+    steps.append(last_step)
+    merges = sorted(rng.sample(groups, len(steps)), reverse=True)
+    totals = [rng.randint(total * 4 // 10, total * 5 // 10), rng.randint(total * 6 // 10, total * 7 // 10), total]
+
+    # end a last sum of two with 4095, so that its carry runs up from bit 0
+    if last_step == (1,):
+        totals[1] = total - 4095
+    return list(zip(merges, steps, totals))
+
+
+def chain_pixel(rng, plan):
+    """Split each step of a chain plan into partner counts around one center."""
+    center = 2 * rng.randrange(100, BIN_LIMIT - 100)
+    design = []
+    previous = 0
+    for merge, partners, running in plan:
+        size = len(partners) + (0 if previous else 1)
+        while True:
+            cuts = sorted(rng.sample(range(1, running - previous), size - 1))
+            values = sorted((high - low for low, high in zip([0] + cuts, cuts + [running - previous])), reverse=True)
+            if len(set(values)) == size and (not previous or values[0] < previous):
+                break
+        reach = merge - merge % 2
+        offsets = [offset for offset in range(-reach, reach + 1, 2) if offset]
+        added = list(zip((center + offset for offset in rng.sample(offsets, len(partners))), values[-len(partners):]))
+        if not previous:
+            added.insert(0, (center, values[0]))
+        design.append((merge, added, {0: partners}))
+        previous = running
+    return design
+
+
+def build_merging(seed=1007):
+    builder = CaseBuilder("merging", seed)
+    rng = builder.rng
+    boundaries = [1 << bit for bit in range(1, 12)]
+    pairs = [(first, second) for first in range(SLOTS) for second in range(first + 1, SLOTS)]
+    inside_groups = [merge for merge in MERGE_GROUPS if merge >= 1]
+    cluster_groups = [merge for merge in MERGE_GROUPS if merge >= 4]
+    chain_groups = [merge for merge in MERGE_GROUPS if merge >= 8]
+    builder.merges = {lane: [] for lane in range(LANES)}
+    builder.config("aging", 0)
+    builder.config("window", 0)
+    builder.config("recenter", 1)
+
+    # draw each pixel's merge distance once for all lanes
+    # Every lane gets the same designs in the same sweeps, with its own centers and counts, so that the lanes
+    # stay about equally busy between marks.
+    straddles = [
+        (pair, high_first, boundary, inside, rng.choice(inside_groups if inside else MERGE_GROUPS))
+        for high_first in (False, True) for pair in pairs for boundary in boundaries for inside in (True, False)
+    ]
+    nears = [(pair, rng.choice(MERGE_GROUPS)) for pair in pairs for _ in range(20)]
+    clusters = [
+        (target, partners, kind, rng.choice(cluster_groups))
+        for target, partners in PARTNER_SETS for kind in ("random",) * 6 + ("disjoint", "ripple")
+    ]
+    rng.shuffle(clusters)
+    totals = (16382, 16383, 16384 + rng.randrange(256))
+    chains = [chain_plan(rng, chain_groups, total, last) for total, last in zip(totals, rng.sample(CHAIN_STEPS, 3))]
+
+    # split the straddles by side over two zones and share out the rest
+    zones = [[[] for _ in range(LANES)] for _ in range(2)]
+    for lane in range(LANES):
+        for pair, high_first, boundary, inside, merge in straddles:
+            design = straddle_pixel(rng, pair, high_first, boundary, merge, inside)
+            zones[int(high_first)][lane].append(("straddle", (pair, high_first, boundary, inside), design))
+        for index, (pair, merge) in enumerate(nears):
+            zones[index % 2][lane].append(("near", (pair,), near_pixel(rng, pair, merge)))
+        for index, (target, partners, kind, merge) in enumerate(clusters):
+            design = cluster_pixel(rng, target, partners, merge, kind)
+            zones[index % 2][lane].append(("sum", (target, partners, kind), design))
+        for index, plan in enumerate(chains):
+            zones[index % 2][lane].append(("chain", (totals[index],), chain_pixel(rng, plan)))
+
+    narrow = Config()
+    narrow.window = 0
+    narrow.aging = 0
+    wide = Config()
+    wide.window = 2
+    wide.recenter = 1
+    for lanes in zones:
+
+        # give each design a pixel of its own
+        placed = [list(zip(rng.sample(range(PIXELS), len(entries)), entries)) for entries in lanes]
+        sets = [{pixel: EMPTY_SET for pixel, _ in lane_entries} for lane_entries in placed]
+
+        for merge in MERGE_GROUPS:
+            narrow.merge = merge
+
+            # queue the arrivals of this group's steps, odd centers apart
+            # An odd center 2b + 1 is made by one arrival at bin b and the rest at bin b + 1 under a window of
+            # 2 and a recenter shift of 1. The window then returns to 0, where every arrival hits its center.
+            odd_streams = []
+            even_streams = []
+            steps = []
+            for lane, lane_entries in enumerate(placed):
+                odd_queues = {}
+                even_queues = {}
+                for pixel, (kind, label, design) in lane_entries:
+                    for step in design:
+                        if step[0] != merge:
+                            continue
+                        odd_queue = []
+                        even_queue = []
+                        for center, count in step[1]:
+                            if center % 2:
+                                odd_queue += [center // 2] + [center // 2 + 1] * (count - 1)
+                            else:
+                                even_queue += [center // 2] * count
+                        rng.shuffle(odd_queue)
+                        rng.shuffle(even_queue)
+                        odd_queues[pixel] = odd_queue
+                        even_queues[pixel] = even_queue
+                        steps.append((lane, pixel, kind, label, step, odd_queue, even_queue))
+                odd_streams.append(interleave(rng, odd_queues))
+                even_streams.append(interleave(rng, even_queues))
+
+            # build the group's candidates, then sweep with its merge distance
+            if any(odd_streams):
+                builder.config("window", 2)
+                lanes_to_beats(builder, odd_streams)
+                builder.config("window", 0)
+            if any(even_streams):
+                lanes_to_beats(builder, even_streams)
+            builder.config("merge", merge)
+            builder.mark()
+
+            # check the set built, its merges and the peak they leave
+            for lane, pixel, kind, label, (_, added, merges), odd_queue, even_queue in steps:
+                words = sets[lane][pixel]
+                kept = [(word_center(word), word_count(word)) for word in words if word_count(word)]
+                for bin_value in odd_queue:
+                    words, _ = arrival_update(words, bin_value, wide)
+                for bin_value in even_queue:
+                    words, _ = arrival_update(words, bin_value, narrow)
+                built = [(word_center(word), word_count(word)) for word in words if word_count(word)]
+                where = f"merging case: lane {lane} pixel {pixel} {kind} {label}"
+                if sorted(built) != sorted(kept + added):
+                    raise SystemExit(f"{where} builds {built}, not {kept + added}")
+                if merge_partners(words, merge) != merges:
+                    raise SystemExit(f"{where} merges {merge_partners(words, merge)}, not {merges}")
+                swept, _ = sweep_update(words, narrow)
+                counts = [word_count(word) for word in swept if word_count(word)]
+                if merges:
+                    target, partners = next(iter(merges.items()))
+                    merged = min(sum(built[slot][1] for slot in (target,) + partners), COUNT_MAX)
+                    if counts[0] != merged or counts[1:2] >= [merged]:
+                        raise SystemExit(f"{where} leaves {counts}, not {merged} on top")
+                    builder.merges[lane].append((kind, label, target, partners, merged))
+                sets[lane][pixel] = words
+
+            # sweep every set, and let no earlier set merge again
+            stepped = {(lane, pixel) for lane, pixel, *_ in steps}
+            for lane in range(LANES):
+                for pixel, words in sets[lane].items():
+                    if (lane, pixel) not in stepped and merge_partners(words, merge):
+                        raise SystemExit(f"merging case: lane {lane} pixel {pixel} merges again at {merge}")
+                    sets[lane][pixel], _ = sweep_update(words, narrow)
+        builder.zone_end()
+    return builder
+
+
+def report_merging(builder):
+    for lane in range(LANES):
+        merges = builder.merges[lane]
+        straddles = sum(1 for kind, *_ in merges if kind == "straddle")
+        nears = sum(1 for kind, *_ in merges if kind == "near")
+        partner_sets = {(target, partners) for kind, _, target, partners, _ in merges if kind == "sum"}
+        chain_ends = sorted(
+            (label[0], merged) for kind, label, _, _, merged in merges if kind == "chain" and merged >= 16382
+        )
+        ends = ", ".join(f"{total} ({merged})" for total, merged in chain_ends)
+        print(f"  merging: lane {lane} {straddles} straddling and {nears} near merges, "
+              f"{len(partner_sets)} partner sets, chains to {ends}")
+        if straddles < 132 or len(partner_sets) < len(PARTNER_SETS) or len(chain_ends) < 3:
+            raise SystemExit(f"merging case misses a merge in lane {lane}")
+
+
 # files
 
 CASES = (
@@ -778,6 +1115,7 @@ CASES = (
     ("parity", build_parity),
     ("configuration", build_configuration),
     ("ranking", build_ranking),
+    ("merging", build_merging),
 )
 
 
@@ -850,6 +1188,8 @@ def main():
             report_hazard(builder)
         elif name == "parity":
             report_parity(model)
+        elif name == "merging":
+            report_merging(builder)
         for file_name, text in render_case(name, builder, words).items():
             path = os.path.join(arguments.out, file_name)
             if arguments.check:

@@ -1854,6 +1854,10 @@ module yaupon_pkt_tb;
         ready_mode = READY_HIGH;
         run_case("ranking");
       end
+      "merging": begin
+        ready_mode = READY_HIGH;
+        run_case("merging");
+      end
       "backpressure": run_backpressure();
       "reset_core": run_reset_core();
       "reset_result": run_reset_result();
