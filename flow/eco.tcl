@@ -136,6 +136,60 @@ proc buffer_bare_ports {stage cell} {
   return $inserted
 }
 
+# Buffer the macro pins that come near the macro's own limits
+# A macro output drives the read-data registers and the BIST compare across the lane channel, and after
+# detailed routing 30 DOUT pins of run X read up to 80.41 fF against the macro's 64 fF, most of it a wire to a
+# repair buffer that sat by the loads. A macro input reached by a long wire broke its 0.595 ns slew limit
+# (B_DIN[20], A_BIST_MEN). One buffer at the pin takes the wire: at an output it drives every load, at an input
+# it drives the pin alone. Pins within the margin of a limit are taken too, since their new routes are not known.
+proc buffer_macro_pins {stage cell margin} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cap_limit [expr {0.064 * (1.0 - $margin)}]
+  set slew_limit [expr {0.5952 * (1.0 - $margin)}]
+  set macros [get_cells -quiet -filter "ref_name == $::env(MACRO_NAME)" *]
+  set chosen {}
+  foreach pin [get_pins -quiet -of_objects $macros] {
+    set direction [get_property $pin direction]
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} continue
+    if {$direction eq "output"} {
+      if {![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} continue
+      sta::redirect_string_begin
+      report_net -digits 4 [get_full_name $net]
+      set text [sta::redirect_string_end]
+      if {![regexp {Total capacitance: [0-9.]+-([0-9.]+)} $text -> cap]} {
+        puts "$stage: ERROR no capacitance read for [get_full_name $pin]"
+        exit 1
+      }
+      if {$cap > $cap_limit} { lappend chosen [list $pin output $cap] }
+    } elseif {$direction eq "input" && ![string match *_CLK [get_property $pin lib_pin_name]]} {
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew > $slew_limit} { lappend chosen [list $pin input $slew] }
+    }
+  }
+  foreach entry $chosen {
+    lassign $entry pin direction value
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      puts "$stage: ERROR no location for [get_full_name $pin]"
+      exit 1
+    }
+    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    if {$direction eq "output"} {
+      insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -location $location \
+        -buffer_name macro_buffer -net_name macro_buffer_net
+    } else {
+      insert_buffer -buffer_cell $cell -load_pins $pin -location $location \
+        -buffer_name macro_buffer -net_name macro_buffer_net
+    }
+    puts "$stage: buffer at [get_full_name $pin] ($direction, [format %.4f $value])"
+  }
+  puts "$stage: [llength $chosen] macro pins buffered"
+  return [llength $chosen]
+}
+
 # Extract the routed wires in a session of their own
 # The timer sees extracted parasitics only once they are read as SPEF: without that, a session of an earlier
 # version timed run M's routed database at +0.33 ns of setup slack against -4.75 ns extracted. With the extraction
@@ -229,6 +283,7 @@ if {[llength $corners] == 2} {
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
+  buffer_macro_pins "eco $mode $corner" $::env(MACRO_PIN_BUFFER_CELL) $::env(MACRO_PIN_MARGIN)
   set mode_room [read_mode_hold_room $::env(USEFUL_SKEW_HOLD_FILES) $::env(HOLD_MARGIN_NS) $::env(USEFUL_SKEW_FAST_RATIO)]
   puts "eco $mode $corner: test-mode hold room read for [dict size $mode_room] registers"
   foreach name [apply_useful_skew "eco $mode $corner" $::env(USEFUL_SKEW_MARGIN_NS) $::env(HOLD_MARGIN_NS) \
@@ -278,19 +333,21 @@ if {[llength $corners] == 2} {
 } else {
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PCT)
 }
-# Legalize with every unchanged cell locked, so that only new and resized cells move: a legalization that was free
-# to move any cell shifted the neighbours of run U's 2,269 resized cells too, and the 11,696 nets touched then
-# routed to 597 markers after six passes and -4.969 ns (from -2.618 ns)
+# Legalize with every cell locked that keeps its master and place, so that only new and resized cells move: a
+# legalization that was free to move any cell shifted the neighbours of run U's 2,269 resized cells too, and the
+# 11,696 nets touched then routed to 597 markers after six passes and -4.969 ns (from -2.618 ns). A cell that only
+# changed nets stays locked too: with the 129 macro pin buffers of run X the loads they took moved, and 5,647 nets
+# were touched against 667 without them.
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED"} continue
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [instance_signature $inst]} {
+  if {[dict exists $before $name] && [lrange [dict get $before $name] 0 2] eq [lrange [instance_signature $inst] 0 2]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
-puts "eco $mode $corner: [llength $locked] unchanged cells locked for legalization"
+puts "eco $mode $corner: [llength $locked] cells locked for legalization"
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -300,10 +357,23 @@ puts "eco $mode $corner: repair done at [expr {[clock seconds] - $start}] s"
 
 # Strip the wires of every net on a new, resized, moved, turned or rewired instance, so that the router builds
 # them again
+# A cell that kept its master and place touches only the nets that it left or joined.
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [instance_signature $inst]
   if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  if {[dict exists $before $name] && [lrange [dict get $before $name] 0 2] eq [lrange $now 0 2]} {
+    foreach old_name [lindex [dict get $before $name] 3] new_name [lindex $now 3] {
+      if {$old_name eq $new_name} continue
+      foreach net_name [list $old_name $new_name] {
+        set net [expr {$net_name eq "" ? "NULL" : [$block findNet $net_name]}]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+          dict set touched $net_name $net
+        }
+      }
+    }
+    continue
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {

@@ -103,6 +103,10 @@ SKEW_HOLD_PROBES := scan_capture:slow scan_capture:fast scan_shift:slow scan_shi
 SKEW_HOLD_FILES = $(foreach probe,$(SKEW_HOLD_PROBES),$(REPORTS)/skew_hold_$(subst :,_,$(probe)).tsv)
 # The buffer that the ECO stage puts at a port that meets logic directly (scan ports under case analysis)
 PORT_BUFFER_CELL := sg13g2_buf_4
+# The buffer that the first ECO session puts at each macro pin within the margin of the macro's capacitance or
+# slew limit (64 fF, 0.595 ns): 129 pins of run X's routed database at 10%
+MACRO_PIN_BUFFER_CELL := sg13g2_buf_4
+MACRO_PIN_MARGIN := 0.1
 CLOCK_MAX_FANOUT := 8
 # Widest spread (width plus height) of a clock buffer's loads before the far ones get a copy of the buffer
 CLOCK_MAX_SPAN_UM := 300
@@ -118,6 +122,8 @@ ANTENNA_MARGIN_PCT := 30
 # Repair antennas after detailed routing, with another detailed route; 0 leaves them as a listed miss
 # On since the repair and its route ran through on run N's database after the ECO
 FINISH_ANTENNA_REPAIR := 1
+# Rounds of repair and detailed route at most while nets break the antenna rule
+FINISH_ANTENNA_ROUNDS := 3
 FILL_CELLS := sg13g2_fill_2 sg13g2_fill_1
 RCX_RULES := $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 STDCELL_GDS := $(STDCELL_DIR)/gds/sg13g2_stdcell.gds
@@ -131,7 +137,7 @@ export FAST_LIB MACRO_FAST_LIB SHIFT_SDC HOLD_MODES CTS_BUF_LIST CTS_ROOT_BUF CT
 export CTS_USEFUL_SKEW CTS_BUF_DISTANCE MACRO_ADVANCE_NS MACRO_ADVANCE_FAST_NS SETUP_MODES CTS_REPAIR_TNS_PCT CTS_REPAIR_MAX_PASSES HOLD_MARGIN_NS HOLD_MAX_BUFFER_PCT
 export GLOBAL_ROUTE_REPAIR GLOBAL_ROUTE_MAX_TRANSITION_NS GLOBAL_ROUTE_SETUP_TNS_PCT GLOBAL_ROUTE_SETUP_PASSES MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENTS DETAILED_ROUTE_ITERATIONS ECO_ROUTE_ITERATIONS GLOBAL_ROUTE_OVERFLOW_LIMIT GLOBAL_ROUTE_ITERATIONS
 export ECO_DESIGN_RULE_MODES USEFUL_SKEW_MARGIN_NS USEFUL_SKEW_FAST_RATIO USEFUL_SKEW_MIN_NS USEFUL_SKEW_ROUNDS
-export PORT_BUFFER_CELL ECO_SETUP_TNS_PCT CLOCK_MAX_FANOUT CLOCK_MAX_SPAN_UM CLOCK_MAX_DRIVER_DISTANCE_UM FINISH_ANTENNA_REPAIR ANTENNA_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN_PCT FILL_CELLS RCX_RULES STDCELL_GDS MACRO_GDS LAYER_MAP REPORTS
+export PORT_BUFFER_CELL MACRO_PIN_BUFFER_CELL MACRO_PIN_MARGIN ECO_SETUP_TNS_PCT CLOCK_MAX_FANOUT CLOCK_MAX_SPAN_UM CLOCK_MAX_DRIVER_DISTANCE_UM FINISH_ANTENNA_REPAIR FINISH_ANTENNA_ROUNDS ANTENNA_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN_PCT FILL_CELLS RCX_RULES STDCELL_GDS MACRO_GDS LAYER_MAP REPORTS
 
 CONSTRAINT_FILES = $(wildcard constraints/*.sdc constraints/*.tcl)
 
@@ -197,7 +203,7 @@ $(B)/7_route.odb: $(STAMPS)/route
 eco: $(B)/7_eco.odb
 
 $(STAMPS)/eco: $(B)/7_route.odb FORCE
-	$(call stamp,$(B)/7_route.odb flow/eco.tcl flow/whole.tcl flow/clock_leaves.tcl flow/useful_skew.tcl flow/hold_slack.tcl flow/extract.tcl flow/corner_rc.tcl flow/common.tcl $(CONSTRAINT_FILES) $(SET_RC_FILES),"$(ECO_SESSIONS)" "$(ECO_DESIGN_RULE_MODES)" "$(SKEW_HOLD_PROBES)" $(USEFUL_SKEW_MARGIN_NS) $(USEFUL_SKEW_FAST_RATIO) $(USEFUL_SKEW_MIN_NS) $(USEFUL_SKEW_ROUNDS) $(ECO_SETUP_TNS_PCT) $(PORT_BUFFER_CELL) $(CLOCK_MAX_FANOUT) $(CLOCK_MAX_SPAN_UM) $(CLOCK_MAX_DRIVER_DISTANCE_UM) $(PLACE_MAX_UTILIZATION) $(CTS_REPAIR_MAX_PASSES) $(HOLD_MARGIN_NS) $(HOLD_MAX_BUFFER_PCT) $(ECO_ROUTE_ITERATIONS) "$(ROUTING_ADJUSTMENTS)" $(GLOBAL_ROUTE_ITERATIONS) $(ROUTE_THREADS))
+	$(call stamp,$(B)/7_route.odb flow/eco.tcl flow/whole.tcl flow/clock_leaves.tcl flow/useful_skew.tcl flow/hold_slack.tcl flow/extract.tcl flow/corner_rc.tcl flow/common.tcl $(CONSTRAINT_FILES) $(SET_RC_FILES),"$(ECO_SESSIONS)" "$(ECO_DESIGN_RULE_MODES)" "$(SKEW_HOLD_PROBES)" $(USEFUL_SKEW_MARGIN_NS) $(USEFUL_SKEW_FAST_RATIO) $(USEFUL_SKEW_MIN_NS) $(USEFUL_SKEW_ROUNDS) $(ECO_SETUP_TNS_PCT) $(PORT_BUFFER_CELL) $(MACRO_PIN_BUFFER_CELL) $(MACRO_PIN_MARGIN) $(CLOCK_MAX_FANOUT) $(CLOCK_MAX_SPAN_UM) $(CLOCK_MAX_DRIVER_DISTANCE_UM) $(PLACE_MAX_UTILIZATION) $(CTS_REPAIR_MAX_PASSES) $(HOLD_MARGIN_NS) $(HOLD_MAX_BUFFER_PCT) $(ECO_ROUTE_ITERATIONS) "$(ROUTING_ADJUSTMENTS)" $(GLOBAL_ROUTE_ITERATIONS) $(ROUTE_THREADS))
 
 $(B)/7_eco.odb: $(STAMPS)/eco
 	rm -f $(SKEW_HOLD_FILES)
@@ -220,7 +226,7 @@ $(B)/7_eco.odb: $(STAMPS)/eco
 finish: $(B)/final.odb
 
 $(STAMPS)/finish: $(B)/7_eco.odb FORCE
-	$(call stamp,$(B)/7_eco.odb flow/finish.tcl flow/whole.tcl flow/common.tcl $(SET_RC_FILES),$(ANTENNA_CELL) $(ANTENNA_ITERATIONS) "$(FILL_CELLS)" "$(ROUTING_ADJUSTMENTS)" $(GLOBAL_ROUTE_ITERATIONS) $(ECO_ROUTE_ITERATIONS) $(FINISH_ANTENNA_REPAIR) $(ROUTE_THREADS))
+	$(call stamp,$(B)/7_eco.odb flow/finish.tcl flow/whole.tcl flow/common.tcl $(SET_RC_FILES),$(ANTENNA_CELL) $(ANTENNA_ITERATIONS) "$(FILL_CELLS)" "$(ROUTING_ADJUSTMENTS)" $(GLOBAL_ROUTE_ITERATIONS) $(ECO_ROUTE_ITERATIONS) $(FINISH_ANTENNA_REPAIR) $(FINISH_ANTENNA_ROUNDS) $(ROUTE_THREADS))
 
 $(B)/final.odb: $(STAMPS)/finish
 	NUM_THREADS=$(ROUTE_THREADS) STAGE_SCRIPT=flow/finish.tcl /usr/bin/time -f "finish: %e s elapsed, %M kB" $(OPENROAD_ROUTE) flow/whole.tcl 2>&1 | tee $(LOGS)/8_finish.log
