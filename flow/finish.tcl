@@ -19,18 +19,30 @@ set_routing_layers -signal $layers -clock $layers
 # route has not converged, since each repair reruns detailed routing over the whole block.
 source [file join [file dirname [info script]] common.tcl]
 set antenna_violations [check_antennas -report_file $reports/antenna_routed.rpt]
-if {$antenna_violations && !$::env(FINISH_ANTENNA_REPAIR)} {
-  puts "finish: antenna repair skipped (FINISH_ANTENNA_REPAIR = 0), $antenna_violations nets left in violation"
-} elseif {$antenna_violations} {
+proc repair_antenna_round {round} {
   set_global_routing_layers
   grt::set_congestion_iterations $::env(GLOBAL_ROUTE_ITERATIONS)
   repair_antennas $::env(ANTENNA_CELL) -iterations $::env(ANTENNA_ITERATIONS) -allow_congestion
   connect_supplies finish
   set supply_rows [block_macro_supply_rows finish]
-  set_routing_layers -signal Metal1-$::env(MAX_ROUTING_LAYER) -clock Metal1-$::env(MAX_ROUTING_LAYER)
-  detailed_route -output_drc $reports/finish_drc.rpt -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
+  set layers Metal1-$::env(MAX_ROUTING_LAYER)
+  set_routing_layers -signal $layers -clock $layers
+  detailed_route -output_drc $::env(REPORTS)/finish_drc.rpt -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
   lift_macro_supply_rows $supply_rows
-  puts "finish: antennas repaired and rerouted at [expr {[clock seconds] - $start}] s"
+  return [check_antennas -report_file $::env(REPORTS)/antenna_round$round.rpt]
+}
+if {$antenna_violations && !$::env(FINISH_ANTENNA_REPAIR)} {
+  puts "finish: antenna repair skipped (FINISH_ANTENNA_REPAIR = 0), $antenna_violations nets left in violation"
+} else {
+  # Repeat while nets break the rule, since rerouted nets can break it again: run X's one round left 2 of 68
+  for {set round 1} {$antenna_violations && $round <= $::env(FINISH_ANTENNA_ROUNDS)} {incr round} {
+    if {[catch {repair_antenna_round $round} result]} {
+      puts "finish: ERROR antenna round $round stopped: $result"
+      exit 1
+    }
+    set antenna_violations $result
+    puts "finish: antenna round $round done at [expr {[clock seconds] - $start}] s, $antenna_violations nets left"
+  }
 }
 check_antennas -report_file $reports/antenna_final.rpt
 
