@@ -308,11 +308,13 @@ flow and sign-off runs are recorded in ``runs/``, and the project's own checks a
        moves slack round the loop without shortening it: 428 of the 1,124 failing data pins after run X's tree
        launch paths with at most 0.1 ns of slack.
      - High
-     - None yet. The partner sums need fewer levels (a carry-save sum ahead of one fast adder, or a synthesis
-       script that restructures the carry) or the loop another register, which changes the RTL and its tests.
-       Useful skew (``flow/useful_skew.tcl``) takes the paths off the loop: after the tree it moved run Y from
-       -0.675 to -0.265 ns, but not the loop.
-     - Run Y (``runs/skew_y.rst``); the path report at global route of run X.
+     - The merge compares and the partner sums are written as one or two carry-save levels ahead of a
+       Kogge-Stone prefix adder (commit 7a4380b), and synthesis now hands the Kogge-Stone map to the step that
+       reads it. ``scripts/lane_equiv.sh`` proves the lane equal to the frozen lane of 1e23f2e, and the bench's
+       ``merging`` case catches the two mutants that first survived in the new logic. Useful skew
+       (``flow/useful_skew.tcl``) takes the remaining paths off the loop.
+     - ``make lane-equiv`` (in ``make ci``); bench and mutants; run Z (``runs/run_z.rst``): func setup after the
+       tree -0.241 ns against run X's -0.675 ns.
 
 The review also checked the following cases, which held: the same-pixel bypass one to four cycles behind an
 update, macro port use in every stage, the skid buffer behind a registered stall, the outline (the macro columns

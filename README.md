@@ -105,9 +105,11 @@ come from run M and are trial figures until a signed-off database exists.
 
 Run M's record gives each command and thread count. `runs/README.rst` lists every run.
 
-The RTL of commit 1e23f2e is ready to freeze. Its floorplan (run K) gives a die of 2,550.24 x 1,852.20 um and a
-core of 2,530.08 x 1,685.88 um at a measured starting utilization of 53.03%, so that outline can join the
-limits. The later commits change the testbench cases, the flow and the documents, not the RTL.
+The RTL was frozen at commit 1e23f2e. Since then one change has followed, for a timing report (R37): commit
+7a4380b writes the lane's merge compares and partner sums as carry-save levels ahead of prefix adders, with the
+same registers, and `make lane-equiv` proves the lane equal to the frozen one. The frozen RTL's floorplan (run K)
+gave a die of 2,550.24 x 1,852.20 um; the floorplan script sizes the die from the synthesized cell area, so the
+restructured lane's 4% more cells give run Z a die of 2,650.08 x 1,765.26 um (4,678,080 um2, 1.501:1) at 53.00%.
 
 The block keeps four candidates per pixel. Three candidates would lie nearer the planned 31,000 cells (32,424
 against 46,415 at commit 575bbdc), but the lane-column floorplan then cannot reach 53% utilization at 3:2
@@ -121,12 +123,13 @@ the project's sign-off and a required tool. Only a `signoff run` that ends in SI
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the bench with mutants, the model self-checks, the four-state reset check, the flow through global placement with its checks, and `signoff run --early` |
+| `make ci` | The test command: the bench with mutants, the model self-checks, the four-state reset check, the lane's equivalence with the frozen RTL, the flow through global placement with its checks, and `signoff run --early` |
 | `make synth`, `floorplan`, `scan`, `pdn`, `global-place`, `place`, `report` | The flow up to placement, each stage saving a database under `build/flow/` |
 | `make ir-estimate` | The early static IR estimate on the placed database |
 | `make cts`, `route`, `eco`, `finish`, `gds` | Clock trees with per-mode repair, routing, the timing ECO on the routed database (port buffers, clock fanout and spread, design rules and hold in the sessions of `ECO_SESSIONS`; setup sizing in a slow session of func is left out by default), antennas and fill, and the GDS |
 | `make views` | The hand-off views into `build/handoff/`: GDS, abstract LEF with pin cut-outs, Liberty per mode and corner, netlists, SPEF per corner and SDC per mode, each read back by its own check (`doc/integration.rst`) |
 | `make handoff` | The chain and stagger-group description, the gate-level scan and BIST simulations, and the IR reports of both modes, into `build/handoff/` |
+| `make lane-equiv` | Proves the lane equal to the frozen lane of commit 1e23f2e (Yosys equiv_simple and equiv_induct over every register and port) |
 | `make scan-chains`, `scan-sim`, `shift-ir`, `hold-buffers`, `floorplan-targets`, `reset-xcheck` | The project's own checks on the final database; `make own-checks` runs them all |
 | `make signoff` | Everything from a clean checkout to the GDS, then `signoff run --record`, the views and hand-off reports, and the own checks; it takes hours |
 | `signoff run signoff/yaupon_pkt.toml` | The sign-off on what `build/flow/` holds |
@@ -158,16 +161,18 @@ folder.
   cell on `config_merge[1]`, which now starts the worst func path (-1.268 ns against -0.783 ns after the skew
   session). The electrical misses that scan_capture's design-rule repair found (26 fanout, 34 capacitance, 1
   slew on run X) are left to the sign-off electrical check.
-- The useful-skew step bounds each register's delay by its hold slack in func, where the scan input is not
-  timed: in the scratch repeat with stronger group buffers a later-clocked register at the end of a wireless
-  scan hop missed shift hold by 0.080 ns (slow) and 0.029 ns (fast), which the scan_shift fast session did not
-  repair. Its shift hold is not yet part of the bound.
+- The useful-skew step bounds each register's delay by its hold slack in func and by the test modes' hold slack
+  that `flow/hold_slack.tcl` writes before the ECO sessions (scan_capture and scan_shift at both corners, mbist at
+  the fast corner). Across its rounds it counts the delay it has added from fixed estimates per cell (0.1 ns
+  for the group buffer, 0.4 and 0.8 ns with a delay cell ahead of it), not from timing.
 - The useful-skew step after the tree (`CTS_USEFUL_SKEW`) is off: run Y gained 0.41 ns after the tree but
   nothing at global route (`runs/skew_y.rst`). The skew step estimates its new leaf nets without parasitics in
   the ECO, and its hold budget uses a fixed ratio of 0.45 between the corners' delays.
-- Synthesis passes the Kogge-Stone adder map (`ADDER_MAP`) to `synth -run :fine`, which stops before the
-  techmap step that reads it, so the adders use Yosys's own carry-lookahead map. On a 14-bit four-operand
-  sum alone the map changes ABC's delay by under 0.1 ns (3.38 against 3.44 ns); on the block it was not tried.
+- The bench's `merging` case catches every mutant drawn in the merge compares and partner sums, but a fault
+  model of those adders in a scratch script (not part of the repository) found it catches only about 27% of the
+  stuck-at-0 faults in the partner-sum adders that some input can reach, since that needs sums up to 2^14 in
+  every adder of every lane. The lane's equivalence with the frozen RTL (`make lane-equiv`) is proved, so this
+  concerns the bench's power to find future changes, not the present logic.
 - OpenROAD reads the script on its command line as it runs; the long stages now source their script whole
   through `flow/whole.tcl` (e609c08).
 - `repair_timing` strings rebuffer cells in series on side paths (about 30 on one path of run Q). The flow removes
