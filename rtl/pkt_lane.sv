@@ -617,11 +617,12 @@ module pkt_lane
     return (a ^ b) ^ {generate_bits[SUM_BITS-2:0], carry_in};
   endfunction
 
-  // Reduce three sums to two in one full-adder level: a + b + c = sum_bits + carry_bits
-  function automatic void carry_save(input sum_t a, input sum_t b, input sum_t c, output sum_t sum_bits,
-                                     output sum_t carry_bits);
-    sum_bits = a ^ b ^ c;
+  // Reduce three sums to two in one full-adder level: a + b + c = sum + carry, returned as {carry, sum}
+  // The function returns both rather than through output arguments, which Icarus Verilog does not take.
+  function automatic logic [2*SUM_BITS-1:0] carry_save(input sum_t a, input sum_t b, input sum_t c);
+    sum_t carry_bits;
     carry_bits = ((a & b) | (a & c) | (b & c)) << 1;
+    return {carry_bits, a ^ b ^ c};
   endfunction
 
   // Find the merge partners of the sweep.
@@ -652,10 +653,10 @@ module pkt_lane
         close[i][j] = 1'b0;
       end
       for (int j = i + 1; j < CANDIDATES; j++) begin
-        carry_save({{(SUM_BITS-CENTER_BITS){1'b0}}, read_center[i]}, ~{{(SUM_BITS-CENTER_BITS){1'b0}}, read_center[j]},
-                   merge_limit, ahead_sum, ahead_carry);
-        carry_save({{(SUM_BITS-CENTER_BITS){1'b0}}, read_center[j]}, ~{{(SUM_BITS-CENTER_BITS){1'b0}}, read_center[i]},
-                   merge_limit, behind_sum, behind_carry);
+        {ahead_carry, ahead_sum} = carry_save({{(SUM_BITS-CENTER_BITS){1'b0}}, read_center[i]},
+                                              ~{{(SUM_BITS-CENTER_BITS){1'b0}}, read_center[j]}, merge_limit);
+        {behind_carry, behind_sum} = carry_save({{(SUM_BITS-CENTER_BITS){1'b0}}, read_center[j]},
+                                                ~{{(SUM_BITS-CENTER_BITS){1'b0}}, read_center[i]}, merge_limit);
         ahead = prefix_add(ahead_sum, ahead_carry, 1'b1);
         behind = prefix_add(behind_sum, behind_carry, 1'b1);
         close[i][j] = ahead[SUM_BITS-1] && behind[SUM_BITS-1];
@@ -717,12 +718,12 @@ module pkt_lane
           1: total = operands[0];
           2: total = prefix_add(operands[0], operands[1], 1'b0);
           3: begin
-            carry_save(operands[0], operands[1], operands[2], first_sum, first_carry);
+            {first_carry, first_sum} = carry_save(operands[0], operands[1], operands[2]);
             total = prefix_add(first_sum, first_carry, 1'b0);
           end
           default: begin
-            carry_save(operands[0], operands[1], operands[2], first_sum, first_carry);
-            carry_save(first_sum, first_carry, operands[3], second_sum, second_carry);
+            {first_carry, first_sum} = carry_save(operands[0], operands[1], operands[2]);
+            {second_carry, second_sum} = carry_save(first_sum, first_carry, operands[3]);
             total = prefix_add(second_sum, second_carry, 1'b0);
           end
         endcase
