@@ -114,10 +114,13 @@ $(B)/4_1_regions.odb: $(STAMPS)/regions
 	@test -s $@ || { echo "regions: $@ was not written"; exit 1; }
 
 $(STAMPS)/global_place: $(B)/4_1_regions.odb FORCE
-	$(call stamp,$(B)/4_1_regions.odb $(B)/4_1_blockages.tsv $(B)/4_1_modules.tsv flow/global_place.tcl $(SDC_FILES) $(SET_RC_FILES),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(PLACE_DENSITY) $(GPL_TIMING_DRIVEN) $(GPL_ROUTABILITY_DRIVEN) "$(PLACE_DONT_USE)" $(CELL_PAD_SITES))
+	$(call stamp,$(B)/4_1_regions.odb $(B)/4_1_blockages.tsv $(B)/4_1_modules.tsv flow/global_place.tcl $(SDC_FILES) $(SET_RC_FILES),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(PLACE_DENSITY) $(GPL_TIMING_DRIVEN) $(GPL_ROUTABILITY_DRIVEN) $(GPL_RETRY_OVERFLOW) "$(PLACE_DONT_USE)" $(CELL_PAD_SITES))
 
 $(B)/5_1_global.odb: $(STAMPS)/global_place
-	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(LOGS)/5_1_global.log
+	if ! $(OPENROAD) flow/global_place.tcl 2>&1 | tee $(LOGS)/5_1_global.log; then \
+	  echo "global_place: placement stopped, placing again with an overflow target of $(GPL_RETRY_OVERFLOW)"; \
+	  GPL_OVERFLOW=$(GPL_RETRY_OVERFLOW) $(OPENROAD) flow/global_place.tcl 2>&1 | tee $(LOGS)/5_1_global_retry.log; \
+	fi
 
 $(STAMPS)/stitch: $(B)/5_1_global.odb FORCE
 	$(call stamp,$(B)/5_1_global.odb $(B)/1_synth_scopes.tsv flow/scan_stitch.py,$(SCAN_GROUPS) $(SCAN_CHAINS_PER_GROUP) $(SCAN_LENGTH_SPREAD_PCT))

@@ -15,6 +15,9 @@ set options [list -density $::env(PLACE_DENSITY) -pad_left $::env(CELL_PAD_SITES
 if { $::env(GPL_ROUTABILITY_DRIVEN) } {
   lappend options -routability_driven
 }
+if { [info exists ::env(GPL_OVERFLOW)] } {
+  lappend options -overflow $::env(GPL_OVERFLOW)
+}
 set block [ord::get_db_block]
 set held {}
 if { $::env(GPL_TIMING_DRIVEN) } {

@@ -75,6 +75,10 @@ PLACE_DENSITY := 0.62
 # and no overflow), so the fences are placed for wire length and placement repair meets timing
 GPL_TIMING_DRIVEN := 0
 GPL_ROUTABILITY_DRIVEN := 1
+# Overflow target of a second global placement when the first stops. With the netlist of 1c29a5a the lane 2 fence,
+# its cells inflated by 20% for routability, stayed at 0.12 to 0.14 overflow against the default 0.1 for 2,000
+# iterations until the step length ran to infinity (GPL-0305)
+GPL_RETRY_OVERFLOW := 0.15
 PLACE_DONT_USE := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp \
   sg13g2_ebufn_2 sg13g2_ebufn_4 sg13g2_ebufn_8 sg13g2_einvn_2 sg13g2_einvn_4 sg13g2_einvn_8
 
