@@ -314,7 +314,9 @@ flow and sign-off runs are recorded in ``runs/``, and the project's own checks a
        ``merging`` case catches the two mutants that first survived in the new logic. Useful skew
        (``flow/useful_skew.tcl``) takes the remaining paths off the loop.
      - ``make lane-equiv`` (in ``make ci``); bench and mutants; run Z (``runs/run_z.rst``): func setup after the
-       tree -0.241 ns against run X's -0.675 ns.
+       tree -0.241 ns against run X's -0.675 ns, but -0.925 ns at global route as before and -0.598 ns on the
+       final database (run X -1.268 ns). The loop still fails: its read-word registers sit by their loads, up to
+       715 um from their data cones, so the row stays open.
 
 The review also checked the following cases, which held: the same-pixel bypass one to four cycles behind an
 update, macro port use in every stage, the skid buffer behind a registered stall, the outline (the macro columns

@@ -161,20 +161,28 @@ levels, so reserve the block's measured drop in your own budget.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 24 24 24
+   :widths: 28 18 18 18 18
 
    * - Drop at 1.25 times the load, worst rail
      - Run M (trial)
-     - Share of the 2%
+     - Run Z (not signed off)
+     - Share of the 2%, run Z
      - Final run
-   * - Functional peak (168 mW)
-     - VDD 0.531% (5.74 mV)
-     - 27%
+   * - Functional peak
+     - VDD 0.531% (5.74 mV, 168 mW)
+     - VDD 0.939% (10.14 mV, 165.6 mW)
+     - 47%
      -
-   * - Shift, worst quarter with random fill (59.95 mW)
-     - VDD 0.708% (7.65 mV)
-     - 35%
+   * - Shift, worst quarter with random fill
+     - VDD 0.708% (7.65 mV, 59.95 mW)
+     - VSS 0.644% (6.95 mV, 63.18 mW)
+     - 32%
      -
+
+The run Z column comes from ``make handoff`` on run Z's final database (``runs/run_z.rst``), with the
+functional figure read from its sign-off run at 85ca435. On run Z the functional load gives the larger drop,
+with its worst spot at the west edge (a clock buffer of the control unit's group 2, VDD), so the block takes
+0.94% of the 2% there.
 
 The functional load is the larger one, but on run M the shift load gives the larger drop, with its worst spot in
 the result FIFO's clock tree at the north-east. The block therefore takes 0.71% of the 2%, which leaves 1.29% for

@@ -618,6 +618,37 @@ Run table
      -
      -
      - 9b79466's flow, scratch worktree, 4 threads, run X's placement; figures at the corner capacitance
+   * - :doc:`run_x_e609c08` X, ECO with the test-mode hold bound and macro pin buffers (scratch)
+     - func:slow_fast session only, with ``flow/hold_slack.tcl`` probes, then the repeated antenna repair of the
+       finish stage
+     - -0.909 (routed); -0.749 (after the skew session, no macro buffers); -0.760 (with 129 macro buffers);
+       -0.772 (final, without the scan sessions)
+     - -145.2; -79.1; -80.7; -87.2
+     - -0.143 (scan_capture slow, final; its sessions did not run)
+     -
+     - 0 router markers; antenna 2 nets after round 1, 0 after round 2
+     -
+     - d29b4b6 to fcb212c's ECO and finish on run X's routed database, scratch worktree, 4 threads
+   * - :doc:`run_z` Z
+     - lane merge compares and partner sums as carry-save levels and prefix adders (7a4380b); Kogge-Stone map
+       read; power-grid patch fix; from synthesis
+     - -0.309 (placed, advance); -0.241 (tree); -0.925 (global route); -0.823 (routed, extracted)
+     - -79.5; -213.1; -80.5
+     - 0.006 (scan_capture fast, routed)
+     - 0 edges
+     - 0 router markers after 9 passes
+     -
+     - 7a4380b's RTL, da6668c's flow, main build, 8 and 10 threads; figures at the corner capacitance
+   * - :doc:`run_z` Z final
+     - ECO (skew bounded by test-mode hold, 92 macro pin buffers), finish with repeated antenna repair, GDS,
+       ``signoff run --record``
+     - -0.596 (after the skew session); -0.598 (final, extracted and sign-off)
+     - -39.4; -43.0
+     - 0.026 (scan_capture fast, final)
+     -
+     - 0 router markers; 0 antenna nets; SIGNOFF OPEN (slack, clocks), DRC, LVS, antenna and electrical pass
+     - 1,053,100 (cells, sign-off)
+     - 27894b1's flow (ECO of fcb212c), main build, 8 and 10 threads; sign-off at 8 jobs
 
 From run G on, the WNS column of a placement gives the figure with the macro advance modelled, while TNS and
 hold are still with ideal clocks. From run E on, the records also give the setup figure with the specified macro

@@ -106,3 +106,26 @@ GDS. The final report::
 
 Against run X's final database (-1.268 ns, TNS -125.4 ns, 669 endpoints) func setup gains 0.67 ns and TNS
 falls to a third; every hold is met.
+
+Sign-off
+--------
+
+``signoff run signoff/yaupon_pkt.toml -j 8 --record`` from the main checkout at 85ca435, after the antenna and
+electrical rows were taken out of ``signoff/pending`` (a first start at 9c5314e reported that nothing failed
+under them and was stopped)::
+
+   PASS  antenna, electrical (37 of 37), drc (3,512 s), lvs, routing, grid, ir, power, gatesim (24 of 24),
+         bench (17 of 17), coverage, mutants, equiv, rtl, crossings, sdc, constrained, corners, ...
+   OPEN  slack   setup/func/slow_1p08V_125C: -0.59836 ns, g_lane[3].u_lane.g_read_word[0].fields[11] to
+                 g_lane[3].u_lane.g_sweep_slot[1].merged[11]; 406 of 13620 endpoints miss, by 43.03 ns in all
+   OPEN  clocks  slew/*/typ_1p20V_25C: 180.48 ps (at most 150) at
+                 g_lane[2].u_lane.g_read_word[2].center_inverted[2]/CLK; 2 of 5711 pins over
+   SIGNOFF OPEN yaupon_pkt (not signed off): 27 passed; open: slack, clocks
+
+IR at the workload's peak window (165.6 mW): VDD 0.751%, VSS 0.741% against 1.6%. The slack figure equals the
+flow's own final report to the digit. The two clock pins hang on a clock-tree leaf net whose sg13g2_buf_8
+drives 5 registers spread over 116 um; the useful-skew group buffers meet the limit.
+
+Own checks and hand-off on the same database: ``scripts/check_floorplan.py --legal`` fails module regions (the
+four stagger gates), macro crossings (64 nets) and lane nets (242); chains 354 to 359 flops, scan simulation,
+shift IR (63.18 mW, VDD 0.494%, VSS 0.515%), hold buffers (0.34%), ``make views`` and ``make handoff`` pass.

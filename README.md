@@ -9,42 +9,42 @@ measurement" (mert-dToF), sections IV-C to IV-E and V-B. The block has full scan
 clocks and a memory BIST, and it is implemented flat as one sign-off level, `yaupon_pkt`, so its sign-off
 timing is already flat timing.
 
-![Routed block](runs/final_x.png)
+![Routed block](runs/final_z.png)
 
-The picture is run X's final database (`runs/run_x_e609c08.rst`; flow of commit 43462c2, RTL of commit
-1e23f2e): four lane columns of four turned macros, each lane's logic in a core box around the mid channel
-between the north and south halves, the ingress pins on the west edge and the result and test pins on the east
-edge, with the TopMetal1 grid and the edge bars over all.
+The picture is run Z's final database (`runs/run_z.rst`; flow of commit 27894b1, RTL of commit 7a4380b): four
+lane columns of four turned macros, each lane's logic in a core box around the mid channel between the north
+and south halves, the ingress pins on the west edge and the result and test pins on the east edge, with the
+TopMetal1 grid and the edge bars over all.
 
 ## Status
 
-The block is **not signed off**. Functional (and mbist) setup, clock-pin slew, electrical limits at the macro
-pins and two antenna nets are open; every other mode meets setup and hold at both corners, and DRC and LVS are
-clean, on run X's final database. The flow's own extracted report matches sign-off's timing
-(`runs/f6_correlation.rst`).
+The block is **not signed off**. Functional (and mbist) setup and the slew at two clock pins are open; every
+other mode meets setup and hold at both corners, and antenna, electrical, DRC and LVS pass, on run Z's final
+database. The flow's own extracted report matches sign-off's timing to the digit.
 
-**Latest: run X's final database (main checkout, flow of 43462c2; `runs/run_x_e609c08.rst`).** Run X was built
-again from synthesis (identical to the earlier run X at every stage), then taken through the timing ECO, the
-finish stage and the GDS. The ECO now starts with a session of both corners that clocks registers later where
-their inputs fail and their outputs have room (useful skew, `flow/useful_skew.tcl`): routed func setup went from
--0.909 to -0.783 ns and TNS from -145 to -82 ns, touching only 684 nets. After the scan_capture hold sessions,
-the antenna repair and fill, the final database reads, extracted at sign-off's corner capacitance:
-func and mbist setup **-1.268 ns** (TNS -125.4 ns, 669 endpoints), hold met at both corners in every mode (fast
-0.018 ns at least), scan_shift and scan_capture setup +0.708 ns, 0 router markers, 2 nets over the antenna rule
-in the flow's check, hold buffers 0.36% of cell area. The 0.485 ns lost after the skew session is a 0.687 ns
-hold delay cell that scan_capture's hold repair put on a configuration register feeding the merge compare
-(a listed miss). The sign-off run of this database from the main checkout at 43462c2 ends in **SIGNOFF FAIL** (25 passed; failed: clocks; open: antenna, slack, electrical; `runs/signoff.csv`): DRC, LVS, routing, grid, IR (VDD 0.70%, VSS 0.69% at 164.8 mW), power, gate-level simulation, bench, coverage and mutants pass; slack is func and mbist setup; clocks is 11 clock pins at 276 ps against 150 ps at the typical corner, behind a weak useful-skew group buffer (stronger since 47e9b05: a scratch repeat of the ECO then reads 1 pin at 160 ps, func -1.256 ns, and a new shift hold miss of -0.080 ns at a scan input; `runs/run_x_e609c08.rst`); electrical is 30 macro output pins over 64 fF, 2 macro input slews and one clock fanout of 10; antenna is 2 nets (ratios 211 and 238 against 200).
+**Latest: run Z (main checkout; `runs/run_z.rst`).** The lane's merge compares and partner sums are now
+carry-save levels ahead of Kogge-Stone prefix adders (7a4380b, proved equal to the frozen lane by `make
+lane-equiv`), and synthesis reads the Kogge-Stone map in the step that uses it. Run Z was built from synthesis
+with that RTL: func setup after the tree -0.241 ns (run X -0.675 ns), at global route -0.925 ns (TNS -213 ns
+against -319 ns), routed -0.823 ns after 9 detailed passes to 0 markers in half of run X's route time. The ECO
+bounds its useful skew by the test modes' hold as well (`flow/hold_slack.tcl`), buffers 92 macro pins near the
+macro's capacitance or slew limit, and leaves every cell that only changes nets in place; the finish stage
+repeats antenna repair while nets break the rule. The final database reads func and mbist setup **-0.598 ns**
+(TNS -43.0 ns, 406 endpoints; run X -1.268 ns), every hold met at both corners, scan setup +0.632 ns, 0 nets
+over the antenna rule and hold buffers 0.34% of cell area. The sign-off run of this database from the main checkout at 85ca435 (`signoff run --record`, 8 jobs) ends in **SIGNOFF OPEN** (27 passed; open: slack, clocks, both in `signoff/pending`; `runs/signoff.csv`): DRC, LVS, antenna, electrical, routing, grid, IR (VDD 0.75%, VSS 0.74% at 165.6 mW), power, gate-level simulation, bench, coverage and mutants pass; slack is func and mbist setup; clocks is 2 clock pins at 180 ps against 150 ps at the typical corner, on a clock-tree leaf whose buf_8 drives 5 registers spread over 116 um.
 
-The worst paths all lie on the loop from the read-word registers through the merge-partner sums to the
-sweep-slot registers and back (`doc/design_review.rst`, R37): a saturated sum of up to four 14-bit counts
-that maps to a 20-stage carry, behind a register that drives 0.27 pF. Useful skew cannot shorten a loop, which is
-why run Y (skew after the tree, `runs/skew_y.rst`) gained 0.41 ns after the tree but nothing at global route.
-Closing func setup needs that sum restructured or the loop registered once more, which changes the RTL.
+The worst paths still lie on the lane loop (`doc/design_review.rst`, R37), now round the same-pixel bypass from
+one read-word register into another and from the read word through the merge into the sweep slot. The gain of
+the restructured sums after the tree did not survive global routing: each lane's logic spreads over the 1,040 um
+core box around the mid channel, and a read-word register that sits by its loads on one side has its data
+cone on the other (on run Z's global route, 715 um and five wire buffers of 1.2 ns on the worst path). Closing
+func setup needs that loop placed together, which the flow does not yet do.
 
 The current floorplan was reviewed by cases before its first run (rows R18 to R27 of `doc/design_review.rst`):
 
-- The die, not the core, is 3:2: 2,633.76 x 1,753.92 um (1.502:1, 4.62 mm2 against the 4.75 mm2 limit), with
-  20 um edge bars and 53.00% starting utilization of the core.
+- The die, not the core, is 3:2: 2,650.08 x 1,765.26 um on run Z (1.501:1, 4.68 mm2 against the 4.75 mm2
+  limit), with 20 um edge bars and 53.00% starting utilization of the core; the floorplan script sizes it from
+  the synthesized cell area.
 - Every netlist cell has a module (`flow/regions.py`), and global placement fences each lane's logic into a
   core box 520 um north and south of the mid channel, each lane's readout chain stage into the mid channel
   east of the lane, and the strips' logic into the open part of its strip.
@@ -54,7 +54,7 @@ The current floorplan was reviewed by cases before its first run (rows R18 to R2
 - `scripts/check_floorplan.py` checks the die's aspect and, on a legalized database, module regions, nets
   between lanes that cross a macro column outside the mid channel, and lane nets that leave their channel.
 
-Runs of the current floorplan (run K's synthesis, 8 threads):
+Runs of the current floorplan (run K's synthesis up to run Y, run Z's own; 8 threads):
 
 | Run | Change | Placed setup (ns) | After the tree (ns) | Global route | Detailed route |
 |---|---|---|---|---|---|
@@ -66,42 +66,45 @@ Runs of the current floorplan (run K's synthesis, 8 threads):
 | V, 8bb8e7d (`runs/run_v_8bb8e7d.rst`) | rail stacks under every fourth strap, 0.75 ns slew repair at global route | -0.091 | -0.323 | no overflow, 7.40 m, -1.015 ns | 0 markers after 6 passes, 1 h 51 min; -1.371 ns extracted, scan modes met (repeat from the saved global route) |
 | X, e609c08 and 43462c2 (`runs/run_x_e609c08.rst`) | platform Liberty, corner capacitance, fitted RC, sizing at global route; ECO with useful skew | -0.055 | -0.675 | no overflow, 7.50 m, -0.925 ns | 0 markers after 9 passes; -0.909 ns extracted, -0.783 ns after the skew session, -1.268 ns on the final database |
 | Y, 9b79466 (`runs/skew_y.rst`) | useful skew after the tree, run X's placement | | -0.265 | no overflow, -0.972 ns | not routed |
+| Z, 7a4380b to 27894b1 (`runs/run_z.rst`) | lane sums as carry-save and prefix adders; skew bounded by test-mode hold, macro pin buffers | -0.309 | -0.241 | no overflow, -0.925 ns | 0 markers after 9 passes (6.19 m), 1 h 34 min; -0.823 ns extracted, -0.596 ns after the skew session, -0.598 ns on the final database |
 
 Setup figures are func at the slow corner; up to run V with the platform's wire RC, from run X with the
 fitted wire RC at sign-off's corner capacitance. Runs U and V and the earlier run X records give the steps that
 led here: the setup sizing at global route, the fitted wire capacitance, the platform Liberty views, and the
 ECO's setup sizing, which detoured its rerouted nets (run U -2.618 to -4.969 ns, run V -1.961 to -3.963 ns) and
 is no longer in the default sessions. The stage reports give insertion delay, spread and worst clock-pin slew for
-each clock branch (`flow/clock_branches.tcl`). `.ci/run` (the test command `make ci`) passes from a clean clone with an empty HOME at 43462c2, 287542e and 073bd7b (6 passed, 0 failed each).
+each clock branch (`flow/clock_branches.tcl`). `.ci/run` (the test command `make ci`) passes from a clean clone with an empty HOME at 27894b1 (7 passed, 0 failed, with the lane equivalence check); at fcb212c it failed in the four-state reset check (Icarus took no function output arguments, fixed in 1c29a5a), and at 1c29a5a in global placement (fixed in 27894b1).
 
 The hand-off views and reports (`make views`, `make handoff`, `doc/integration.rst`) are written; each check was
-seen failing once on a broken input. `make -o build/flow/final.odb views` ran on run X's final database (main
-build, 43462c2's flow, 8 threads, about 23 minutes): the netlists link (163 ports, 70,063 instances), the
-abstract LEF passes the test placement route (every signal pin reached on its own layer), and the Liberty
-views of the four modes at three corners match the flat extracted timing at the ports within the 2% tolerance
-(`model_timing: PASS`). `make handoff` has not run on it; the hand-off figures in `doc/integration.rst` still
-come from run M and are trial figures until a signed-off database exists.
+seen failing once on a broken input. `make -o build/flow/final.odb -o build/flow/final.gds views NUM_THREADS=4`
+ran on run Z's final database: the netlists link (163 ports, 72,630 instances), the abstract LEF passes the
+test placement route (every signal pin reached on its own layer), and the Liberty views of the four modes at
+three corners match the flat extracted timing at the ports within the 2% tolerance (`model_timing: PASS`).
+`make -o build/flow/final.odb -o build/flow/final.gds handoff NUM_THREADS=4` then built the chain description,
+the gate-level scan and BIST simulations and the IR reports of both modes on the same database (scan_chains,
+scan_sim, bist, ir_func and ir_shift: PASS). `doc/integration.rst` gives run Z's IR budget beside run M's trial
+figures; its other tables still hold run M's trial figures.
 
 | Target (specification) | Measured | Run, commit | State |
 |---|---|---|---|
-| Stream efficiency at least 98% | 100.03% | bench workload, sign-off run of run X's final database (43462c2, `runs/run_x_e609c08.rst`) | met |
-| Intake lost at a mark at most 257 cycles | 257 | bench workload, sign-off run of run X's final database (43462c2, `runs/run_x_e609c08.rst`) | met |
-| Intake lost at a configuration write at most 1 cycle | 1 | bench workload, sign-off run of run X's final database (43462c2, `runs/run_x_e609c08.rst`) | met |
-| Bench runs pass, mutants caught (85% and 70%) | 16 of 16 bench items, mutants pass; 29 of 30 (96.7%) and 20 of 20 mutants caught | sign-off run of run M at 675aaae; the counts from `signoff run --only bench,coverage,mutants` at 7c18c02 (same RTL) | met; one survivor listed below |
-| Coverage 90% of lines and branches | 100% lines (862 of 862), 99.7% branches (325 of 326) | signoff coverage, sign-off run of run M | met |
-| No unknown control output after reset (four-state) | none | `scripts/reset_xcheck.sh`, `make ci` at 4000112 | met |
-| About 31,000 cells, at most 93,000 | 48,426 without buffers and ties | synthesis, run K, 1e23f2e | within bound, 1.6 times the estimate |
-| Outline 3:2, long edges north and south, 53% starting utilization, die at most 4,750,000 um2 | die 2,633.76 x 1,753.92 um (1.502:1, 4,619,444 um2), core 2,613.60 x 1,632.96 um, 53.00% | floorplan of run P, 155c70a | met |
-| Sixteen chains, four per group, lengths within 5% | 354 to 359 flops (1.4%) | `scripts/scan_chains.py` and `scripts/check_floorplan.py` on run X's final database | met |
-| Scan shift through every chain, one capture, stagger timing, no macro enable | every check passes; flops behind the macros capture unknown data | `scripts/scan_sim.sh` on run X's final netlist (43462c2) | met |
+| Stream efficiency at least 98% | 100.03% | bench workload, sign-off run of run Z's final database (85ca435, `runs/run_z.rst`) | met |
+| Intake lost at a mark at most 257 cycles | 257 | bench workload, sign-off run of run Z's final database (85ca435, `runs/run_z.rst`) | met |
+| Intake lost at a configuration write at most 1 cycle | 1 | bench workload, sign-off run of run Z's final database (85ca435, `runs/run_z.rst`) | met |
+| Bench runs pass, mutants caught (85% and 70%) | 17 of 17 bench items, mutants pass with one survivor | `signoff run --only lock,design,bench,mutants,coverage` at 1c29a5a's RTL | met; one survivor listed below |
+| Coverage 90% of lines and branches | signoff coverage passes (4 of 4 items; 2 of 518 points left out, the result FIFO's unreachable state codes) | sign-off run of run Z's final database (85ca435) | met |
+| No unknown control output after reset (four-state) | none | `scripts/reset_xcheck.sh`, `make ci` at 27894b1 | met |
+| About 31,000 cells, at most 93,000 | 50,800 without buffers and ties | synthesis, run Z, 7a4380b | within bound, 1.6 times the estimate |
+| Outline 3:2, long edges north and south, 53% starting utilization, die at most 4,750,000 um2 | die 2,650.08 x 1,765.26 um (1.501:1, 4,678,080 um2), core 2,629.92 x 1,644.30 um, 53.00% | `scripts/check_floorplan.py` on run Z | met |
+| Sixteen chains, four per group, lengths within 5% | 354 to 359 flops (1.4%) | `scripts/scan_chains.py` and `scripts/check_floorplan.py` on run Z's final database | met |
+| Scan shift through every chain, one capture, stagger timing, no macro enable | every check passes; flops behind the macros capture unknown data | `scripts/scan_sim.sh` on run Z's final netlist | met |
 | Placed WNS at 7.5 ns, slow corner, 5% OCV, at least -0.375 ns | -0.055 ns with the 0.85 ns macro advance modelled | placement, run T, b973588 | met |
 | Macro clock advance 0.85 ns slow, 0.35 ns fast | func 1.049 to 1.112 ns slow, 0.403 to 0.423 ns fast; shift 1.033 to 1.112 ns slow, 0.378 to 0.428 ns fast | clock tree, run T, b973588 | met |
-| Every mode closes at both corners | func and mbist setup -1.268 ns at the slow corner (669 endpoints, TNS 125.5 ns); scan_shift and scan_capture setup met (+0.708 ns); hold met in every mode at both corners (+0.018 ns at least), reset recovery met; sign-off equals the flow's report | sign-off run of run X's final database (43462c2, `runs/run_x_e609c08.rst`) | open |
-| Hold buffers under 10% of cell area, all modes | 0.36% of 1,014,758 um2 | `scripts/hold_buffer_area.py` on run X's final database (43462c2) | met |
-| Static IR drop 1.6% at the load (2% at 1.25 times) | VDD 0.70%, VSS 0.69% at 164.8 mW from the workload's peak window, so about 0.88% at 1.25 times | signoff ir, sign-off run of run X's final database (43462c2, `runs/run_x_e609c08.rst`) | met |
-| Shift-load IR drop 1.6% at the load (2% at 1.25 times) | worst quarter 61.38 mW; VDD 0.469% at the load and 0.587% at 1.25 times, VSS 0.382% and 0.478% | `scripts/shift_ir.py` on run X's final database (43462c2) | met |
-| Signals on Metal1 to Metal5, TopMetal2 empty | sign-off routing passes | sign-off run of run X's final database (43462c2, `runs/run_x_e609c08.rst`) | met |
-| DRC and LVS clean, GDS | GDS streamed; 0 router markers; sign-off DRC and LVS clean; 2 nets over the antenna rule; clock-pin slew 276 ps at 11 pins against 150 ps; 33 electrical pins (macro pins, one clock fanout) | sign-off run of run X's final database (43462c2, `runs/run_x_e609c08.rst`) | DRC and LVS met; antenna, clocks and electrical open |
+| Every mode closes at both corners | func and mbist setup -0.598 ns at the slow corner (406 endpoints, TNS 43.0 ns); scan_shift and scan_capture setup met (+0.632 ns); hold met in every mode at both corners (+0.026 ns at least); sign-off equals the flow's report | sign-off run of run Z's final database (85ca435, `runs/run_z.rst`) | open |
+| Hold buffers under 10% of cell area, all modes | 0.34% of cell area | `scripts/hold_buffer_area.py` on run Z's final database | met |
+| Static IR drop 1.6% at the load (2% at 1.25 times) | VDD 0.75%, VSS 0.74% at 165.6 mW from the workload's peak window, so about 0.94% at 1.25 times | signoff ir, sign-off run of run Z's final database (85ca435, `runs/run_z.rst`) | met |
+| Shift-load IR drop 1.6% at the load (2% at 1.25 times) | worst quarter 63.18 mW; VDD 0.494% at the load and 0.618% at 1.25 times, VSS 0.515% and 0.644% | `scripts/shift_ir.py` on run Z's final database | met |
+| Signals on Metal1 to Metal5, TopMetal2 empty | sign-off routing passes | sign-off run of run Z's final database (85ca435, `runs/run_z.rst`) | met |
+| DRC and LVS clean, GDS | GDS streamed; 0 router markers; sign-off DRC, LVS, antenna and electrical pass; clock-pin slew 180 ps at 2 pins against 150 ps | sign-off run of run Z's final database (85ca435, `runs/run_z.rst`) | DRC, LVS, antenna and electrical met; clocks open |
 
 Run M's record gives each command and thread count. `runs/README.rst` lists every run.
 
@@ -146,10 +149,15 @@ folder.
 - In scan capture the macros are held idle, so the flops behind their outputs capture unknown data (540 in the
   simulation of run K and of run M's final netlist). Pattern generation must treat the macro outputs as
   unknown (`doc/design_review.rst`, R16).
-- Timing is not closed. Run X starts detailed routing at -0.925 ns (func, slow, global-route parasitics at the
-  corner capacitance), not within the -0.1 ns entry target, and ends at -1.268 ns on the final database. The
-  worst paths run round the read-word, merge and sweep-slot loop (R37), whose merge-partner sums map to a
-  20-stage carry; skew and sizing cannot shorten it.
+- Timing is not closed. Run Z starts detailed routing at -0.925 ns (func, slow, global-route parasitics at the
+  corner capacitance), not within the -0.1 ns entry target, and ends at -0.598 ns on the final database. The
+  worst paths run round the lane loop (R37); the restructured merge sums shortened it by 0.43 ns after the tree,
+  but at global route the read-word registers sit by their loads, up to 715 um from their data cones.
+- Run Z was synthesized from the lane text of 7a4380b. The lane was then rewritten for Icarus Verilog (1c29a5a),
+  with the same logic (`make lane-equiv`) but a different netlist from synthesis, so `make` at a later commit
+  rebuilds a different, equal design rather than run Z bit for bit. On that netlist the first global placement
+  stopped (GPL-0305, the lane 2 fence at 0.12 to 0.14 overflow), and the flow now places a second time with an
+  overflow target of 0.15 (27894b1); no run has yet gone past global placement on it outside CI.
 - The timing ECO's setup repair sizes every cell it can on the failing paths and then strips and reroutes every
   net on them, and on this floorplan the rerouted nets detour (0.127 to 0.458 pF on one upsized driver's net):
   it took func setup from -2.618 to -4.969 ns on run U, and from -1.961 to -3.963 ns on run V even with the
@@ -157,10 +165,11 @@ folder.
   func, mbist and scan_shift (their setup sizing is a listed miss); func is repaired by useful skew in a session
   of both corners instead, and scan_capture's slow session no longer repairs design rules, since its fanout
   buffer on a lane net rerouted to 0.357 pF and cost func 1.3 ns.
-- Hold repair in one mode cannot see another mode's setup: scan_capture's slow ECO session put a 0.687 ns delay
-  cell on `config_merge[1]`, which now starts the worst func path (-1.268 ns against -0.783 ns after the skew
-  session). The electrical misses that scan_capture's design-rule repair found (26 fanout, 34 capacitance, 1
-  slew on run X) are left to the sign-off electrical check.
+- Hold repair in one mode cannot see another mode's setup. On run X scan_capture's slow ECO session put a
+  0.687 ns delay cell on `config_merge[1]`, behind a register that the func skew step had clocked later; the
+  skew step now keeps the test modes' hold room, and on run Z no hold buffer landed on a failing func path. The
+  scan_capture slow session's clock-fanout split gives the new clock net no parasitics until it is routed, so
+  its hold repair saw 33 misses that its extracted timing before did not show (30 buffers on run Z).
 - The useful-skew step bounds each register's delay by its hold slack in func and by the test modes' hold slack
   that `flow/hold_slack.tcl` writes before the ECO sessions (scan_capture and scan_shift at both corners, mbist at
   the fast corner). Across its rounds it counts the delay it has added from fixed estimates per cell (0.1 ns
@@ -192,7 +201,8 @@ folder.
   yet. The specification derives the window (Budgets, Timestamp input window): on run T's tree the ingress
   registers need a hold buffer at the fast corner by 0.16 ns, and the repair's delay cell then costs the slow
   corner 0.61 ns, which leaves setup at -0.018 ns.
-- The hand-off views were built and checked on run M's final database, which still has router shorts.
+- The hand-off views and reports were built and checked on run Z's final database, which is not signed off;
+  `doc/integration.rst` still quotes run M's trial figures outside its IR budget.
 - The timing ECO repairs setup by sizing and pin swaps only. On the routed database every rebuffering attempt
   failed (RSZ-0075), one stopped a session (RSZ-0074) and a buffer removal crashed one, so the detoured nets of
   the macro columns keep their drivers (`runs/eco_n_92d2534.rst`).
