@@ -621,7 +621,8 @@ Run table
    * - :doc:`run_x_e609c08` X, ECO with the test-mode hold bound and macro pin buffers (scratch)
      - func:slow_fast session only, with ``flow/hold_slack.tcl`` probes, then the repeated antenna repair of the
        finish stage
-     - -0.909 (routed); -0.749 (after the skew session, no macro buffers); -0.760 (with 129 macro buffers);
+     - -0.909 (routed); -0.749 (after the skew session, no macro buffers); -0.760 (with 129 macro buffers,
+       after a first try that let their rewired loads move and stripped 5,647 nets, stopped in its detailed route);
        -0.772 (final, without the scan sessions)
      - -145.2; -79.1; -80.7; -87.2
      - -0.143 (scan_capture slow, final; its sessions did not run)
@@ -639,6 +640,15 @@ Run table
      - 0 router markers after 9 passes
      -
      - 7a4380b's RTL, da6668c's flow, main build, 8 and 10 threads; figures at the corner capacitance
+   * - :doc:`run_z` CI on 1c29a5a
+     - global placement of the rewritten lane's netlist, fresh clone (``make ci`` and ``make ci-flow``)
+     -
+     -
+     -
+     - 0.12 to 0.14 (lane 2 fence), then GPL-0305
+     - stopped in global placement at 4 and 8 threads; passed with the retry of 27894b1
+     -
+     - 1c29a5a, CI clone, 4 and 8 threads
    * - :doc:`run_z` Z final
      - ECO (skew bounded by test-mode hold, 92 macro pin buffers), finish with repeated antenna repair, GDS,
        ``signoff run --record``

@@ -28,6 +28,22 @@ The column lies where a VDD strap covers the end of the rails by 2 um. Such a st
 own, which the removal of rail stacks under three of every four straps left behind. The patches now go with
 their stack (da6668c), and the check passes.
 
+Global placement on the rewritten lane
+--------------------------------------
+
+CI on 1c29a5a, whose lane text synthesizes to a different netlist than run Z's, stopped in global placement at
+4 threads and again at 8 (``make ci-flow`` in a fresh clone)::
+
+   [INFO GPL-0089] Routability finished. Reverting to minimal observed routing congestion, could not reach target.
+   ...  2990 |   0.1287 |  4.797573e+06 |   +0.00% |  6.62e+29 |  (group_lane2)
+   [INFO GPL-1014] Final placement area: 1423846.99 (+19.94%)
+   [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, resulting in an invalid step length
+
+The lane 2 fence, its cells inflated by 20% for routability, stayed at 0.12 to 0.14 overflow against the
+default target of 0.1 while the density penalty grew without bound. 27894b1 places a second time with an
+overflow target of 0.15 when the first placement stops; ``make ci-flow`` then passed at 8 threads, and CI passed
+at 27894b1 and ca5568a. No run has gone past global placement on that netlist yet.
+
 Stages
 ------
 
