@@ -331,25 +331,28 @@ set_global_routing_layers
 global_route -start_incremental -allow_congestion -congestion_iterations $::env(GLOBAL_ROUTE_ITERATIONS)
 set touched [dict create]
 buffer_bare_ports "eco $mode $corner" $::env(PORT_BUFFER_CELL)
+# Set the legalizer up before the first buffer goes in, with every cell locked so that none moves: an insertion
+# before a single load pin stopped with a floating-point exception in the legalizer's macro check on run X's
+# global-route database where no legalization had run in the session
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+# Macro pins in every session: on run AA the slow_fast session buffered lane 3 memory 2's A_DOUT[5] and B_DOUT[6]
+# 39 and 49 um from their buffers, and a later route left those nets at 322 and 345 um of wire (82.12 and 69.52 fF
+# at sign-off against 64 fF). A session that reads such a net over the margin buffers it again at the pin.
+buffer_macro_pins "eco $mode $corner" $::env(MACRO_PIN_BUFFER_CELL) $::env(MACRO_PIN_MARGIN)
 if {[llength $corners] == 2} {
   # The new leaf nets have no extracted parasitics until the session times the routed result; their pins'
   # capacitance stands for them while the skew is chosen
   proc estimate_parasitics_for_skew {} {}
-  # Set the legalizer up before the first buffer goes in, with every cell locked so that none moves: an insertion
-  # before a single load pin stopped with a floating-point exception in the legalizer's macro check on run X's
-  # global-route database where no legalization had run in the session
-  set held {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
-  }
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-  buffer_macro_pins "eco $mode $corner" $::env(MACRO_PIN_BUFFER_CELL) $::env(MACRO_PIN_MARGIN)
   set mode_room [read_mode_hold_room $::env(USEFUL_SKEW_HOLD_FILES) $::env(HOLD_MARGIN_NS) $::env(USEFUL_SKEW_FAST_RATIO)]
   puts "eco $mode $corner: test-mode hold room read for [dict size $mode_room] registers"
   foreach name [apply_useful_skew "eco $mode $corner" $::env(USEFUL_SKEW_MARGIN_NS) $::env(HOLD_MARGIN_NS) \

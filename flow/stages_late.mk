@@ -80,9 +80,13 @@ GLOBAL_ROUTE_SETUP_PASSES := 30
 # setup sizing keeps every resized cell in place (ECO_SIZE_IN_PLACE, flow/size_in_place.tcl): with the legalizer
 # free to move them, that session took run U from -2.618 to -4.969 ns and run V from -1.961 to -3.963 ns
 # (runs/run_x_e609c08.rst); kept in place on run Z's ECO database it took -0.598 to -0.383 ns after the reroute
-# (runs/run_aa.rst). Then come the sessions that hold misses need (scan_capture at both corners) and the fast hold
-# sessions of shift and func.
-ECO_SESSIONS := func:slow_fast func:slow scan_capture:slow scan_capture:fast scan_shift:fast func:fast
+# (runs/run_aa.rst). The scan_capture slow session comes ahead of it: on run AA it came after and moved 8 leaf
+# clock buffers of the shared register trees, which cost func setup 0.033 ns that no later session timed, and the
+# func slow session's clock buffer copies had no parasitics while it sized (it kept 0.115 of the 0.446 ns it
+# estimated). Ahead of it, that session's clock moves are routed and extracted before func is sized. A second
+# func slow session sizes from the first one's routed result (on run Z's ECO database -0.383 to -0.344 ns). Then
+# come the fast hold sessions of scan_capture, shift and func.
+ECO_SESSIONS := func:slow_fast scan_capture:slow func:slow func:slow scan_capture:fast scan_shift:fast func:fast
 ECO_SETUP_TNS_PCT := 100
 # Setup sizing of a slow session keeps each resized cell in its place, or gives it its former master back and
 # sizes again without it, up to this many rounds (flow/size_in_place.tcl); 0 lets the legalizer move them
