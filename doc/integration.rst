@@ -1,22 +1,24 @@
 Integration
 ===========
 
-Yaupon-PKT is handed to the chip as one hardened block, ``yaupon_pkt``, 2,550.24 um wide and 1,852.20 um high.
-Its timestamp port is on the west edge, its result, test and BIST ports are on the east edge, and its supply pads
-are on the north and south edges. This page tells you how to place the block, which timing it expects at its
+Yaupon-PKT is handed to the chip as one hardened block, ``yaupon_pkt``, 2,650.08 um wide and 1,765.26 um high in
+run Z. Its timestamp port is on the west edge, its result, test and BIST ports are on the east edge, and its supply
+pads are on the north and south edges. This page tells you how to place the block, which timing it expects at its
 ports, how to feed its supplies and clocks, how to run scan and memory BIST, and which views you receive. The
 behaviour at the ports is specified in :doc:`interface`, and the design behind it in :doc:`spec`.
 
-Trial figures
--------------
+Figures on this page
+--------------------
 
-The block is not signed off yet. Every measured figure on this page comes from run M, whose final database was
-written by the flow of commit 675aaae (sign-off run at 08c7c0a), and from the views and reports built on that
-database with ``flow/views.mk`` of this page's commit. Run M is a trial database: detailed routing left 772
-router markers, and the timing ECO and antenna repair did not run (see ``runs/routed_m_8bf6043.rst``). Its
-figures show what the views contain and how the checks behave. They are not the block's final figures. Each
-table keeps a column **Final run** that is empty until the signed-off database has been built, and which is then
-refilled from ``make views handoff`` on that database.
+The block is not signed off. The measured figures on this page come from run Z, the last full sign-off run,
+whose final database was built by the flow of commit 27894b1 from the RTL of commit 7a4380b (run record "Run Z:
+the restructured lane loop"). The views, their checks and the test and power reports were built on that
+database with ``make views`` and ``make handoff``. The clock arrivals and the port skew were read from the report
+of its sign-off run at commit 85ca435, which ended in SIGNOFF OPEN. In that run func and mbist setup miss by
+0.598 ns at the slow corner and two clock pins exceed the clock-pin slew limit, while every other check passes
+or has nothing to judge. A signed-off database will change these figures, and the reports delivered with it
+replace them. Where run Z gave no figure, the page says so. Only the broken inputs on which the checks of the
+views were first seen failing come from an earlier database (run M).
 
 Placement
 ---------
@@ -33,9 +35,10 @@ Pins
 ----
 
 Every signal pin is a 1.0 x 0.2 um rectangle on Metal3 at the block's edge, on the Metal3 track grid (0.42 um
-pitch), 5.04 um apart. The abstract opens a cut-out of 0.6 um around each pin in the Metal3 obstruction, so your
-router reaches each pin from outside on Metal3. Route to the pins on Metal3 along the pin's track. The exact
-coordinates are in ``yaupon_pkt.lef``.
+pitch). In run Z's abstract the pins of a group lie 5.04 um apart, and neighbouring groups 15.12 um apart. The
+abstract opens a cut-out of 0.6 um around each pin in the Metal3 obstruction, so your router reaches each pin
+from outside on Metal3. Route to the pins on Metal3 along the pin's track. The exact coordinates are in
+``yaupon_pkt.lef``.
 
 .. list-table::
    :header-rows: 1
@@ -43,21 +46,21 @@ coordinates are in ``yaupon_pkt.lef``.
 
    * - Edge
      - Pins
-     - y range
+     - y range, run Z
      - Budget outside the block
    * - West
      - core_clk, core_rst_n, ts_valid[3:0], ts_pixel[31:0], ts_bin[43:0], ts_ctrl (in), ts_stall (out); 84 pins
-     - 699.2 to 1,158.0 um
+     - 655.5 to 1,114.4 um
      - ts inputs and ts_stall 4.9 ns of 7.5 ns (core_clk)
    * - East
      - result_clk, result_rst_n, m_axis_tready (in), m_axis_tvalid, m_axis_tdata[31:0], m_axis_tlast,
        m_axis_tuser[1:0] (out)
-     - 724.4 to 1,137.9 um (with the test pins)
+     - 786.6 to 978.3 um
      - 4.5 ns of 10 ns (result_clk)
    * - East
      - scan_clk, test_mode, scan_en, scan_in[15:0], bist_mode (in), scan_out[15:0], scan_phase[1:0],
        bist_done, bist_fail (out); 79 east pins in all
-     - see above
+     - 680.7 to 771.6 um and 993.2 to 1,094.2 um, on either side of the result pins
      - scan_in and scan_out 8 ns of the 20 ns shift period, scan_en and scan_phase 2 ns of 5 ns, bist_done and
        bist_fail 3 ns of 7.5 ns
 
@@ -70,86 +73,76 @@ Supplies
 --------
 
 The block has two rails, VDD and VSS, at 1.2 V nominal. Its only supply pins are five TopMetal1 landing pads per
-rail, each 30 x 30 um, three on the north edge and two on the south edge. Place a TopMetal2 tap of your grid over
-every pad and join it to the pad with TopVia2, as a macro grid of your power grid that holds only the connection
-(``add_pdn_connect`` in OpenROAD). The abstract's TopMetal1 obstruction covers the pads too, and the pads are the
-rail's pin shapes on top of it.
+rail, each 20 x 20 um in run Z's abstract, three on the north edge and two on the south edge. Place a TopMetal2
+tap of your grid over every pad and join it to the pad with TopVia2, as a macro grid of your power grid that
+holds only the connection (``add_pdn_connect`` in OpenROAD). The abstract's TopMetal1 obstruction covers the
+pads too, and the pads are the rail's pin shapes on top of it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 8 24 20 20 20
+   :widths: 8 8 36 24 24
 
    * - Rail
      - Edge
      - Pad (block coordinates, um)
-     - Run M (trial), at the load
-     - Run M (trial), at 1.25 times
-     - Final run
+     - Run Z, at the load
+     - Run Z, at 1.25 times
    * - VDD
      - north
-     - 410.04 to 440.04, 1,817.2 to 1,847.2
-     - 31.5 mA
-     - 39.4 mA
-     -
+     - 431.68 to 451.68, 1,740.26 to 1,760.26
+     - 32.4 mA
+     - 40.5 mA
    * - VDD
      - north
-     - 1,260.12 to 1,290.12, 1,817.2 to 1,847.2
-     - 25.5 mA
-     - 31.9 mA
-     -
+     - 1,315.04 to 1,335.04, 1,740.26 to 1,760.26
+     - 26.4 mA
+     - 33.0 mA
    * - VDD
      - north
-     - 2,110.20 to 2,140.20, 1,817.2 to 1,847.2
-     - 27.9 mA
-     - 34.8 mA
-     -
+     - 2,198.40 to 2,218.40, 1,740.26 to 1,760.26
+     - 25.3 mA
+     - 31.7 mA
    * - VDD
      - south
-     - 835.08 to 865.08, 40.0 to 70.0
-     - 35.0 mA
-     - 43.7 mA
-     -
+     - 873.36 to 893.36, 30.0 to 50.0
+     - 35.3 mA
+     - 44.2 mA
    * - VDD
      - south
-     - 1,685.16 to 1,715.16, 40.0 to 70.0
-     - 35.7 mA
-     - 44.6 mA
-     -
+     - 1,756.72 to 1,776.72, 30.0 to 50.0
+     - 33.9 mA
+     - 42.4 mA
    * - VSS
      - north
-     - 410.04 to 440.04, 1,782.2 to 1,812.2
+     - 431.68 to 451.68, 1,715.26 to 1,735.26
+     - 36.7 mA
+     - 45.8 mA
+   * - VSS
+     - north
+     - 1,315.04 to 1,335.04, 1,715.26 to 1,735.26
+     - 32.4 mA
+     - 40.4 mA
+   * - VSS
+     - north
+     - 2,198.40 to 2,218.40, 1,715.26 to 1,735.26
+     - 28.9 mA
+     - 36.1 mA
+   * - VSS
+     - south
+     - 873.36 to 893.36, 5.0 to 25.0
+     - 28.1 mA
      - 35.1 mA
-     - 43.9 mA
-     -
-   * - VSS
-     - north
-     - 1,260.12 to 1,290.12, 1,782.2 to 1,812.2
-     - 33.1 mA
-     - 41.4 mA
-     -
-   * - VSS
-     - north
-     - 2,110.20 to 2,140.20, 1,782.2 to 1,812.2
-     - 32.0 mA
-     - 40.0 mA
-     -
    * - VSS
      - south
-     - 835.08 to 865.08, 5.0 to 35.0
-     - 28.0 mA
-     - 35.0 mA
-     -
-   * - VSS
-     - south
-     - 1,685.16 to 1,715.16, 5.0 to 35.0
+     - 1,756.72 to 1,776.72, 5.0 to 25.0
      - 27.3 mA
-     - 34.1 mA
-     -
+     - 34.2 mA
 
-The currents are those of the functional peak (168 mW, 155.6 mA per rail at 1.08 V), which is the larger load,
-summed over the grid's resistors that leave each pad in sign-off's IR solve of run M. The currents at 1.25 times
-are scaled, since the static grid is linear. In shift (59.95 mW) the pads carry 7.9 to 16.8 mA each on run M.
-Each pad and its vias were sized for 47 mA.
+The currents are those of the functional peak (165.6 mW, 153.3 mA per rail at 1.08 V), which is the larger load,
+summed over the grid's resistors that leave each pad in sign-off's IR solve of run Z. The currents at 1.25 times
+are scaled, because the static grid is linear. In shift (63.18 mW, 58.5 mA per rail) the pads of run Z carry 8.8
+to 15.1 mA each. Each pad and its vias are sized for 47 mA, against 45.8 mA at the busiest pad of run Z at 1.25
+times.
 
 IR budget
 ~~~~~~~~~
@@ -161,34 +154,28 @@ levels, so reserve the block's measured drop in your own budget.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 40 40 20
 
    * - Drop at 1.25 times the load, worst rail
-     - Run M (trial)
-     - Run Z (not signed off)
+     - Run Z
      - Share of the 2%, run Z
-     - Final run
    * - Functional peak
-     - VDD 0.531% (5.74 mV, 168 mW)
-     - VDD 0.939% (10.14 mV, 165.6 mW)
+     - VDD 0.939% (10.14 mV, at a load of 165.6 mW)
      - 47%
-     -
    * - Shift, worst quarter with random fill
-     - VDD 0.708% (7.65 mV, 59.95 mW)
-     - VSS 0.644% (6.95 mV, 63.18 mW)
+     - VSS 0.644% (6.95 mV, at a load of 63.18 mW)
      - 32%
-     -
 
-The run Z column comes from ``make handoff`` on run Z's final database (``runs/run_z.rst``), with the
-functional figure read from its sign-off run at 85ca435. On run Z the functional load gives the larger drop,
-with its worst spot at the west edge (a clock buffer of the control unit's group 2, VDD), so the block takes
-0.94% of the 2% there.
+The functional figure is sign-off's IR solve of run Z, scaled to 1.25 times, and the shift figure is solved at
+1.25 times by the project's shift IR check. Both come from the reports of ``make handoff`` on run Z's final
+database. On run Z the functional load gives the larger drop, with its worst spot on the west edge at about
+(84, 820) um, beside a clock buffer of the control unit's group 2 clock (VDD). The block therefore takes 0.94% of
+the 2%, which leaves 1.06% for your grid up to the taps. In shift the worst spots lie in the east half, at the
+stagger unit (VDD) and near (2,450, 953) um (VSS).
 
-The functional load is the larger one, but on run M the shift load gives the larger drop, with its worst spot in
-the result FIFO's clock tree at the north-east. The block therefore takes 0.71% of the 2%, which leaves 1.29% for
-your grid up to the taps. Reserve the block's final figure once it has been refilled here. The reports
-``power/ir_func.txt`` and ``power/ir_shift.txt`` give the load, the drop of each rail at the load and at 1.25
-times, the worst spot and the current of each pad.
+A signed-off database will change these figures, so take the share to reserve from the reports delivered with
+it. The reports ``power/ir_func.txt`` and ``power/ir_shift.txt`` give the load, the drop of each rail at the
+load and at 1.25 times, the worst spot and the current of each pad.
 
 Clocks
 ------
@@ -219,62 +206,75 @@ The block divides scan_clk into four 20 ns shift clocks, shift_clk0 to shift_clk
 They exist only inside the block. In functional mode every register runs on core_clk or result_clk.
 
 The port budgets count from the mean arrival of each clock at the block's registers, so balance your registers
-against that mean. The table gives sign-off's mean arrival in run M, and the earliest and latest register
-arrivals that the timing models carry as their min_clock_tree_path and max_clock_tree_path arcs (nominal, without
-derates). The macros' clocks are advanced on purpose (:doc:`spec`), so the spread of core_clk is wide.
+against that mean. The table gives sign-off's mean arrival on run Z and the earliest and latest register
+arrivals of the rising edge that run Z's timing models carry as their min_clock_tree_path and
+max_clock_tree_path arcs. The arcs are nominal, from an ideal transition at the clock pin. Sign-off takes its mean
+with the SDC's ``sg13g2_buf_2`` driver on the clock pin and the 5% derates, so the mean of result_clk and
+scan_clk lies above the latest arrival in the models. The macros' clocks are advanced on purpose (:doc:`spec`), so
+the spread of core_clk is wide.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 10 22 30 20
+   :widths: 24 10 30 36
 
    * - Clock, mode
      - Corner
-     - Mean arrival, run M (trial)
-     - Earliest to latest arrival, run M (trial)
-     - Final run
-   * - core_clk, func
+     - Mean arrival, run Z
+     - Earliest to latest arrival, run Z
+   * - core_clk, func and mbist
      - slow
-     - 3.157 ns
-     - 1.628 to 3.719 ns
-     -
-   * - core_clk, func
+     - 3.620 ns
+     - 2.239 to 4.051 ns
+   * - core_clk, func and mbist
      - typ
-     - 1.972 ns
-     - 1.097 to 2.415 ns
-     -
-   * - core_clk, func
+     - 2.272 ns
+     - 1.436 to 2.533 ns
+   * - core_clk, func and mbist
      - fast
-     - 1.307 ns
-     - 0.797 to 1.666 ns
-     -
-   * - result_clk, func
+     - 1.527 ns
+     - 0.983 to 1.705 ns
+   * - result_clk, func and mbist
      - slow
-     - 1.025 ns
-     - 0.859 to 1.054 ns
-     -
-   * - result_clk, func
+     - 0.867 ns
+     - 0.725 to 0.832 ns
+   * - result_clk, func and mbist
      - typ
-     - 0.651 ns
-     - 0.552 to 0.694 ns
-     -
-   * - result_clk, func
+     - 0.547 ns
+     - 0.459 to 0.526 ns
+   * - result_clk, func and mbist
      - fast
-     - 0.443 ns
-     - 0.383 to 0.480 ns
-     -
-   * - shift_clk0 to shift_clk3, scan_shift
+     - 0.368 ns
+     - 0.315 to 0.357 ns
+   * - scan_clk, every mode
      - slow
-     - 3.378 to 3.509 ns from scan_clk
-     - not in the models
-     -
-   * - shift_clk0 to shift_clk3, scan_shift
+     - 0.364 ns
+     - 0.244 to 0.245 ns
+   * - scan_clk, every mode
+     - typ
+     - 0.213 ns
+     - 0.142 ns
+   * - scan_clk, every mode
      - fast
-     - 1.426 to 1.488 ns from scan_clk
+     - 0.138 ns
+     - 0.096 to 0.097 ns
+   * - shift_clk0 to shift_clk3, scan_shift and scan_capture
+     - slow
+     - 3.638 to 3.755 ns from scan_clk
      - not in the models
-     -
+   * - shift_clk0 to shift_clk3, scan_shift and scan_capture
+     - typ
+     - 2.321 to 2.390 ns from scan_clk
+     - not in the models
+   * - shift_clk0 to shift_clk3, scan_shift and scan_capture
+     - fast
+     - 1.574 to 1.618 ns from scan_clk
+     - not in the models
 
-Sign-off's port skew in run M, the largest distance of a register on a port path from its clock's mean arrival
-at any corner, is 0.359 ns (sign-off allows 2% of the period or 300 ps, and 3% or 500 ps with macros).
+Sign-off's port skew is the largest distance of a register on a port path from its clock's mean arrival. On run
+Z its largest value at any corner is 0.478 ns, for shift_clk1 at the slow corner in scan_shift and scan_capture.
+At the slow corner it is 0.118 ns for core_clk and 0.046 ns for result_clk. Because the block has macros,
+sign-off allows the larger of 3% of the period and 500 ps, which is 0.6 ns for the shift clocks and 0.5 ns for
+core_clk and result_clk.
 
 Resets
 ------
@@ -326,8 +326,9 @@ follow from the design review (:doc:`design_review`, R16 and R17):
 
 - The macro read data is unknown in test mode, so the flops behind the macro outputs (the read words with their
   parity folds, and the BIST compare flags) capture an unknown value. Treat the macro outputs as unknown in
-  pattern generation and mask those flops at unload. On run M's final netlist the gate-level scan simulation
-  found 540 such flops with unknown macro outputs. The count depends on the loaded pattern.
+  pattern generation and mask those flops at unload. On run Z's final netlist the gate-level scan simulation
+  found 76 such flops with unknown macro outputs (44 BIST compare flags and 32 parity flops of the read words).
+  The count depends on the loaded pattern.
 - The macros' BIST write and read strobes are not gated in test mode and toggle with the chain data in shift.
   No access results, because the BIST and macro enables stay low. Their pin power is part of the shift load.
 
@@ -424,16 +425,16 @@ Each mode and corner has two models. ``yaupon_pkt_MODE_CORNER.lib`` holds the la
 output, because the model writer gives every output one arc, from its latest path.
 ``yaupon_pkt_MODE_CORNER_early.lib`` is the same model with each output's arc tables moved to the earliest path
 of that output edge. Read the first for max delays and the second for min delays (``read_liberty`` and
-``read_liberty -min`` in OpenSTA), or your hold checks at the block's outputs will be optimistic by up to 38 ps
-(run M, slow corner, m_axis_tdata).
+``read_liberty -min`` in OpenSTA), or your hold checks at the block's outputs will be optimistic by the
+difference between each output's latest and earliest path.
 
 The models hold nominal arcs, because the model writer applies no derate, so the block's 5% early and late
 derates are not in them. Apply your own derates to the block. A derate scales the model's delay arcs but not its
 setup and hold arcs, so at its inputs the model is optimistic against the block's own sign-off by about 5% of the
-path and clock latency inside the block (about 0.2 ns at the timestamp inputs of run M at the slow corner). The
-setup and hold arcs are single values, taken at an ideal input transition. With the specification's
-``sg13g2_buf_2`` driver the flat design needs up to 16 ps more setup at the timestamp inputs than the model
-gives (run M, slow corner).
+path and clock latency inside the block. The setup and hold arcs are single values, taken at an ideal input
+transition. With the specification's ``sg13g2_buf_2`` driver the flat design can therefore need a little more
+setup at the timestamp inputs than the model gives. The model check of run Z does not measure either effect,
+because it times the model and the flat design without derates and with the same ideal input transition.
 
 A model carries only the ports that are timed against a clock port. In func and mbist those are the timestamp,
 result and BIST ports against core_clk and result_clk. In scan_shift and scan_capture they are scan_en and
@@ -447,7 +448,8 @@ energy comes from the bench workload's peak-window activity, which sign-off's po
 ``build/signoff/yaupon_pkt/activity/activity.tcl``. ``make views`` reads that file once a sign-off run has
 written it (``VIEW_ACTIVITY``), and builds the models again when it changes. In the other modes, or before a
 sign-off run, the energy comes from the timer's default activity and is an estimate. Each model's comment line
-names its source.
+names its source. Run Z's models were all written from the timer's default activity, func and mbist included,
+so their dynamic power is an estimate.
 
 The SDC files are copies of the committed constraints. ``functional.tcl`` and ``scan.tcl`` source
 ``/opt/signoff/sdc.tcl`` for the reference pins of the port delays, which the sign-off installation provides.
@@ -455,6 +457,9 @@ Read them with the block as the current design.
 
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~
+
+Each check was seen failing once on a broken input made from run M's views or database, and the last column of
+the two tables below names that input.
 
 .. list-table::
    :header-rows: 1
@@ -513,52 +518,51 @@ The test and power reports of ``make handoff`` are checks as well.
      - Copies of the IR results with one pad of a rail removed: four pads, 119.90 of 155.56 mA (func VDD) and
        46.34 of 55.51 mA (shift VSS)
 
-Results of run M (trial)
-~~~~~~~~~~~~~~~~~~~~~~~~
+Results on run Z
+~~~~~~~~~~~~~~~~
+
+Every check of the views and reports passed on run Z's final database.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 46 30
+   :widths: 24 76
 
    * - Check
-     - Run M (trial)
-     - Final run
+     - Run Z
    * - ``views_check.txt``
-     - PASS. Both netlists link with the abstract's 163 signal pins (84 west, 79 east) and five TopMetal1
-       pads a rail. The Metal3 obstruction has 185 rectangles and TopMetal2 is open. Every connected driver
-       has parasitics at all three corners, and all 12 models hold the block's ports, each with its early copy.
-     -
+     - PASS. The netlist links with 163 ports and 72,630 instances, and the power netlist with 165 ports, against
+       the abstract's 163 signal pins (84 west, 79 east) and five TopMetal1 pads a rail. The Metal3 obstruction
+       has 185 rectangles and TopMetal2 is open. Every SDC reads, no connected driver lacks parasitics at any of
+       the three corners, and all 12 models hold the block's ports and leakage.
    * - ``abstract_route.txt``
-     - PASS. All 163 pins are reached on Metal3 with 0 routing violations, and no wire comes near an
+     - PASS. All 163 pins are reached on Metal3 with 0 routing violations, and no wire crosses or touches an
        obstruction.
-     -
    * - ``model_timing.txt``
      - PASS in all 12 modes and corners. In func and mbist 242 figures agree within 0.07% (worst
-       m_axis_tdata[22], fast), and in the scan modes 6 figures within 0.29% (worst scan_phase[0], fast). The
-       306 figures on the shift clocks are not modelled.
-     -
+       m_axis_tdata[25] at typ and m_axis_tdata[17] at fast), and in the scan modes 6 figures within 0.31%
+       (worst scan_phase[0], slow). The 306 figures on the shift clocks are not modelled.
+   * - ``test/scan_chains.rst``
+     - PASS. 16 chains hold 5,707 scan flops, 354 to 359 in a chain.
    * - ``test/scan_sim.txt``
-     - PASS. The 16 chains of 354 to 359 flops shift in Icarus and Verilator, which agree on all 17,121
-       captured bits. With unknown macro outputs 540 flops capture an unknown.
-     -
+     - PASS. The 16 chains shift in Icarus and Verilator, which agree on all 17,121 captured bits. The shift
+       clocks are 20.000 ns apart in a group and 5.000 ns between groups, and no macro enable rises. With
+       unknown macro outputs 76 flops capture an unknown.
    * - ``test/bist_sim.txt``
-     - PASS. final/test=mbist passes from three random starts and from all ones (gatesim 22 of 22 items).
-     -
+     - PASS. final/test=mbist passes from three random starts and from all ones, as do the other 23 gate-level
+       items of the synthesized and final netlists.
    * - ``power/ir_func.txt``
-     - PASS. At 168 mW VDD drops 0.425% (0.531% at 1.25 times) and VSS 0.400% (0.500%), worst in lane 3 near
-       (2,337, 601) um.
-     -
+     - PASS. At 165.6 mW VDD drops 0.751% (0.939% at 1.25 times) and VSS 0.741% (0.926%). Both are worst on the
+       west edge, VDD near (84, 820) um and VSS near (74, 945) um. The pads carry 153.3 mA a rail.
    * - ``power/ir_shift.txt``
-     - PASS. At 59.95 mW (quarter 1) VDD drops 0.567% (0.708% at 1.25 times) and VSS 0.352% (0.439%). The
-       worst VDD spot is a result FIFO clock buffer at (2,337, 1,538) um.
-     -
+     - PASS. At 63.18 mW (quarter 1) VDD drops 0.494% (0.618% at 1.25 times) and VSS 0.515% (0.644%). The
+       worst VDD spot is a register of the stagger unit at (2,614, 1,040) um. The pads carry 58.5 mA a rail.
 
 Known weaknesses
 ----------------
 
-- The block is not signed off. Run M misses func setup by 5.5 ns at the slow corner in sign-off, and has router
-  shorts, DRC and LVS errors and antenna violations (``signoff/pending``). The views and reports here show what
-  the hand-off will contain, not the block that you will receive.
+- The block is not signed off. In the sign-off run of run Z, func and mbist setup miss by 0.598 ns at the slow
+  corner, and two clock pins reach a slew of 180 ps against 150 ps at the typical corner (``signoff/pending``).
+  The views and reports here are those of run Z's database, not of the block that you will receive.
 - The timing models are nominal, their setup and hold arcs miss the block's own derates and do not follow the
   input transition, and the earliest output arrivals are in separate early models (see Timing models).
 - The scan modes' models leave out scan_in, scan_out and the functional ports, which are timed against the shift

@@ -102,8 +102,8 @@ test placement route (every signal pin reached on its own layer), and the Libert
 three corners match the flat extracted timing at the ports within the 2% tolerance (`model_timing: PASS`).
 `make -o build/flow/final.odb -o build/flow/final.gds handoff NUM_THREADS=4` then built the chain description,
 the gate-level scan and BIST simulations and the IR reports of both modes on the same database (scan_chains,
-scan_sim, bist, ir_func and ir_shift: PASS). `doc/integration.rst` gives run Z's IR budget beside run M's trial
-figures; its other tables still hold run M's trial figures.
+scan_sim, bist, ir_func and ir_shift: PASS). `doc/integration.rst` gives run Z's figures from those views and
+reports and from its sign-off run's clock report.
 
 | Target (specification) | Measured | Run, commit | State |
 |---|---|---|---|
@@ -166,8 +166,8 @@ folder.
 - One RTL mutant survives: the acknowledge synchronizer's first stage of the result FIFO without its reset.
   Its effect is one cycle of the flush handshake after a core reset, which no port shows by analysis; this is
   not proved.
-- In scan capture the macros are held idle, so the flops behind their outputs capture unknown data (540 in the
-  simulation of run K and of run M's final netlist). Pattern generation must treat the macro outputs as
+- In scan capture the macros are held idle, so the flops behind their outputs capture unknown data (76 flops
+  in the simulation of run Z's final netlist, 540 on run M's; the count depends on the loaded pattern). Pattern generation must treat the macro outputs as
   unknown (`doc/design_review.rst`, R16).
 - Timing is not closed. Run Z starts detailed routing at -0.925 ns (func, slow, global-route parasitics at the
   corner capacitance), not within the -0.1 ns entry target, and ends at -0.598 ns on the final database. The
@@ -221,8 +221,8 @@ folder.
   yet. The specification derives the window (Budgets, Timestamp input window): on run T's tree the ingress
   registers need a hold buffer at the fast corner by 0.16 ns, and the repair's delay cell then costs the slow
   corner 0.61 ns, which leaves setup at -0.018 ns.
-- The hand-off views and reports were built and checked on run Z's final database, which is not signed off;
-  `doc/integration.rst` still quotes run M's trial figures outside its IR budget.
+- The hand-off views and reports were built and checked on run Z's final database, which is not signed off,
+  and `doc/integration.rst` quotes run Z's figures.
 - The timing ECO repairs setup by sizing and pin swaps only. On the routed database every rebuffering attempt
   failed (RSZ-0075), one stopped a session (RSZ-0074) and a buffer removal crashed one, so the detoured nets of
   the macro columns keep their drivers (`runs/eco_n_92d2534.rst`).
