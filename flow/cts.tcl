@@ -237,7 +237,9 @@ foreach lane $lanes {
   set candidates [upstream_nets [$input getNet]]
   set level 0
   while {$level < [llength $candidates] - 1 && [net_arrival [lindex $candidates $level]] > $target} { incr level }
-  for {set attempt 1} {$attempt <= 3 && $level < [llength $candidates]} {incr attempt} {
+  # Climb as far as the tree goes: after a timing-driven placement lane 0 met the fast advance only at the fourth
+  # level (runs/run_ab.rst)
+  for {set attempt 1} {$level < [llength $candidates]} {incr attempt} {
     set old_net [$input getNet]
     set new_net [lindex $candidates $level]
     move_load $input $new_net

@@ -397,12 +397,15 @@ if {[llength $corners] == 2} {
   # database. Every rebuffering attempt failed (RSZ-0075), and in the third slow session on run N's database
   # one stopped the session (RSZ-0074); a buffer removal then crashed the session in Resizer::stitchTrees.
   # With ECO_SIZE_IN_PLACE set, a resized cell keeps its place or takes its former master back
-  # (flow/size_in_place.tcl), and the sizing runs again with those cells held, up to ECO_SIZE_ROUNDS times
+  # (flow/size_in_place.tcl), and the sizing runs again with those cells held, up to ECO_SIZE_ROUNDS times.
+  # ECO_PIN_SWAP 0 leaves pin swaps out, whose gains the estimate overstates (runs/run_ab.rst)
+  set size_options {}
+  if {!$::env(ECO_PIN_SWAP)} { lappend size_options -skip_pin_swap }
   set held_back {}
   for {set round 1} {1} {incr round} {
     repair_timing -setup -repair_tns $::env(ECO_SETUP_TNS_PCT) -max_utilization $::env(PLACE_MAX_UTILIZATION) \
       -max_passes $::env(CTS_REPAIR_MAX_PASSES) -skip_last_gasp -skip_buffering -skip_buffer_removal \
-      -skip_gate_cloning
+      -skip_gate_cloning {*}$size_options
     if {!$::env(ECO_SIZE_IN_PLACE)} break
     set reverted [keep_sizes_in_place "eco $mode $corner: sizing round $round" $before]
     lappend held_back {*}$reverted

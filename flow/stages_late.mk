@@ -85,13 +85,21 @@ GLOBAL_ROUTE_SETUP_PASSES := 30
 # func slow session's clock buffer copies had no parasitics while it sized (it kept 0.115 of the 0.446 ns it
 # estimated). Ahead of it, that session's clock moves are routed and extracted before func is sized. A second
 # func slow session sizes from the first one's routed result (on run Z's ECO database -0.383 to -0.344 ns). Then
-# come the fast hold sessions of scan_capture, shift and func.
-ECO_SESSIONS := func:slow_fast scan_capture:slow func:slow func:slow scan_capture:fast scan_shift:fast func:fast
+# come the fast hold sessions of scan_capture, shift and func. On run AB the two func slow sessions' sizing left
+# scan setup 16 ps short at one endpoint, which no later slow session timed, so scan_capture slow runs once more
+# after them.
+ECO_SESSIONS := func:slow_fast scan_capture:slow func:slow func:slow scan_capture:slow scan_capture:fast \
+  scan_shift:fast func:fast
 ECO_SETUP_TNS_PCT := 100
 # Setup sizing of a slow session keeps each resized cell in its place, or gives it its former master back and
 # sizes again without it, up to this many rounds (flow/size_in_place.tcl); 0 lets the legalizer move them
 ECO_SIZE_IN_PLACE := 1
 ECO_SIZE_ROUNDS := 4
+# Pin swaps in the ECO's setup sizing. A swapped pin has no extracted wire until the next extraction, so the
+# sizing's estimate overstates them: on a copy of run AA's ECO database a func slow session with them estimated
+# -0.575 ns and routed to -0.779 ns, without them -0.812 ns and -0.786 ns. On run AB's database the session with
+# them gained far more after the reroute than the one without estimated (runs/run_ab.rst), so they stay in.
+ECO_PIN_SWAP := 1
 # Modes whose slow ECO session repairs slew, capacitance and fanout. Not scan_capture: on run X its repair put a
 # sg13g2_buf_1 fanout buffer on a lane net that rerouted to 0.357 pF and cost func setup 1.3 ns
 # (runs/run_x_e609c08.rst), since that mode's timing cannot see the functional paths it slows. Not func either:
@@ -148,7 +156,7 @@ export FAST_LIB MACRO_FAST_LIB SHIFT_SDC HOLD_MODES CTS_BUF_LIST CTS_ROOT_BUF CT
 export CTS_USEFUL_SKEW CTS_BUF_DISTANCE MACRO_ADVANCE_NS MACRO_ADVANCE_FAST_NS SETUP_MODES CTS_REPAIR_TNS_PCT CTS_REPAIR_MAX_PASSES HOLD_MARGIN_NS HOLD_MAX_BUFFER_PCT
 export GLOBAL_ROUTE_REPAIR GLOBAL_ROUTE_MAX_TRANSITION_NS GLOBAL_ROUTE_SETUP_TNS_PCT GLOBAL_ROUTE_SETUP_PASSES MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENTS DETAILED_ROUTE_ITERATIONS ECO_ROUTE_ITERATIONS GLOBAL_ROUTE_OVERFLOW_LIMIT GLOBAL_ROUTE_ITERATIONS
 export ECO_DESIGN_RULE_MODES USEFUL_SKEW_MARGIN_NS USEFUL_SKEW_FAST_RATIO USEFUL_SKEW_MIN_NS USEFUL_SKEW_ROUNDS
-export PORT_BUFFER_CELL MACRO_PIN_BUFFER_CELL MACRO_PIN_MARGIN ECO_SETUP_TNS_PCT ECO_SIZE_IN_PLACE ECO_SIZE_ROUNDS CLOCK_MAX_FANOUT CLOCK_MAX_SPAN_UM CLOCK_MAX_DRIVER_DISTANCE_UM FINISH_ANTENNA_REPAIR FINISH_ANTENNA_ROUNDS ANTENNA_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN_PCT FILL_CELLS RCX_RULES STDCELL_GDS MACRO_GDS LAYER_MAP REPORTS
+export PORT_BUFFER_CELL MACRO_PIN_BUFFER_CELL MACRO_PIN_MARGIN ECO_SETUP_TNS_PCT ECO_SIZE_IN_PLACE ECO_SIZE_ROUNDS ECO_PIN_SWAP CLOCK_MAX_FANOUT CLOCK_MAX_SPAN_UM CLOCK_MAX_DRIVER_DISTANCE_UM FINISH_ANTENNA_REPAIR FINISH_ANTENNA_ROUNDS ANTENNA_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN_PCT FILL_CELLS RCX_RULES STDCELL_GDS MACRO_GDS LAYER_MAP REPORTS
 
 CONSTRAINT_FILES = $(wildcard constraints/*.sdc constraints/*.tcl)
 
@@ -214,7 +222,7 @@ $(B)/7_route.odb: $(STAMPS)/route
 eco: $(B)/7_eco.odb
 
 $(STAMPS)/eco: $(B)/7_route.odb FORCE
-	$(call stamp,$(B)/7_route.odb flow/eco.tcl flow/size_in_place.tcl flow/whole.tcl flow/clock_leaves.tcl flow/useful_skew.tcl flow/hold_slack.tcl flow/extract.tcl flow/corner_rc.tcl flow/common.tcl $(CONSTRAINT_FILES) $(SET_RC_FILES),"$(ECO_SESSIONS)" "$(ECO_DESIGN_RULE_MODES)" "$(SKEW_HOLD_PROBES)" $(USEFUL_SKEW_MARGIN_NS) $(USEFUL_SKEW_FAST_RATIO) $(USEFUL_SKEW_MIN_NS) $(USEFUL_SKEW_ROUNDS) $(ECO_SETUP_TNS_PCT) $(ECO_SIZE_IN_PLACE) $(ECO_SIZE_ROUNDS) $(PORT_BUFFER_CELL) $(MACRO_PIN_BUFFER_CELL) $(MACRO_PIN_MARGIN) $(CLOCK_MAX_FANOUT) $(CLOCK_MAX_SPAN_UM) $(CLOCK_MAX_DRIVER_DISTANCE_UM) $(PLACE_MAX_UTILIZATION) $(CTS_REPAIR_MAX_PASSES) $(HOLD_MARGIN_NS) $(HOLD_MAX_BUFFER_PCT) $(ECO_ROUTE_ITERATIONS) "$(ROUTING_ADJUSTMENTS)" $(GLOBAL_ROUTE_ITERATIONS) $(ROUTE_THREADS))
+	$(call stamp,$(B)/7_route.odb flow/eco.tcl flow/size_in_place.tcl flow/whole.tcl flow/clock_leaves.tcl flow/useful_skew.tcl flow/hold_slack.tcl flow/extract.tcl flow/corner_rc.tcl flow/common.tcl $(CONSTRAINT_FILES) $(SET_RC_FILES),"$(ECO_SESSIONS)" "$(ECO_DESIGN_RULE_MODES)" "$(SKEW_HOLD_PROBES)" $(USEFUL_SKEW_MARGIN_NS) $(USEFUL_SKEW_FAST_RATIO) $(USEFUL_SKEW_MIN_NS) $(USEFUL_SKEW_ROUNDS) $(ECO_SETUP_TNS_PCT) $(ECO_SIZE_IN_PLACE) $(ECO_SIZE_ROUNDS) $(ECO_PIN_SWAP) $(PORT_BUFFER_CELL) $(MACRO_PIN_BUFFER_CELL) $(MACRO_PIN_MARGIN) $(CLOCK_MAX_FANOUT) $(CLOCK_MAX_SPAN_UM) $(CLOCK_MAX_DRIVER_DISTANCE_UM) $(PLACE_MAX_UTILIZATION) $(CTS_REPAIR_MAX_PASSES) $(HOLD_MARGIN_NS) $(HOLD_MAX_BUFFER_PCT) $(ECO_ROUTE_ITERATIONS) "$(ROUTING_ADJUSTMENTS)" $(GLOBAL_ROUTE_ITERATIONS) $(ROUTE_THREADS))
 
 $(B)/7_eco.odb: $(STAMPS)/eco
 	rm -f $(SKEW_HOLD_FILES)
@@ -226,10 +234,11 @@ $(B)/7_eco.odb: $(STAMPS)/eco
 	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
 	tail -n 3 $(LOGS)/7_skew_hold_*.log; test $$status -eq 0
 	cp $(B)/7_route.odb $(B)/7_eco_work.odb
-	for session in $(ECO_SESSIONS); do \
+	index=0; for session in $(ECO_SESSIONS); do \
+	  index=$$((index + 1)); \
 	  NUM_THREADS=$(ROUTE_THREADS) MODE=$${session%:*} CORNER=$${session#*:} ECO_INPUT=$(B)/7_eco_work.odb ECO_OUTPUT=$(B)/7_eco_work.odb \
 	    USEFUL_SKEW_HOLD_FILES="$(SKEW_HOLD_FILES)" \
-	    STAGE_SCRIPT=flow/eco.tcl /usr/bin/time -f "eco $$session: %e s elapsed, %M kB" $(OPENROAD_ROUTE) flow/whole.tcl 2>&1 | tee $(LOGS)/7_eco_$${session/:/_}.log; \
+	    STAGE_SCRIPT=flow/eco.tcl /usr/bin/time -f "eco $$session: %e s elapsed, %M kB" $(OPENROAD_ROUTE) flow/whole.tcl 2>&1 | tee $(LOGS)/7_eco_$${index}_$${session/:/_}.log; \
 	done
 	mv $(B)/7_eco_work.odb $@
 
