@@ -707,6 +707,44 @@ Run table
      - 0 router markers; 0 antenna nets; 14 clock pins over 150 ps at the typical corner (own probe)
      - 1,076,958 (cells, flow)
      - 5f3b2e0's flow, main build, 8 and 10 threads
+   * - :doc:`run_ab` timing-driven probes
+     - run AA's fenced database placed timing-driven four ways (defaults, net weight 1.3, resizer changes not
+       kept, not kept with net weight 1.5), each routed globally after legalization; two taken to the tree
+     - -0.594 and -0.701 (placed); -0.511 and -0.928 (tree); -1.174 (global route, not kept)
+     - -96.6 and -114.7 (tree)
+     -
+     - 1,933; 2,081; 0; 6 edges
+     -
+     -
+     - f8558cb's flow with a probe option for global placement, scratch folders, 2 and 3 threads
+   * - :doc:`run_ab` AB
+     - ``make signoff`` from an empty build folder; ECO with scan_capture slow ahead of two func slow sessions
+     - -0.735 (placed, advance); -0.981 (tree); -1.446 (global route); -1.327 (routed, extracted)
+     - -104.0; -487.5; -288.6
+     - -0.190 (fast, routed)
+     - 0 edges
+     - 0 router markers after 12 passes
+     -
+     - f8558cb, main build, 8 and 10 threads
+   * - :doc:`run_ab` AB final
+     - ECO, finish, GDS, sign-off run with record, views, own checks
+     - -1.077 (skew session); -0.646 (second func slow session); -0.649 (final, extracted and sign-off)
+     - -220.9; -45.8; -79.5
+     - 0.014 (fast, final)
+     -
+     - 0 router markers; 0 antenna nets; SIGNOFF OPEN (slack, clocks, electrical); abstract FAIL (a clock wire
+       in a pin cut-out); floorplan targets FAIL
+     - 1,082,421 (cells, flow)
+     - f8558cb, main build, 8 and 10 threads; sign-off at 8 jobs
+   * - :doc:`run_ab` ECO sizing without pin swaps
+     - one func slow session on a copy of run AA's database after f8558cb's ECO, with and without pin swaps
+     - -0.779 (with); -0.786 (without)
+     - -41.2; -29.4
+     -
+     -
+     - 0 router markers
+     -
+     - scratch worktree, 3 threads
 
 From run G on, the WNS column of a placement gives the figure with the macro advance modelled, while TNS and
 hold are still with ideal clocks. From run E on, the records also give the setup figure with the specified macro

@@ -18,30 +18,41 @@ TopMetal1 grid and the edge bars over all.
 
 ## Status
 
-The block is **not signed off**. Functional (and mbist) setup and the slew at two clock pins are open; every
-other mode meets setup and hold at both corners, and antenna, electrical, DRC and LVS pass, on run Z's final
-database, the last one judged by a full sign-off run. The flow's own extracted report matches sign-off's timing
-to the digit. Run AA, the latest build from the current RTL text and flow, is open on the same two items, with
-worse figures.
+The block is **not signed off**. Functional (and mbist) setup, the slew at a few clock pins and, on the latest
+build, one capacitance in the scan modes and 16 ps of scan setup are open; antenna, DRC, LVS, IR and everything
+else pass. The best figures are still those of run Z's final database (func setup -0.598 ns, 2 clock pins, no
+electrical miss); the last full sign-off run is run AB's, the first `make signoff` from an empty build folder at
+the current RTL text and flow, whose hand-off views stopped at the abstract.
 
-**Latest: run AA (main checkout; `runs/run_aa.rst`).** Run AA rebuilt the block from synthesis with the current
-RTL text (1c29a5a's lane, whose netlist run Z did not have) and the flow of 5f3b2e0. Global placement now caps the
-bins that routability-driven placement inflates at a density of 0.9 (`GPL_ROUTABILITY_MAX_DENSITY`): with the
-default this netlist diverged in the lane 2 fence, and the old retry's loose placement left 641 congested edges
-at global route; with the cap, 0. The tree and placement stages remove rebuffer chains that start behind a
-branching rebuffer too (run Z had kept an 11-cell chain of 1.2 ns). The ECO gains a func slow session whose setup
-sizing keeps every resized cell in place or gives it its former master back (`flow/size_in_place.tcl`): on run
-Z's ECO database it took -0.598 to -0.383 ns after the reroute, where the same sizing with the legalizer free had
-made runs U and V worse. Run AA's own route came out worse than run Z's (-0.998 ns routed against -0.823 ns);
-the skew session took it to -0.846 ns and the in-place sizing to -0.731 ns, and the final database reads func
-and mbist setup **-0.764 ns** (TNS -105.0 ns, 575 endpoints), every hold met at both corners (+0.008 ns at
-least), scan setup +0.193 ns, 0 antenna nets, 0 router markers and hold buffers 0.52% of cell area. An own
-probe at the typical corner reads 14 clock pins over 150 ps (worst 662 ps), on registers that the tree builder
-hung on a trunk net. A sign-off subset on run AA's final database (`signoff run --only slack,clocks,electrical,antenna,routing,lvs,grid,ir,corners,parasitics`, its own folder, no record, DRC not run) passes antenna, grid, parasitics, corners, routing, IR and LVS; slack reads -0.76403 ns (572 endpoints), clocks 14 pins over 150 ps (worst 661.58 ps), and electrical fails on two macro outputs over the 64 fF limit (lane 3 memory 2 A_DOUT[5] 82.12 fF and B_DOUT[6] 69.52 fF at the slow corner). Own checks on it: scan chains, scan simulation, hold buffers (0.52%) and shift IR (65.28 mW, VDD 0.469%, VSS 0.430%) pass; floorplan targets fail as on run Z (4 stagger gates, 63 macro crossings, 421 lane nets). Run AA is therefore not better than run Z, whose database stays
-the one of the last full sign-off run. A trial of timing-driven placement on run AA's netlist met -0.173 ns
-after the tree but left 878 congested edges at global route (`runs/run_aa.rst`).
+**Latest: run AB (`make signoff` in the main checkout at f8558cb; `runs/run_ab.rst`).** Run AB built the block
+from synthesis in an empty build folder, as a clean checkout does, with the ECO's scan_capture slow session moved
+ahead of the func slow one, a second func slow session, and the macro outputs read and buffered again in every
+session. Its netlist and tree repeat run AA's timing; its global route (-1.446 ns) and detailed route (-1.327 ns,
+0 markers after 12 passes) came out 0.33 ns worse than run AA's, and the ECO took it to a final **-0.649 ns**
+of func and mbist setup (TNS -79.5 ns, 445 endpoints; run AA -0.764 ns), every hold met at both corners, hold
+buffers 0.65%. The sign-off run (`signoff run --record`, 8 jobs, 3,244 s) ends in **SIGNOFF OPEN**: 26 checks
+pass, DRC, LVS, antenna, routing, grid, IR (VDD 0.750%, VSS 0.726% at 170 mW), power, gate-level simulation,
+bench, coverage and mutants among them; open are slack (func and mbist -0.64918 ns; scan_shift and scan_capture
+-0.016 ns at one endpoint, scan_en to a stagger shift gate, because no slow scan session follows the last func
+sizing), clocks (10 pins over 150 ps at the typical corner, worst 211.98 ps, on a leaf net that the ECO
+rerouted to 1,223 um for loads within 190 um of half perimeter) and electrical (an sg13g2_buf_1 fanout buffer
+at 323 fF against 300 fF in the scan modes, on a 1,476 um net). The macro outputs that failed on run AA pass.
+`make views` then stopped at the abstract: a clock wire lies inside the 0.6 um cut-out of pin ts_bin[16], and no
+routing keep-out around the pins exists yet. Own checks: scan chains, scan simulation, hold buffers, the reset
+four-state check and shift IR (65.90 mW, VDD 0.469%, VSS 0.434%) pass; floorplan targets fail as before (4 stagger
+gates, 59 macro crossings, 423 lane nets).
 
-**Last full sign-off run: run Z (`runs/run_z.rst`).** The lane's merge compares and partner sums are now
+Probes beside run AB (`runs/run_ab.rst`) settled two questions. Timing-driven global placement kept its
+resizer's buffers (22% of cell area), which is what overflowed global routing in runs Q and AA; with
+`-keep_resize_below_overflow 0` it routes (0 congested edges at 7.92 m) and gains 0.47 ns of WNS after the tree
+but only 0.27 ns at the global route, less than the spread between runs AA and AB, so it stays off. The ECO's
+sizing with pin swaps estimates gains that the reroute partly takes back (most likely because a swapped pin keeps
+no extracted wire until the next extraction), yet on run AB's database sizing without swaps gained far less, so
+swaps stay in (`ECO_PIN_SWAP`). Since run AB the ECO ends its slow sessions with scan_capture once more
+(3657491, not yet run end to end), for the 16 ps of scan setup. The worst routed paths of run AB run through
+read-word select nets that fan out over the lane's four slots (0.565 pF on one buf_8).
+
+**Best database: run Z (`runs/run_z.rst`).** The lane's merge compares and partner sums are now
 carry-save levels ahead of Kogge-Stone prefix adders (7a4380b, proved equal to the frozen lane by `make
 lane-equiv`), and synthesis reads the Kogge-Stone map in the step that uses it. Run Z was built from synthesis
 with that RTL: func setup after the tree -0.241 ns (run X -0.675 ns), at global route -0.925 ns (TNS -213 ns
@@ -87,6 +98,7 @@ Runs of the current floorplan (run K's synthesis up to run Y, run Z's and run AA
 | Y, 9b79466 (`runs/skew_y.rst`) | useful skew after the tree, run X's placement | | -0.265 | no overflow, -0.972 ns | not routed |
 | Z, 7a4380b to 27894b1 (`runs/run_z.rst`) | lane sums as carry-save and prefix adders; skew bounded by test-mode hold, macro pin buffers | -0.309 | -0.241 | no overflow, -0.925 ns | 0 markers after 9 passes (6.19 m), 1 h 34 min; -0.823 ns extracted, -0.596 ns after the skew session, -0.598 ns on the final database |
 | AA, 5f3b2e0 (`runs/run_aa.rst`) | current RTL text; routability density cap 0.9; chain removal behind a branching rebuffer; ECO sizing in place | -0.735 | -0.981 | no overflow, -1.292 ns | 0 markers after 12 passes, 1 h 30 min; -0.998 ns extracted, -0.846 ns after the skew session, -0.731 ns after the in-place sizing, -0.764 ns on the final database |
+| AB, f8558cb (`runs/run_ab.rst`) | `make signoff` from an empty build folder; ECO with scan_capture slow ahead of two func slow sessions, macro outputs read in every session | -0.735 | -0.981 | no overflow, -1.446 ns | 0 markers after 12 passes, 1 h 20 min; -1.327 ns extracted, -1.077 ns after the skew session, -0.646 ns after the second func slow session, -0.649 ns on the final database; SIGNOFF OPEN |
 
 Setup figures are func at the slow corner; up to run V with the platform's wire RC, from run X with the
 fitted wire RC at sign-off's corner capacitance. Runs U and V and the earlier run X records give the steps that
