@@ -234,7 +234,11 @@ folder.
   registers need a hold buffer at the fast corner by 0.16 ns, and the repair's delay cell then costs the slow
   corner 0.61 ns, which leaves setup at -0.018 ns.
 - The hand-off views and reports were built and checked on run Z's final database, which is not signed off,
-  and `doc/integration.rst` quotes run Z's figures.
+  and `doc/integration.rst` quotes run Z's figures. On run AB's database `make views` stopped at the abstract,
+  because a clock wire lies in pin ts_bin[16]'s cut-out; the route keeps no other net 0.6 um from a pin yet.
+- The ECO's incremental reroute can detour a net several times its half perimeter (run AB: a clock leaf net at
+  1,223 um for 190 um, a fanout net at 1,476 um for 660 um), which is behind run AB's clock-slew and electrical
+  misses; no check after the reroute catches it yet.
 - The timing ECO repairs setup by sizing and pin swaps only. On the routed database every rebuffering attempt
   failed (RSZ-0075), one stopped a session (RSZ-0074) and a buffer removal crashed one, so the detoured nets of
   the macro columns keep their drivers (`runs/eco_n_92d2534.rst`).
