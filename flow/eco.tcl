@@ -9,6 +9,7 @@ set_thread_count $::env(NUM_THREADS)
 set reports $::env(REPORTS)
 set mode $::env(MODE)
 set corner $::env(CORNER)
+set session $::env(ECO_SESSION)
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] clock_leaves.tcl]
 source [file join [file dirname [info script]] corner_rc.tcl]
@@ -280,7 +281,7 @@ if {$renamed} {
   write_db $::env(ECO_OUTPUT)
   set extract_input $::env(ECO_OUTPUT)
 }
-set spef $reports/eco_${mode}_${corner}_before.spef
+set spef $reports/eco_${session}_before.spef
 extract_to_spef $extract_input $spef
 
 # Time it with this corner alone and this mode's constraints
@@ -490,7 +491,7 @@ dict for {name net} $touched {
 puts "eco $mode $corner: [dict size $touched] nets touched, $stripped wires stripped"
 
 # Route the touched nets
-global_route -end_incremental -congestion_report_file $reports/eco_${mode}_${corner}_congestion.rpt \
+global_route -end_incremental -congestion_report_file $reports/eco_${session}_congestion.rpt \
   -allow_congestion -congestion_iterations $::env(GLOBAL_ROUTE_ITERATIONS)
 if {![dict size $touched]} {
   # Skip the detailed route when the repair changed nothing, because a pass over the whole block costs minutes
@@ -503,7 +504,7 @@ puts "eco $mode $corner: detailed route from [expr {[clock seconds] - $start}] s
 set supply_rows [block_macro_supply_rows eco]
 set layers Metal1-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $layers -clock $layers
-set drc_report $reports/eco_${mode}_${corner}_drc.rpt
+set drc_report $reports/eco_${session}_drc.rpt
 detailed_route -output_drc $drc_report -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
 lift_macro_supply_rows $supply_rows
 
@@ -511,7 +512,7 @@ puts "eco $mode $corner: [count_report_violations $drc_report] router markers"
 
 # Write the database, then time it from its own extraction
 write_db $::env(ECO_OUTPUT)
-set spef $reports/eco_${mode}_${corner}_after.spef
+set spef $reports/eco_${session}_after.spef
 extract_to_spef $::env(ECO_OUTPUT) $spef
 read_session_spef $spef
 file delete $spef

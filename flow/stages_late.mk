@@ -235,10 +235,10 @@ $(B)/7_eco.odb: $(STAMPS)/eco
 	tail -n 3 $(LOGS)/7_skew_hold_*.log; test $$status -eq 0
 	cp $(B)/7_route.odb $(B)/7_eco_work.odb
 	index=0; for session in $(ECO_SESSIONS); do \
-	  index=$$((index + 1)); \
-	  NUM_THREADS=$(ROUTE_THREADS) MODE=$${session%:*} CORNER=$${session#*:} ECO_INPUT=$(B)/7_eco_work.odb ECO_OUTPUT=$(B)/7_eco_work.odb \
+	  index=$$((index + 1)); name=$${index}_$${session/:/_}; \
+	  NUM_THREADS=$(ROUTE_THREADS) MODE=$${session%:*} CORNER=$${session#*:} ECO_SESSION=$$name ECO_INPUT=$(B)/7_eco_work.odb ECO_OUTPUT=$(B)/7_eco_work.odb \
 	    USEFUL_SKEW_HOLD_FILES="$(SKEW_HOLD_FILES)" \
-	    STAGE_SCRIPT=flow/eco.tcl /usr/bin/time -f "eco $$session: %e s elapsed, %M kB" $(OPENROAD_ROUTE) flow/whole.tcl 2>&1 | tee $(LOGS)/7_eco_$${index}_$${session/:/_}.log; \
+	    STAGE_SCRIPT=flow/eco.tcl /usr/bin/time -f "eco $$session: %e s elapsed, %M kB" $(OPENROAD_ROUTE) flow/whole.tcl 2>&1 | tee $(LOGS)/7_eco_$$name.log; \
 	done
 	mv $(B)/7_eco_work.odb $@
 
