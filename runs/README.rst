@@ -736,6 +736,27 @@ Run table
        in a pin cut-out); floorplan targets FAIL
      - 1,082,421 (cells, flow)
      - f8558cb, main build, 8 and 10 threads; sign-off at 8 jobs
+   * - :doc:`run_ab` ECO replay on run AA
+     - f8558cb's ECO sessions on a copy of run AA's routed database
+     - -0.846 (skew session); -0.875 (after scan_capture slow); -0.804 (first func slow, estimate -0.423);
+       -0.812 (second func slow, estimate -0.659)
+     - -147.4; -141.2; -58.7; -81.3
+     - 0.028 (fast, after the ECO)
+     -
+     - 0 router markers in the last session
+     -
+     - scratch worktree, 4 threads
+   * - :doc:`run_ab` ECO replay on run AB without pin swaps
+     - run AB's ECO with ``ECO_PIN_SWAP=0`` on a copy of its routed database, stopped after the first func slow
+       session
+     - -1.077 (skew session); -1.530 (after scan_capture slow); -0.991 (first func slow, estimate -1.046;
+       run AB with pin swaps -0.682)
+     - -220.9; -233.6; -94.7
+     -
+     -
+     -
+     -
+     - scratch worktree, 4 threads
    * - :doc:`run_ab` ECO sizing without pin swaps
      - one func slow session on a copy of run AA's database after f8558cb's ECO, with and without pin swaps
      - -0.779 (with); -0.786 (without)
