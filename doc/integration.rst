@@ -296,9 +296,9 @@ pins.
        port keeps its handshake. Up to three more words of the zone can leave, then an open zone is closed with
        one word of data zero, tlast and tuser[1], and the FIFO is emptied.
    * - result_rst_n
-     - m_axis_tvalid falls at once and the FIFO is emptied. The readout discards the rest of the zone it is
-       reading but still clears every pixel, so the next zone is sent whole. m_axis_tvalid stays low until the
-       next zone's first word. The timestamp port is untouched.
+     - m_axis_tvalid falls at once and the FIFO is emptied. The readout discards the rest of the zone whose
+       readout has started, and a zone end taken meanwhile waits with ts_stall high. The rules are given
+       under Resets in :doc:`interface`.
 
 The SDC bounds both reset pins to one core cycle with ``set_max_delay -ignore_clock_latency`` and drops their
 hold check. A model cannot carry that exception, because its reset arcs include the clock latency, so time the
@@ -314,6 +314,7 @@ the macro enables are held low and the reset synchronizers are bypassed.
    the next scan_clk rising edge.
 2. Raise scan_en. The block retimes it on scan_clk. The edge that takes the change clocks no group, and the
    shift clocks then stay stopped for one whole 20 ns frame before they restart at phase 0, 25 ns after that edge.
+   scan_phase keeps counting through that idle frame (:doc:`interface`, Test mode).
 3. Shift. Group g shifts on the scan_clk rising edge of phase g, once per frame. Chain c = 4g + i is chain i of
    group g, so drive scan_in[c] and strobe scan_out[c] against group g's edge. ``test/scan_chains.rst`` lists
    each chain's group, phase, pins and length, and ``test/scan_chains.tsv`` its flops in order from scan_in.
@@ -335,7 +336,8 @@ follow from the design review (:doc:`design_review`, R16 and R17):
 Memory BIST
 -----------
 
-1. Set bist_mode high and release core_rst_n.
+1. Set bist_mode high and release core_rst_n. Hold bist_mode for at least four core_clk cycles after the
+   release (:doc:`interface`, Memory BIST).
 2. The block runs March C- on all sixteen macros through both ports. ts_stall stays high.
 3. bist_done rises within 5,120 core cycles plus at most 16 cycles of latency. bist_fail is then valid, and high
    if any compare failed. Both hold until the next core reset.

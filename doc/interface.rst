@@ -108,12 +108,12 @@ Ports
      - in
      - 1
      - scan_clk
-     - Shift enable. Retimed on scan_clk inside the block.
+     - Shift enable. Retimed on scan_clk inside the block. Ignored while test_mode is low.
    * - scan_in
      - in
      - 16
      - shift_clk g
-     - Chain c = 4g + i is chain i of scan group g.
+     - Chain c = 4g + i is chain i of scan group g. Ignored while test_mode is low.
    * - scan_out
      - out
      - 16
@@ -160,8 +160,11 @@ ts_stall is a registered output. It is high:
 - while core_rst_n is asserted and until the clearing sweep after its release has issued its 256 writes
   (ts_stall falls at most 270 cycles after core_rst_n rises),
 - from the release of core reset until the next core reset when bist_mode was high at the release,
-- while a sub-frame sweep or a zone readout holds the lanes, and while the beats taken before the stall rose
-  are still waiting in the two-entry skid buffer.
+- in each cycle after one in which the clearing sweep, a sub-frame sweep or a zone readout holds the lanes.
+
+Beats taken before ts_stall rose wait in the two-entry skid buffer and act in stream order. When a sweep or
+readout waits there behind another, ts_stall is low for one cycle between the two, and the beat taken in that
+cycle waits behind them.
 
 With a beat offered in every cycle, a sub-frame mark costs exactly 257 cycles of intake (its own beat and 256
 cycles with ts_stall high), and a configuration write costs its own beat only.
@@ -290,8 +293,8 @@ Arrival update
 An arrival at bin b has the position a = 2b. The update reads the pixel's set and writes it back as follows.
 
 1. If the set read is not in order (a slot has just failed parity), the set is put in order by moving its
-   slots without changing them (valid slots keep their relative order, then empty, then poisoned). The arrival is
-   dropped, and the ordered set is written back.
+   slots, a poisoned slot written as the poisoned word and every other slot unchanged (valid slots keep their
+   relative order, then empty, then poisoned). The arrival is dropped, and the ordered set is written back.
 2. Otherwise a valid slot j matches when the distance between a and its center is at most ``window``. If any slot matches, the lowest such slot j
    is updated: count becomes count + 1 (saturating), center becomes
    center + ((a - center) >>> R), with an arithmetic shift that rounds toward minus infinity, and confidence is
@@ -303,7 +306,8 @@ An arrival at bin b has the position a = 2b. The update reads the pixel's set an
    confidence 0. With no valid slot either (all four poisoned), the arrival is dropped.
 
 A poisoned slot is written back poisoned and is never refilled by an arrival. Only a readout or a clearing sweep
-empties it.
+empties it, with one exception: a parity injection into a poisoned slot inverts both parity bits of 0x0000_0000
+and so stores the empty word.
 
 Sub-frame mark
 --------------
@@ -313,9 +317,9 @@ reads pixel p in the p-th cycle after the mark's own slot, pixel 0 in the mark's
 256 cycles and the slot after them stays empty. For each pixel, in this order:
 
 1. Merge. For j = 1, 2, 3, a valid slot j merges into the lowest valid slot i < j that has not itself merged
-   and whose center is at most ``merge`` from center_j. Slot i's count becomes the saturating sum of both counts,
-   its confidence the larger of both, and its center stays. Slot j becomes empty. Later slots see the merged
-   counts.
+   into an earlier slot (a slot can absorb several) and whose center is at most ``merge`` from center_j. Slot
+   i's count becomes the saturating sum of both counts, its confidence the larger of both, and its center
+   stays. Slot j becomes empty. Later slots see the merged counts.
 2. Confidence. Every valid slot's confidence steps up by one when its count is at least ``confidence``, and
    down by one otherwise, saturating at 15 and 0.
 3. Order. The set is put in order by the merged counts: valid slots by descending count (ties in slot order),
@@ -327,8 +331,9 @@ Zone end and the result word
 ----------------------------
 
 A zone end starts the readout. The readout reads lane 0 pixels 0 to 255, then lanes 1, 2 and 3, sends one
-result word for each pixel, and writes every set back empty. The pace is set by the result stream. ts_stall is
-high from the zone end until the last pixel has been read.
+result word for each pixel, and writes every set back empty. The pace is set by the result stream, and the
+readout holds the lanes until the last pixel has been read. It reads lane 0 pixel p in slot Z + 2 + p at the
+earliest, where Z is the zone end's own slot.
 
 For a pixel with valid slots, let peak be the count of the first valid slot, n the number of valid slots whose
 count is more than half of the peak (2 x count > peak), and m the largest power of two that is at most n
@@ -388,9 +393,13 @@ A **core reset** alone:
 A **result reset** alone:
 
 - drops m_axis_tvalid at once and empties the FIFO,
-- makes the readout discard the rest of the zone it is reading. The readout still reads and clears every pixel
-  of that zone, so the candidates are empty for the next zone, which is sent whole,
-- leaves the timestamp port and the candidates otherwise untouched.
+- makes the readout discard the rest of the zone it is reading. The zone cut is the one whose readout has
+  started when result_rst_n falls. A readout starts in the cycle after its zone end is taken, or when the
+  readout ahead of it ends. The readout still reads and clears every pixel of that zone, so the candidates are
+  empty for the next zone, which is sent whole,
+- makes a zone end taken while the result side is in reset, or before it has emptied its FIFO after the
+  release, wait with ts_stall high until the FIFO is empty. That zone is then sent whole,
+- leaves the candidates otherwise untouched.
 
 After a result reset is released, m_axis_tvalid stays low until the next zone's first word. No port takes a
 transfer while the logic behind it is in reset. A beat offered in the first cycle after core reset is released
@@ -400,13 +409,15 @@ reset is released cannot exist, because tvalid is low.
 Memory BIST
 -----------
 
-bist_mode is static and is sampled when the core reset is released. With bist_mode high, no clearing sweep
-runs. The BIST controller runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) on all 16
-macros at once with all-zero and all-one words, first writing through port B and reading through port A, then
-writing through port A and reading through port B. Each read is compared in the lane's compare block.
-bist_done rises when both passes have ended, with bist_fail high when any compare failed. Both are held, and
-ts_stall stays high, until the next core reset. The macros then hold zeros, so you release core reset with
-bist_mode low to start normal operation. A BIST run takes 5,120 core cycles plus at most 16 cycles of latency.
+bist_mode is static. The block samples it on the first core_clk edge after the synchronized release of core
+reset, so hold it from before core_rst_n rises until at least four core_clk cycles after. With bist_mode high,
+no clearing sweep runs. The BIST controller runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0;
+up r0) on all 16 macros at once with all-zero and all-one words, first writing through port B and reading
+through port A, then writing through port A and reading through port B. Each read is compared in the lane's
+compare block. bist_done rises when both passes have ended, with bist_fail high when any compare failed. Both
+are held, and ts_stall stays high, until the next core reset. The macros then hold zeros, so you release core
+reset with bist_mode low to start normal operation. After a release with bist_mode low, bist_done and bist_fail
+are both low. A BIST run takes 5,120 core cycles plus at most 16 cycles of latency.
 
 Test mode
 ---------
@@ -421,7 +432,8 @@ that edge. A capture after the last shift is therefore one common edge for all g
 last shift of any group, and the first shift after a capture is at least 30 ns after it. Note that the edge
 that takes the new scan_en gives no shift, so you change scan_en only after the last shift edge that you need.
 While scan_en is steady, scan_phase gives the stagger phase of the next scan_clk edge so that the tester can align
-each chain with its group.
+each chain with its group. In the idle frame scan_phase counts 0 to 3 from the edge that takes the change, but
+no group is clocked, and it reads 0 again for the first shift or capture edge.
 
 Where requests meet
 -------------------
