@@ -19,7 +19,8 @@ TopMetal1 grid and the edge bars over all.
 ## Status
 
 The block is **not signed off**. Functional (and mbist) setup, the slew at a few clock pins and, on the latest
-build, one capacitance in the scan modes and 16 ps of scan setup are open; antenna, DRC, LVS, IR and everything
+build, one capacitance in the scan modes and 16 ps of scan setup are open, and so is the placed-timing target
+(-0.735 ns against -0.375 ns, with the macro advance modelled); antenna, DRC, LVS, IR and everything
 else pass. The best figures are still those of run Z's final database (func setup -0.598 ns, 2 clock pins, no
 electrical miss); the last full sign-off run is run AB's, the first `make signoff` from an empty build folder at
 the current RTL text and flow, whose hand-off views stopped at the abstract.
@@ -129,7 +130,7 @@ reports and from its sign-off run's clock report.
 | Outline 3:2, long edges north and south, 53% starting utilization, die at most 4,750,000 um2 | die 2,650.08 x 1,765.26 um (1.501:1, 4,678,080 um2), core 2,629.92 x 1,644.30 um, 53.00% | `scripts/check_floorplan.py` on run Z | met |
 | Sixteen chains, four per group, lengths within 5% | 354 to 359 flops (1.4%) | `scripts/scan_chains.py` and `scripts/check_floorplan.py` on run Z's final database | met |
 | Scan shift through every chain, one capture, stagger timing, no macro enable | every check passes; flops behind the macros capture unknown data | `scripts/scan_sim.sh` on run Z's final netlist | met |
-| Placed WNS at 7.5 ns, slow corner, 5% OCV, at least -0.375 ns | -0.055 ns with the 0.85 ns macro advance modelled | placement, run T, b973588 | met |
+| Placed WNS at 7.5 ns, slow corner, 5% OCV, at least -0.375 ns | -0.735 ns with the 0.85 ns macro advance modelled | placement, run AB, f8558cb (`runs/run_ab.rst`), repeated by `make report` at 54889bb | open (`signoff/pending`, placed_wns) |
 | Macro clock advance 0.85 ns slow, 0.35 ns fast | func 1.049 to 1.112 ns slow, 0.403 to 0.423 ns fast; shift 1.033 to 1.112 ns slow, 0.378 to 0.428 ns fast | clock tree, run T, b973588 | met |
 | Every mode closes at both corners | func and mbist setup -0.598 ns at the slow corner (406 endpoints, TNS 43.0 ns); scan_shift and scan_capture setup met (+0.632 ns); hold met in every mode at both corners (+0.026 ns at least); sign-off equals the flow's report | sign-off run of run Z's final database (85ca435, `runs/run_z.rst`) | open |
 | Hold buffers under 10% of cell area, all modes | 0.34% of cell area | `scripts/hold_buffer_area.py` on run Z's final database | met |
@@ -158,7 +159,7 @@ the project's sign-off and a required tool. Only a `signoff run` that ends in SI
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the bench with mutants, the model self-checks, the four-state reset check, the lane's equivalence with the frozen RTL, the flow through global placement with its checks, and `signoff run --early` |
+| `make ci` | The test command: the bench with mutants and coverage (`signoff run --only lock,design,bench,mutants,coverage`), the model self-checks, the four-state reset check, the lane's equivalence with the frozen RTL, the flow through global placement with its checks, and `signoff run --early` |
 | `make synth`, `floorplan`, `scan`, `pdn`, `global-place`, `place`, `report` | The flow up to placement, each stage saving a database under `build/flow/` |
 | `make ir-estimate` | The early static IR estimate on the placed database |
 | `make cts`, `route`, `eco`, `finish`, `gds` | Clock trees with per-mode repair, routing, the timing ECO on the routed database (port buffers, clock fanout and spread, design rules and hold in the sessions of `ECO_SESSIONS`; setup sizing in a slow session of func is left out by default), antennas and fill, and the GDS |
