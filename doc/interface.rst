@@ -397,8 +397,8 @@ A **result reset** alone:
   started when result_rst_n falls. A readout starts in the cycle after its zone end is taken, or when the
   readout ahead of it ends. The readout still reads and clears every pixel of that zone, so the candidates are
   empty for the next zone, which is sent whole,
-- makes a zone end taken while the result side is in reset, or before it has emptied its FIFO after the
-  release, wait with ts_stall high until the FIFO is empty. That zone is then sent whole,
+- makes a zone end taken while the result side is in reset, or still clearing its FIFO after the release,
+  wait with ts_stall high until that clear has ended across both clocks. That zone is then sent whole,
 - leaves the candidates otherwise untouched.
 
 After a result reset is released, m_axis_tvalid stays low until the next zone's first word. No port takes a

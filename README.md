@@ -106,7 +106,7 @@ fitted wire RC at sign-off's corner capacitance. Runs U and V and the earlier ru
 led here: the setup sizing at global route, the fitted wire capacitance, the platform Liberty views, and the
 ECO's setup sizing, which made timing worse after the reroute when the legalizer moved the resized cells (run U
 -2.618 to -4.969 ns, run V -1.961 to -3.963 ns); from 5f3b2e0 the ECO's func slow session sizes in place. The stage reports give insertion delay, spread and worst clock-pin slew for
-each clock branch (`flow/clock_branches.tcl`). `.ci/run` (the test command `make ci`) passes from a clean clone with an empty HOME at 27894b1 and ca5568a (7 passed, 0 failed each, with the lane equivalence check); at fcb212c it failed in the four-state reset check (Icarus took no function output arguments, fixed in 1c29a5a), and at 1c29a5a in global placement (fixed in 27894b1).
+each clock branch (`flow/clock_branches.tcl`). `.ci/run` (the test command `make ci`) passes from a clean clone with an empty HOME at 6da0800 (7 passed, 0 failed, 11 min 16 s, with coverage in its sign-off items), and before coverage was added at 27894b1, ca5568a and 544744f; at fcb212c it failed in the four-state reset check (Icarus took no function output arguments, fixed in 1c29a5a), and at 1c29a5a in global placement (fixed in 27894b1).
 
 The hand-off views and reports (`make views`, `make handoff`, `doc/integration.rst`) are written; each check was
 seen failing once on a broken input. `make -o build/flow/final.odb -o build/flow/final.gds views NUM_THREADS=4`
@@ -123,8 +123,8 @@ reports and from its sign-off run's clock report.
 | Stream efficiency at least 98% | 100.03% | bench workload, sign-off run of run Z's final database (85ca435, `runs/run_z.rst`) | met |
 | Intake lost at a mark at most 257 cycles | 257 | bench workload, sign-off run of run Z's final database (85ca435, `runs/run_z.rst`) | met |
 | Intake lost at a configuration write at most 1 cycle | 1 | bench workload, sign-off run of run Z's final database (85ca435, `runs/run_z.rst`) | met |
-| Bench runs pass, mutants caught (85% and 70%) | 17 of 17 bench items, mutants pass with one survivor | `signoff run --only lock,design,bench,mutants,coverage` at 1c29a5a's RTL | met; one survivor listed below |
-| Coverage 90% of lines and branches | signoff coverage passes (4 of 4 items; 2 of 518 points left out, the result FIFO's unreachable state codes) | sign-off run of run Z's final database (85ca435) | met |
+| Bench runs pass, mutants caught (85% and 70%) | 17 of 17 bench items, mutants pass with one survivor | `make ci` (`signoff run --only lock,design,bench,mutants,coverage`) at 6da0800 | met; one survivor listed below |
+| Coverage 90% of lines and branches | signoff coverage passes (4 of 4 items; 2 of 518 points left out, the result FIFO's unreachable state codes) | `make ci` at 6da0800, and the sign-off runs of runs Z and AB | met |
 | No unknown control output after reset (four-state) | none | `scripts/reset_xcheck.sh`, `make ci` at 27894b1 | met |
 | About 31,000 cells, at most 93,000 | 50,800 without buffers and ties | synthesis, run Z, 7a4380b | within bound, 1.6 times the estimate |
 | Outline 3:2, long edges north and south, 53% starting utilization, die at most 4,750,000 um2 | die 2,650.08 x 1,765.26 um (1.501:1, 4,678,080 um2), core 2,629.92 x 1,644.30 um, 53.00% | `scripts/check_floorplan.py` on run Z | met |
