@@ -157,8 +157,8 @@ $(STAMPS)/ir_estimate: $(B)/5_place.odb FORCE
 $(REPORTS)/ir_estimate.txt: $(STAMPS)/ir_estimate
 	$(OPENROAD) flow/ir_estimate.tcl 2>&1 | tee $(LOGS)/6_ir_estimate.log
 
-# Continuous integration: the bench with its mutants and coverage, the model, the reset check, the lane's equivalence with the
-# frozen RTL, then the flow through global placement and its checks
+# Continuous integration: the bench with its mutants and coverage, the model, the reset check, the lane's
+# equivalence with the frozen RTL, then the flow through global placement and its checks
 CI_CHECKS := ci-function ci-model ci-xcheck ci-lane-equiv ci-flow ci-floorplan ci-early
 .PHONY: $(CI_CHECKS)
 

@@ -766,6 +766,15 @@ Run table
      - 0 router markers
      -
      - scratch worktree, 3 threads
+   * - :doc:`run_ab` placement repeat
+     - ``make report`` from an empty build folder, to check that the current flow repeats run AB's placement
+     - -0.735 (placed, advance)
+     - -73.5
+     - -0.303
+     - 0.0986
+     -
+     - 937,339
+     - 54889bb's flow and RTL, main build, 8 threads
 
 From run G on, the WNS column of a placement gives the figure with the macro advance modelled, while TNS and
 hold are still with ideal clocks. From run E on, the records also give the setup figure with the specified macro

@@ -189,3 +189,16 @@ Not done
 - Routing keep-outs around the signal pins (the abstract's failure) and a check for detoured clock and fanout
   nets after the ECO's reroute (clocks and electrical) are not written.
 - The probe of timing-driven placement was not routed in detail.
+
+Placement repeat
+----------------
+
+``make report NUM_THREADS=8 ROUTE_THREADS=10`` from an empty build folder, with the flow and RTL of 54889bb,
+repeated run AB's placement to the ps (17 min 42 s)::
+
+   place: worst_setup_advanced_ns -0.735
+   place: setup WNS -0.735 ns with the macro advance misses the target of -0.375 ns
+
+All 20 failing path families lie on the lane loop. The worst path, lane 1's sweep-slot order count to
+read-word center (23 cells), ends in an ``sg13g2_o21ai_1`` placed 680 um south of its read-word register and
+driving 0.149 pF (1.77 ns at 2.2 ns slew). The miss stands in ``signoff/pending`` as placed_wns.

@@ -159,7 +159,7 @@ the project's sign-off and a required tool. Only a `signoff run` that ends in SI
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the bench with mutants and coverage (`signoff run --only lock,design,bench,mutants,coverage`), the model self-checks, the four-state reset check, the lane's equivalence with the frozen RTL, the flow through global placement with its checks, and `signoff run --early` |
+| `make ci` | The test command: the bench with mutants and coverage, the model self-checks, the four-state reset check, the lane's equivalence with the frozen RTL, the flow through global placement with its checks, and `signoff run --early` |
 | `make synth`, `floorplan`, `scan`, `pdn`, `global-place`, `place`, `report` | The flow up to placement, each stage saving a database under `build/flow/` |
 | `make ir-estimate` | The early static IR estimate on the placed database |
 | `make cts`, `route`, `eco`, `finish`, `gds` | Clock trees with per-mode repair, routing, the timing ECO on the routed database (port buffers, clock fanout and spread, design rules and hold in the sessions of `ECO_SESSIONS`; setup sizing in a slow session of func is left out by default), antennas and fill, and the GDS |
