@@ -163,8 +163,8 @@ ts_stall is a registered output. It is high:
 - in each cycle after one in which the clearing sweep, a sub-frame sweep or a zone readout holds the lanes.
 
 Beats taken before ts_stall rose wait in the two-entry skid buffer and act in stream order. When a sweep or
-readout waits there behind another, ts_stall is low for one cycle between the two, and the beat taken in that
-cycle waits behind them.
+readout waits there behind another, ts_stall is low between the two for one cycle, or for two when a beat
+waits between them, and the beats taken then wait behind them.
 
 With a beat offered in every cycle, a sub-frame mark costs exactly 257 cycles of intake (its own beat and 256
 cycles with ts_stall high), and a configuration write costs its own beat only.
@@ -395,8 +395,8 @@ A **result reset** alone:
 - drops m_axis_tvalid at once and empties the FIFO,
 - makes the readout discard the rest of the zone it is reading. The zone cut is the one whose readout has
   started when result_rst_n falls. A readout starts in the cycle after its zone end is taken, or when the
-  readout ahead of it ends. The readout still reads and clears every pixel of that zone, so the candidates are
-  empty for the next zone, which is sent whole,
+  sweep or readout ahead of it ends. The readout still reads and clears every pixel of that zone, so the
+  candidates are empty for the next zone, which is sent whole,
 - makes a zone end taken while the result side is in reset, or still clearing its FIFO after the release,
   wait with ts_stall high until that clear has ended across both clocks. That zone is then sent whole,
 - leaves the candidates otherwise untouched.
