@@ -29,7 +29,7 @@ export SYNTH_DONT_USE WRAPPER_MODULES
 export SCAN_CELL SCAN_GROUPS SCAN_CHAINS_PER_GROUP SCAN_LENGTH_SPREAD_PCT CLOCK_MUX_MODULE STAGGER_MODULE SYNC_MODULES
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 export REGION_MAX_UTILIZATION PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN GPL_ROUTABILITY_MAX_DENSITY PLACE_DONT_USE CELL_PAD_SITES
-export PLACE_REPAIR_TIMING PLACE_REPAIR_TNS_PCT PLACE_MAX_UTILIZATION
+export PLACE_REPAIR_TIMING PLACE_REPAIR_TNS_PCT PLACE_MAX_UTILIZATION MACRO_DIODE_DISTANCE_UM
 export SETUP_DERATE_LATE SETUP_DERATE_EARLY WNS_TARGET_NS MACRO_CLOCK_ADVANCE_NS FUNC_SDC
 
 # Draw images without a display, and keep Python's caches out of the source tree
@@ -132,7 +132,7 @@ $(B)/5_2_stitch.odb: $(STAMPS)/stitch
 place: $(B)/5_place.odb
 
 $(STAMPS)/place: $(B)/5_2_stitch.odb FORCE
-	$(call stamp,$(B)/5_2_stitch.odb flow/place.tcl flow/common.tcl flow/buffer_chains.tcl $(SDC_FILES) $(SET_RC_FILES),"$(PLACE_DONT_USE)" $(CELL_PAD_SITES) $(PLACE_REPAIR_TIMING) $(PLACE_REPAIR_TNS_PCT) $(PLACE_MAX_UTILIZATION) $(MACRO_CLOCK_ADVANCE_NS))
+	$(call stamp,$(B)/5_2_stitch.odb flow/place.tcl flow/common.tcl flow/buffer_chains.tcl flow/macro_diodes.tcl $(SDC_FILES) $(SET_RC_FILES),"$(PLACE_DONT_USE)" $(CELL_PAD_SITES) $(MACRO_DIODE_DISTANCE_UM) $(ANTENNA_CELL) $(PLACE_REPAIR_TIMING) $(PLACE_REPAIR_TNS_PCT) $(PLACE_MAX_UTILIZATION) $(MACRO_CLOCK_ADVANCE_NS))
 
 $(B)/5_place.odb: $(STAMPS)/place
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/5_3_place.log
@@ -159,7 +159,7 @@ $(REPORTS)/ir_estimate.txt: $(STAMPS)/ir_estimate
 
 # Continuous integration: the bench with its mutants and coverage, the model, the reset check, the lane's
 # equivalence with the frozen RTL, then the flow through global placement and its checks
-CI_CHECKS := ci-function ci-model ci-xcheck ci-lane-equiv ci-flow ci-floorplan ci-early
+CI_CHECKS := ci-function ci-model ci-xcheck ci-lane-equiv ci-antenna-script ci-flow ci-floorplan ci-early
 .PHONY: $(CI_CHECKS)
 
 # Run every check of a list, count the failures and fail at the end
@@ -193,6 +193,13 @@ ci-xcheck:
 ci-lane-equiv lane-equiv:
 	@mkdir -p $(LOGS)
 	LANE_EQUIV_DIR=build/ci/lane_equiv bash scripts/lane_equiv.sh 2>&1 | tee $(LOGS)/lane_equiv.log
+
+# The strict antenna summary on its cases: a clean run passes, a marker fails and a stopped run cannot pass
+ci-antenna-script:
+	@for entry in clean:0 one_gate_fault:1 stopped:2; do \
+	  status=0; $(PYTHON) scripts/antenna_strict.py tests/cases/antenna/$${entry%:*}.lyrdb || status=$$?; \
+	  if [[ $$status != $${entry#*:} ]]; then echo "ci-antenna-script: $${entry%:*} gave $$status"; exit 1; fi; \
+	done; echo "ci-antenna-script: 3 cases as expected"
 
 ci-flow: $(B)/5_2_stitch.odb
 	$(OPENROAD) flow/check_global.tcl 2>&1 | tee $(LOGS)/ci_flow.log

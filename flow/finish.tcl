@@ -18,6 +18,23 @@ set_routing_layers -signal $layers -clock $layers
 # FINISH_ANTENNA_REPAIR set to 0 leaves the violations in place and says so, for a first pass whose detailed
 # route has not converged, since each repair reruns detailed routing over the whole block.
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] macro_diodes.tcl]
+
+# Diodes at the macro clock pins, and beside each macro gate whose diode of the placement stage a later repair
+# took to another net (flow/macro_diodes.tcl), routed in the same way as the antenna repair's diodes below
+set_global_routing_layers
+global_route -start_incremental -allow_congestion -congestion_iterations $::env(GLOBAL_ROUTE_ITERATIONS)
+set diode_nets [place_macro_diodes finish 0 $reports/macro_diodes_finish.tsv]
+global_route -end_incremental -allow_congestion -congestion_iterations $::env(GLOBAL_ROUTE_ITERATIONS)
+if {[llength $diode_nets]} {
+  set supply_rows [block_macro_supply_rows finish]
+  set_routing_layers -signal Metal1-$::env(MAX_ROUTING_LAYER) -clock Metal1-$::env(MAX_ROUTING_LAYER)
+  detailed_route -output_drc $reports/finish_diodes_drc.rpt -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
+  lift_macro_supply_rows $supply_rows
+  puts "finish: [llength $diode_nets] nets with new macro diodes routed at [expr {[clock seconds] - $start}] s"
+}
+set_routing_layers -signal $layers -clock $layers
+
 set antenna_violations [check_antennas -report_file $reports/antenna_routed.rpt]
 proc repair_antenna_round {round} {
   set_global_routing_layers

@@ -3,6 +3,7 @@ set_thread_count $::env(NUM_THREADS)
 set build $::env(BUILD_DIR)
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] buffer_chains.tcl]
+source [file join [file dirname [info script]] macro_diodes.tcl]
 
 # Read the stitched database and constraints
 read_db $build/5_2_stitch.odb
@@ -66,7 +67,15 @@ if { $::env(PLACE_REPAIR_TIMING) } {
   report_design_area
 }
 
-# Join the supply pins of the new buffers
+# Put a diode beside each macro input and each gate that a macro output drives, unless the net's driver sits
+# there (flow/macro_diodes.tcl). They go in at their pins ahead of the first legalization, which finds them sites
+# among the other cells. Legalized after this stage with every other cell held in place, 457 of the 6,097 pins
+# of the netlist of f5f0b98 were left more than 15 um from a diode or driver (farthest 55.6 um); put in on the
+# stitched placement with the ties moved and legalized with the other cells, before any repair, 192 of 7,404
+# (farthest 29.1 um). The clock pins get theirs in the finish stage, after the clock tree has split their nets.
+add_macro_diodes place 1
+
+# Join the supply pins of the new buffers and diodes
 connect_supplies place
 
 # Legalize
@@ -84,6 +93,9 @@ if { $::env(PLACE_REPAIR_TIMING) } {
   detailed_placement
   check_placement -verbose
 }
+
+# Report the diode or driver beside each macro gate pin after the last legalization
+report_macro_diodes place 1 $::env(REPORTS)/macro_diodes_place.tsv
 
 # Report placed timing
 estimate_parasitics -placement

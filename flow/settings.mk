@@ -94,6 +94,10 @@ PLACE_REPAIR_TIMING := 1
 PLACE_REPAIR_TNS_PCT := 100
 PLACE_MAX_UTILIZATION := 75
 
+# Diodes at the macros (flow/macro_diodes.tcl): a macro input or a gate that a macro output drives keeps a diode
+# on its net within this distance of it, measured from the halo's edge at a macro pin
+MACRO_DIODE_DISTANCE_UM := 15
+
 # Placed timing report
 SETUP_DERATE_LATE := 1.05
 SETUP_DERATE_EARLY := 0.95

@@ -246,7 +246,7 @@ $(B)/7_eco.odb: $(STAMPS)/eco
 finish: $(B)/final.odb
 
 $(STAMPS)/finish: $(B)/7_eco.odb FORCE
-	$(call stamp,$(B)/7_eco.odb flow/finish.tcl flow/whole.tcl flow/common.tcl $(SET_RC_FILES),$(ANTENNA_CELL) $(ANTENNA_ITERATIONS) "$(FILL_CELLS)" "$(ROUTING_ADJUSTMENTS)" $(GLOBAL_ROUTE_ITERATIONS) $(ECO_ROUTE_ITERATIONS) $(FINISH_ANTENNA_REPAIR) $(FINISH_ANTENNA_ROUNDS) $(ROUTE_THREADS))
+	$(call stamp,$(B)/7_eco.odb flow/finish.tcl flow/whole.tcl flow/common.tcl flow/macro_diodes.tcl $(SET_RC_FILES),$(MACRO_DIODE_DISTANCE_UM) $(ANTENNA_CELL) $(ANTENNA_ITERATIONS) "$(FILL_CELLS)" "$(ROUTING_ADJUSTMENTS)" $(GLOBAL_ROUTE_ITERATIONS) $(ECO_ROUTE_ITERATIONS) $(FINISH_ANTENNA_REPAIR) $(FINISH_ANTENNA_ROUNDS) $(ROUTE_THREADS))
 
 $(B)/final.odb: $(STAMPS)/finish
 	NUM_THREADS=$(ROUTE_THREADS) STAGE_SCRIPT=flow/finish.tcl /usr/bin/time -f "finish: %e s elapsed, %M kB" $(OPENROAD_ROUTE) flow/whole.tcl 2>&1 | tee $(LOGS)/8_finish.log
@@ -265,7 +265,7 @@ $(B)/final.gds: $(B)/final.odb flow/stream_gds.py
 # 11 the project's own checks on the final database
 SCAN_SIM_DIR := $(B)/scan_sim
 SHIFT_IR_DIR := $(B)/shift_ir
-OWN_CHECKS := scan-chains scan-sim shift-ir hold-buffers floorplan-targets reset-xcheck
+OWN_CHECKS := scan-chains scan-sim shift-ir hold-buffers floorplan-targets reset-xcheck antenna-strict
 .PHONY: $(OWN_CHECKS) own-checks signoff
 
 # Chain and stagger-group description for hand-off
@@ -291,6 +291,30 @@ hold-buffers: $(B)/final.odb
 # Utilization, outline, keep-outs, pin sides, side strips, layers and chains
 floorplan-targets: $(B)/final.odb
 	$(OPENROAD_PY) scripts/check_floorplan.py --legal $(B)/final.odb 2>&1 | tee $(LOGS)/11_floorplan.log
+
+# Antenna ratios on the final layout with the gates and metal inside the macros, by the kit's antenna deck with
+# a driver or diode counted only from the metal that joins it: the deck as installed counts a diode that only a
+# higher metal joins, and check_antennas sees nothing inside a macro. The three edits are checked, since an
+# edit that no longer matches the deck would leave its plain rules running.
+ANTENNA_DECK_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_STRICT_DIR := $(B)/antenna_strict
+
+$(ANTENNA_STRICT_DIR)/antenna.lyrdb: $(B)/final.gds
+	@mkdir -p $(ANTENNA_STRICT_DIR)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECK_DIR)'|" $(ANTENNA_DECK_DIR)/antenna.drc \
+	  > $(ANTENNA_STRICT_DIR)/strict.drc
+	grep -q "put('has_diode', 0)" $(ANTENNA_STRICT_DIR)/strict.drc
+	grep -q '{ "d" => diode, var =>' $(ANTENNA_STRICT_DIR)/strict.drc
+	grep -q 'area(d) > 0.16 ? 0 : area(#{var})' $(ANTENNA_STRICT_DIR)/strict.drc
+	/usr/bin/time -f "antenna_strict: %e s elapsed, %M kB" klayout -b -r $(ANTENNA_STRICT_DIR)/strict.drc \
+	  -rd input=$< -rd topcell=$(DESIGN_NAME) -rd report=$@.part -rd threads=$(NUM_THREADS) \
+	  -rd log=$(LOGS)/11_antenna_strict_deck.log 2>&1 | tee $(LOGS)/11_antenna_strict.log
+	mv $@.part $@
+
+antenna-strict: $(ANTENNA_STRICT_DIR)/antenna.lyrdb
+	$(OPENROAD_PY) scripts/antenna_strict.py $< --database $(B)/final.odb --output $(REPORTS)/antenna_strict.txt \
+	  2>&1 | tee $(LOGS)/11_antenna_strict_summary.log
 
 # No control output unknown after reset
 reset-xcheck:
