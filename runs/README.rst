@@ -775,6 +775,27 @@ Run table
      -
      - 937,339
      - 54889bb's flow and RTL, main build, 8 threads
+   * - :doc:`run_ac` AC
+     - ``make signoff`` from an empty build folder with diodes at the macro gates; stopped by the session's end
+       in the ECO's func slow sessions
+     - -0.735 (placed, advance); -0.981 (tree); -1.704 (global route); -1.533 (routed, extracted); -1.902
+       (skew session)
+     - -101.1; -559.2; -325.8; -247.7
+     - -0.230 (routed)
+     - 0 edges
+     - 0 router markers after 22 passes; 2,709 diodes at placement, 458 macro gate pins beyond 15 um
+     - 952,085 (placed)
+     - 728ef60, main build, 8 and 10 threads
+   * - :doc:`run_ac` finish without the ECO
+     - finish stage, GDS and strict antenna deck on a copy of run AC's routed database
+     -
+     -
+     -
+     -
+     - 1,366 diodes added, 1,156 pins beyond 15 um; check_antennas 78 to 0 nets; strict deck 12 markers at 2
+       gates (ratio 215.9 against 200 from Metal2 up, lane 1 memory 1)
+     -
+     - 728ef60, scratch build folder, 4 threads
 
 From run G on, the WNS column of a placement gives the figure with the macro advance modelled, while TNS and
 hold are still with ideal clocks. From run E on, the records also give the setup figure with the specified macro

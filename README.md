@@ -20,12 +20,29 @@ TopMetal1 grid and the edge bars over all.
 
 The block is **not signed off**. Functional (and mbist) setup, the slew at a few clock pins and, on the latest
 build, one capacitance in the scan modes and 16 ps of scan setup are open, and so is the placed-timing target
-(-0.735 ns against -0.375 ns, with the macro advance modelled); antenna, DRC, LVS, IR and everything
-else pass. The best figures are still those of run Z's final database (func setup -0.598 ns, 2 clock pins, no
+(-0.735 ns against -0.375 ns, with the macro advance modelled), and so are antenna ratios counted with the
+gates and wire inside the SRAMs (`make antenna-strict`, below); sign-off's antenna check, DRC, LVS, IR and
+everything else pass. The best figures are still those of run Z's final database (func setup -0.598 ns, 2 clock pins, no
 electrical miss); the last full sign-off run is run AB's, the first `make signoff` from an empty build folder at
 the current RTL text and flow, whose hand-off views stopped at the abstract.
 
-**Latest: run AB (`make signoff` in the main checkout at f8558cb; `runs/run_ab.rst`).** Run AB built the block
+**Latest: run AC (`make signoff` in the main checkout at 728ef60; `runs/run_ac.rst`), not finished.** The
+kit's antenna deck, with a driver or diode counted only from the metal that joins it and the SRAMs' own gates and
+wire seen, found five macro-input nets of f5f0b98's final layout over the Metal4 ratio (239 to 268 against 200)
+that sign-off's antenna check and `check_antennas` pass. Since 728ef60 placement puts a diode beside each macro
+input and each gate that a macro output drives, unless the net's driver (a tie at its pin) lies within 15 um,
+and the finish stage adds the ones that later repair took away and the macro clock pins' diodes
+(`flow/macro_diodes.tcl`); `make antenna-strict`, one of the own checks, runs the strict deck on the GDS. Run AC
+built the block from an empty build folder with them: 2,709 diodes, placed setup -0.735 ns as before, -0.981 ns
+after the tree, -1.704 ns at global route (run AB -1.446 ns), 0 markers after 22 detailed passes (route stage 3 h 11 min;
+run AB 12 passes, 1 h 20 min) and -1.533 ns routed; the session ended in its ECO, so run AC has no final
+database, GDS or sign-off run. 458 macro gate pins are still more than 15 um from a diode or driver (farthest
+56 um), where the rows beside the busiest macro edges are full. Its routed database, taken through the finish
+stage and the GDS without the ECO in a scratch folder, leaves the strict deck 12 markers at 2 gates inside lane 1's
+memory 1, ratio 215.9 against 200 from Metal2 up; the five nets of f5f0b98 are gone from it. That is listed
+open in `signoff/pending` (antenna-strict).
+
+**Run AB (`make signoff` in the main checkout at f8558cb; `runs/run_ab.rst`).** Run AB built the block
 from synthesis in an empty build folder, as a clean checkout does, with the ECO's scan_capture slow session moved
 ahead of the func slow one, a second func slow session, and the macro outputs read and buffered again in every
 session. Its netlist and tree repeat run AA's timing; its global route (-1.446 ns) and detailed route (-1.327 ns,
@@ -106,7 +123,7 @@ fitted wire RC at sign-off's corner capacitance. Runs U and V and the earlier ru
 led here: the setup sizing at global route, the fitted wire capacitance, the platform Liberty views, and the
 ECO's setup sizing, which made timing worse after the reroute when the legalizer moved the resized cells (run U
 -2.618 to -4.969 ns, run V -1.961 to -3.963 ns); from 5f3b2e0 the ECO's func slow session sizes in place. The stage reports give insertion delay, spread and worst clock-pin slew for
-each clock branch (`flow/clock_branches.tcl`). `.ci/run` (the test command `make ci`) passes from a clean clone with an empty HOME at 6da0800 (7 passed, 0 failed, 11 min 16 s, with coverage in its sign-off items), and before coverage was added at 27894b1, ca5568a and 544744f; at fcb212c it failed in the four-state reset check (Icarus took no function output arguments, fixed in 1c29a5a), and at 1c29a5a in global placement (fixed in 27894b1).
+each clock branch (`flow/clock_branches.tcl`). `.ci/run` (the test command `make ci`) passes from a clean clone with an empty HOME at 728ef60 (8 passed, 0 failed, with the strict antenna summary's cases), at 6da0800 (7 passed, 0 failed, 11 min 16 s, with coverage in its sign-off items), and before coverage was added at 27894b1, ca5568a and 544744f; at fcb212c it failed in the four-state reset check (Icarus took no function output arguments, fixed in 1c29a5a), and at 1c29a5a in global placement (fixed in 27894b1).
 
 The hand-off views and reports (`make views`, `make handoff`, `doc/integration.rst`) are written; each check was
 seen failing once on a broken input. `make -o build/flow/final.odb -o build/flow/final.gds views NUM_THREADS=4`
@@ -138,6 +155,7 @@ reports and from its sign-off run's clock report.
 | Shift-load IR drop 1.6% at the load (2% at 1.25 times) | worst quarter 63.18 mW; VDD 0.494% at the load and 0.618% at 1.25 times, VSS 0.515% and 0.644% | `scripts/shift_ir.py` on run Z's final database | met |
 | Signals on Metal1 to Metal5, TopMetal2 empty | sign-off routing passes | sign-off run of run Z's final database (85ca435, `runs/run_z.rst`) | met |
 | DRC and LVS clean, GDS | GDS streamed; 0 router markers; sign-off DRC, LVS, antenna and electrical pass; clock-pin slew 180 ps at 2 pins against 150 ps | sign-off run of run Z's final database (85ca435, `runs/run_z.rst`) | DRC, LVS, antenna and electrical met; clocks open |
+| Antenna ratios with the gates and wire inside the SRAMs (the kit's deck, a driver or diode counted only from the metal that joins it) | 12 markers at 2 gates in lane 1 memory 1, ratio 215.9 against 200 from Metal2 up; on f5f0b98's final layout 5 macro-input nets at 239 to 268 on Metal4 | `make antenna-strict` on run AC's routed database taken through the finish stage without the ECO, 728ef60 (`runs/run_ac.rst`) | open (`signoff/pending`, antenna-strict); not yet run on a final database |
 
 Run M's record gives each command and thread count. `runs/README.rst` lists every run.
 
@@ -159,14 +177,14 @@ the project's sign-off and a required tool. Only a `signoff run` that ends in SI
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the bench with mutants and coverage, the model self-checks, the four-state reset check, the lane's equivalence with the frozen RTL, the flow through global placement with its checks, and `signoff run --early` |
+| `make ci` | The test command: the bench with mutants and coverage, the model self-checks, the four-state reset check, the lane's equivalence with the frozen RTL, the strict antenna summary on its three cases, the flow through global placement with its checks, and `signoff run --early` |
 | `make synth`, `floorplan`, `scan`, `pdn`, `global-place`, `place`, `report` | The flow up to placement, each stage saving a database under `build/flow/` |
 | `make ir-estimate` | The early static IR estimate on the placed database |
-| `make cts`, `route`, `eco`, `finish`, `gds` | Clock trees with per-mode repair, routing, the timing ECO on the routed database (port buffers, clock fanout and spread, design rules and hold in the sessions of `ECO_SESSIONS`; setup sizing in a slow session of func is left out by default), antennas and fill, and the GDS |
+| `make cts`, `route`, `eco`, `finish`, `gds` | Clock trees with per-mode repair, routing, the timing ECO on the routed database (port buffers, clock fanout and spread, design rules and hold in the sessions of `ECO_SESSIONS`; setup sizing in a slow session of func is left out by default), diodes at the macro gates, antennas and fill, and the GDS |
 | `make views` | The hand-off views into `build/handoff/`: GDS, abstract LEF with pin cut-outs, Liberty per mode and corner, netlists, SPEF per corner and SDC per mode, each read back by its own check (`doc/integration.rst`) |
 | `make handoff` | The chain and stagger-group description, the gate-level scan and BIST simulations, and the IR reports of both modes, into `build/handoff/` |
 | `make lane-equiv` | Proves the lane equal to the frozen lane of commit 1e23f2e (Yosys equiv_simple and equiv_induct over every register and port) |
-| `make scan-chains`, `scan-sim`, `shift-ir`, `hold-buffers`, `floorplan-targets`, `reset-xcheck` | The project's own checks on the final database; `make own-checks` runs them all |
+| `make scan-chains`, `scan-sim`, `shift-ir`, `hold-buffers`, `floorplan-targets`, `reset-xcheck`, `antenna-strict` | The project's own checks on the final database; `make own-checks` runs them all. `antenna-strict` runs the kit's antenna deck on the GDS with a driver or diode counted only from the metal that joins it (about 36 minutes on 4 threads) and lists its markers (`scripts/antenna_strict.py`) |
 | `make signoff` | Everything from a clean checkout to the GDS, then `signoff run --record`, the views and hand-off reports, and the own checks; it takes hours |
 | `signoff run signoff/yaupon_pkt.toml` | The sign-off on what `build/flow/` holds |
 
@@ -237,6 +255,13 @@ folder.
 - The hand-off views and reports were built and checked on run Z's final database, which is not signed off,
   and `doc/integration.rst` quotes run Z's figures. On run AB's database `make views` stopped at the abstract,
   because a clock wire lies in pin ts_bin[16]'s cut-out; the route keeps no other net 0.6 um from a pin yet.
+- The macro diodes cannot all sit beside their pins: on run AC 458 of 6,097 macro gate pins are more than 15 um
+  from a diode or driver after placement (farthest 56 um) and 1,156 after the finish stage's top-up on the routed
+  database (farthest 73 um), whose legalization holds every other cell in place. The rows beside the busiest
+  macro edges are full of the ties of the constant macro pins. A diode that far is joined by whatever metal the
+  router takes, so it may not protect its pin; `make antenna-strict` is the judge, and it takes about 36 minutes.
+- With the diodes run AC's detailed route took 22 passes and its route stage 3 h 11 min (run AB 12 passes, 1 h 20 min), and its
+  timing from global routing on is 0.21 to 0.26 ns behind run AB's; the cause was not traced.
 - The ECO's incremental reroute can detour a net several times its half perimeter (run AB: a clock leaf net at
   1,223 um for 190 um, a fanout net at 1,476 um for 660 um), which is behind run AB's clock-slew and electrical
   misses; no check after the reroute catches it yet.
