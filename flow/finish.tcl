@@ -12,13 +12,17 @@ source $::env(SET_RC_TCL)
 set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $layers -clock $layers
 
-# Repair antennas, then route the touched nets again
-# The diodes' nets are routed globally without the Metal5 pin-row obstructions and with congestion allowed, as
-# in the timing ECO, because the guides of the first route keep its congestion. Detailed routing has them back.
-# FINISH_ANTENNA_REPAIR set to 0 leaves the violations in place and says so, for a first pass whose detailed
-# route has not converged, since each repair reruns detailed routing over the whole block.
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] macro_diodes.tcl]
+
+# Route the nets of new diodes in detail over the whole block, with the Metal5 pin-row obstructions back
+proc route_diode_nets {drc_report} {
+  set supply_rows [block_macro_supply_rows finish]
+  set layers Metal1-$::env(MAX_ROUTING_LAYER)
+  set_routing_layers -signal $layers -clock $layers
+  detailed_route -output_drc $drc_report -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
+  lift_macro_supply_rows $supply_rows
+}
 
 # Diodes at the macro clock pins, and beside each macro gate whose diode of the placement stage a later repair
 # took to another net (flow/macro_diodes.tcl), routed in the same way as the antenna repair's diodes below
@@ -27,25 +31,23 @@ global_route -start_incremental -allow_congestion -congestion_iterations $::env(
 set diode_nets [place_macro_diodes finish 0 $reports/macro_diodes_finish.tsv]
 global_route -end_incremental -allow_congestion -congestion_iterations $::env(GLOBAL_ROUTE_ITERATIONS)
 if {[llength $diode_nets]} {
-  set supply_rows [block_macro_supply_rows finish]
-  set_routing_layers -signal Metal1-$::env(MAX_ROUTING_LAYER) -clock Metal1-$::env(MAX_ROUTING_LAYER)
-  detailed_route -output_drc $reports/finish_diodes_drc.rpt -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
-  lift_macro_supply_rows $supply_rows
+  route_diode_nets $reports/finish_diodes_drc.rpt
   puts "finish: [llength $diode_nets] nets with new macro diodes routed at [expr {[clock seconds] - $start}] s"
 }
 set_routing_layers -signal $layers -clock $layers
 
+# Repair antennas, then route the touched nets again
+# The diodes' nets are routed globally without the Metal5 pin-row obstructions and with congestion allowed, as
+# in the timing ECO, because the guides of the first route keep its congestion. Detailed routing has them back.
+# FINISH_ANTENNA_REPAIR set to 0 leaves the violations in place and says so, for a first pass whose detailed
+# route has not converged, since each repair reruns detailed routing over the whole block.
 set antenna_violations [check_antennas -report_file $reports/antenna_routed.rpt]
 proc repair_antenna_round {round} {
   set_global_routing_layers
   grt::set_congestion_iterations $::env(GLOBAL_ROUTE_ITERATIONS)
   repair_antennas $::env(ANTENNA_CELL) -iterations $::env(ANTENNA_ITERATIONS) -allow_congestion
   connect_supplies finish
-  set supply_rows [block_macro_supply_rows finish]
-  set layers Metal1-$::env(MAX_ROUTING_LAYER)
-  set_routing_layers -signal $layers -clock $layers
-  detailed_route -output_drc $::env(REPORTS)/finish_drc.rpt -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
-  lift_macro_supply_rows $supply_rows
+  route_diode_nets $::env(REPORTS)/finish_drc.rpt
   return [check_antennas -report_file $::env(REPORTS)/antenna_round$round.rpt]
 }
 if {$antenna_violations && !$::env(FINISH_ANTENNA_REPAIR)} {

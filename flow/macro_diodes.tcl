@@ -8,8 +8,9 @@
 # route of a later stage can move the fault to another net: a diode of its own, or the cell that drives the net
 # where that cell sits as near (a tie cell that placement put beside the macro pin it holds).
 #
-# A macro input's diode goes just outside the macro's halo at the pin, a load gate's diode at the gate, and
-# detailed placement puts each on the nearest free site with every other cell locked in place. A gate that
+# A macro input's diode goes just outside the macro's halo at the pin and a load gate's diode at the gate. In the
+# placement stage its first legalization finds them sites along with every other cell; on a placed database
+# (place_macro_diodes) they are legalized with every other cell locked in place. A gate that
 # already has a diode or driver on its net within MACRO_DIODE_DISTANCE_UM of that point gets none, so that in a
 # later stage the procedure adds only what rebuffering took away.
 
