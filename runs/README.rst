@@ -796,6 +796,17 @@ Run table
        gates (ratio 215.9 against 200 from Metal2 up, lane 1 memory 1)
      -
      - 728ef60, scratch build folder, 4 threads
+   * - :doc:`run_ac` diode insertion trials
+     - ``flow/macro_diodes.tcl`` on copies: legalized after run AC's first placement with every other cell held;
+       and on the stitched placement with the ties moved, legalized with every cell, before repair
+     -
+     -
+     -
+     -
+     - 457 of 6,097 pins beyond 15 um (farthest 55.6 um); 192 of 7,404 (farthest 29.1 um); chose insertion ahead
+       of the first legalization
+     -
+     - 728ef60's procedure before commit, scratch sessions, 8 threads
 
 From run G on, the WNS column of a placement gives the figure with the macro advance modelled, while TNS and
 hold are still with ideal clocks. From run E on, the records also give the setup figure with the specified macro
