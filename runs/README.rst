@@ -776,8 +776,8 @@ Run table
      - 937,339
      - 54889bb's flow and RTL, main build, 8 threads
    * - :doc:`run_ac` AC
-     - ``make signoff`` from an empty build folder with diodes at the macro gates; stopped by the session's end
-       in the ECO's func slow sessions
+     - ``make signoff`` from an empty build folder with diodes at the macro gates; stopped at the session's end
+       in the ECO's sixth session (scan_capture fast)
      - -0.735 (placed, advance); -0.981 (tree); -1.704 (global route); -1.533 (routed, extracted); -1.902
        (skew session)
      - -101.1; -559.2; -325.8; -247.7

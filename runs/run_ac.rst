@@ -16,9 +16,9 @@ held in place, and routes them before its antenna repair. ``make antenna-strict`
 the strict deck on the GDS and ``scripts/antenna_strict.py`` lists its markers.
 
 Run AC is ``make signoff NUM_THREADS=8 ROUTE_THREADS=10`` from an empty build folder at 728ef60 in the main
-checkout. It reached the timing ECO; the session ended before the ECO, the finish stage, the GDS and the sign-off
-run. A probe took run AC's routed database through the finish stage and the GDS without the ECO, to run the
-strict deck on it.
+checkout. It was stopped at the session's end in the ECO's sixth session (scan_capture fast), so it has no
+final database, GDS or sign-off run. A probe took run AC's routed database through the finish stage and the GDS
+without the ECO, to run the strict deck on it.
 
 Stages
 ------
@@ -34,7 +34,9 @@ Stages
                     1 for 11 passes / 0); route stage 11,475 s (run AB 12 passes, 4,800 s); 6.55 m of wire
    routed           func slow -1.533 ns (TNS -325.8 ns; run AB -1.327 ns, -288.6 ns)
    ECO              func slow_fast after -1.902 ns (TNS -247.7 ns), hold -0.505 ns; scan_capture slow after
-                    setup +0.351 ns, hold -0.200 ns; the session ended in the func slow sessions
+                    setup +0.351 ns, hold -0.200 ns; func slow after -1.196 ns, second func slow after
+                    -1.313 ns; scan_capture slow after setup +0.382 ns, hold +0.021 ns; stopped in
+                    scan_capture fast
 
 The placement repeats run AB's setup to the ps. From global routing on, run AC is 0.21 to 0.26 ns behind run AB,
 and its detailed route took 2.4 times as long with ten more passes. The cause was not traced: the route's markers

@@ -35,8 +35,8 @@ and the finish stage adds the ones that later repair took away and the macro clo
 (`flow/macro_diodes.tcl`); `make antenna-strict`, one of the own checks, runs the strict deck on the GDS. Run AC
 built the block from an empty build folder with them: 2,709 diodes, placed setup -0.735 ns as before, -0.981 ns
 after the tree, -1.704 ns at global route (run AB -1.446 ns), 0 markers after 22 detailed passes (route stage 3 h 11 min;
-run AB 12 passes, 1 h 20 min) and -1.533 ns routed; the session ended in its ECO, so run AC has no final
-database, GDS or sign-off run. 458 macro gate pins are still more than 15 um from a diode or driver (farthest
+run AB 12 passes, 1 h 20 min) and -1.533 ns routed; the ECO's func slow sessions reached -1.196 and -1.313 ns, and the run was stopped
+in its sixth ECO session at the session's end, so run AC has no final database, GDS or sign-off run. 458 macro gate pins are still more than 15 um from a diode or driver (farthest
 56 um), where the rows beside the busiest macro edges are full. Its routed database, taken through the finish
 stage and the GDS without the ECO in a scratch folder, leaves the strict deck 12 markers at 2 gates inside lane 1's
 memory 1, ratio 215.9 against 200 from Metal2 up; the five nets of f5f0b98 are gone from it. That is listed
