@@ -24,17 +24,20 @@ proc route_diode_nets {drc_report} {
   lift_macro_supply_rows $supply_rows
 }
 
-# Diodes at the macro clock pins, and beside each macro gate whose diode of the placement stage a later repair
-# took to another net (flow/macro_diodes.tcl), routed in the same way as the antenna repair's diodes below
-set_global_routing_layers
-global_route -start_incremental -allow_congestion -congestion_iterations $::env(GLOBAL_ROUTE_ITERATIONS)
-set diode_nets [place_macro_diodes finish 0 $reports/macro_diodes_finish.tsv]
-global_route -end_incremental -allow_congestion -congestion_iterations $::env(GLOBAL_ROUTE_ITERATIONS)
-if {[llength $diode_nets]} {
-  route_diode_nets $reports/finish_diodes_drc.rpt
-  puts "finish: [llength $diode_nets] nets with new macro diodes routed at [expr {[clock seconds] - $start}] s"
+# With MACRO_DIODES set, diodes at the macro clock pins, and beside each macro gate whose diode of the placement
+# stage a later repair took to another net (flow/macro_diodes.tcl), routed in the same way as the antenna
+# repair's diodes below
+if {$::env(MACRO_DIODES)} {
+  set_global_routing_layers
+  global_route -start_incremental -allow_congestion -congestion_iterations $::env(GLOBAL_ROUTE_ITERATIONS)
+  set diode_nets [place_macro_diodes finish 0 $reports/macro_diodes_finish.tsv]
+  global_route -end_incremental -allow_congestion -congestion_iterations $::env(GLOBAL_ROUTE_ITERATIONS)
+  if {[llength $diode_nets]} {
+    route_diode_nets $reports/finish_diodes_drc.rpt
+    puts "finish: [llength $diode_nets] nets with new macro diodes routed at [expr {[clock seconds] - $start}] s"
+  }
+  set_routing_layers -signal $layers -clock $layers
 }
-set_routing_layers -signal $layers -clock $layers
 
 # Repair antennas, then route the touched nets again
 # The diodes' nets are routed globally without the Metal5 pin-row obstructions and with congestion allowed, as

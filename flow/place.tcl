@@ -73,7 +73,9 @@ if { $::env(PLACE_REPAIR_TIMING) } {
 # of the netlist of f5f0b98 were left more than 15 um from a diode or driver (farthest 55.6 um); put in on the
 # stitched placement with the ties moved and legalized with the other cells, before any repair, 192 of 7,404
 # (farthest 29.1 um). The clock pins get theirs in the finish stage, after the clock tree has split their nets.
-add_macro_diodes place 1
+if {$::env(MACRO_DIODES)} {
+  add_macro_diodes place 1
+}
 
 # Join the supply pins of the new buffers and diodes
 connect_supplies place
@@ -95,7 +97,9 @@ if { $::env(PLACE_REPAIR_TIMING) } {
 }
 
 # Report the diode or driver beside each macro gate pin after the last legalization
-report_macro_diodes place 1 $::env(REPORTS)/macro_diodes_place.tsv
+if {$::env(MACRO_DIODES)} {
+  report_macro_diodes place 1 $::env(REPORTS)/macro_diodes_place.tsv
+}
 
 # Report placed timing
 estimate_parasitics -placement

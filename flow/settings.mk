@@ -94,8 +94,14 @@ PLACE_REPAIR_TIMING := 1
 PLACE_REPAIR_TNS_PCT := 100
 PLACE_MAX_UTILIZATION := 75
 
-# Diodes at the macros (flow/macro_diodes.tcl): a macro input or a gate that a macro output drives keeps a diode
-# on its net within this distance of it, measured from the halo's edge at a macro pin
+# Diodes at the macros (flow/macro_diodes.tcl): with MACRO_DIODES 1, a macro input or a gate that a macro output
+# drives keeps a diode on its net within MACRO_DIODE_DISTANCE_UM of it, measured from the halo's edge at a macro
+# pin, put in by placement and topped up by the finish stage. Off: with them (run AC, 728ef60) the route stage took
+# 11,475 s against run AB's 4,800 s and setup after the global route's repair read -1.704 ns against -1.446 ns,
+# from a placement and clock tree equal to run AB's to the ps; after the ECO and the finish stage's 1,462 more
+# diodes, 1,173 of them over 15 um from their pins, setup read -1.312 ns against -0.649 ns (runs/run_ad.rst). The
+# finish stage's estimate (flow/macro_antenna.py) gives a diode at the pin to each macro input that needs one.
+MACRO_DIODES := 0
 MACRO_DIODE_DISTANCE_UM := 15
 
 # Placed timing report

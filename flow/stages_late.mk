@@ -253,7 +253,7 @@ $(B)/7_eco.odb: $(STAMPS)/eco
 finish: $(B)/final.odb
 
 $(STAMPS)/finish: $(B)/7_eco.odb FORCE
-	$(call stamp,$(B)/7_eco.odb flow/finish.tcl flow/macro_antenna.py flow/whole.tcl flow/common.tcl flow/macro_diodes.tcl $(SET_RC_FILES),$(MACRO_DIODE_DISTANCE_UM) $(MACRO_ANTENNA_LIMIT) $(MACRO_ANTENNA_FLAG) $(MACRO_ANTENNA_ROUNDS) $(ANTENNA_CELL) $(ANTENNA_ITERATIONS) "$(FILL_CELLS)" "$(ROUTING_ADJUSTMENTS)" $(GLOBAL_ROUTE_ITERATIONS) $(ECO_ROUTE_ITERATIONS) $(FINISH_ANTENNA_REPAIR) $(FINISH_ANTENNA_ROUNDS) $(ROUTE_THREADS))
+	$(call stamp,$(B)/7_eco.odb flow/finish.tcl flow/macro_antenna.py flow/whole.tcl flow/common.tcl flow/macro_diodes.tcl $(SET_RC_FILES),$(MACRO_DIODES) $(MACRO_DIODE_DISTANCE_UM) $(MACRO_ANTENNA_LIMIT) $(MACRO_ANTENNA_FLAG) $(MACRO_ANTENNA_ROUNDS) $(ANTENNA_CELL) $(ANTENNA_ITERATIONS) "$(FILL_CELLS)" "$(ROUTING_ADJUSTMENTS)" $(GLOBAL_ROUTE_ITERATIONS) $(ECO_ROUTE_ITERATIONS) $(FINISH_ANTENNA_REPAIR) $(FINISH_ANTENNA_ROUNDS) $(ROUTE_THREADS))
 
 $(B)/final.odb: $(STAMPS)/finish
 	NUM_THREADS=$(ROUTE_THREADS) STAGE_SCRIPT=flow/finish.tcl /usr/bin/time -f "finish: %e s elapsed, %M kB" $(OPENROAD_ROUTE) flow/whole.tcl 2>&1 | tee $(LOGS)/8_finish.log
