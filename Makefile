@@ -159,7 +159,7 @@ $(REPORTS)/ir_estimate.txt: $(STAMPS)/ir_estimate
 
 # Continuous integration: the bench with its mutants and coverage, the model, the reset check, the lane's
 # equivalence with the frozen RTL, then the flow through global placement and its checks
-CI_CHECKS := ci-function ci-model ci-xcheck ci-lane-equiv ci-antenna-script ci-macro-antenna ci-flow ci-floorplan ci-early
+CI_CHECKS := ci-function ci-model ci-xcheck ci-lane-equiv ci-antenna-script ci-macro-antenna ci-route-clean ci-flow ci-floorplan ci-early
 .PHONY: $(CI_CHECKS)
 
 # Run every check of a list, count the failures and fail at the end
@@ -219,6 +219,29 @@ ci-macro-antenna:
 	  || status=$$?; \
 	if [[ $$status != 2 ]]; then echo "ci-macro-antenna: a missing database gave $$status"; exit 1; fi; \
 	echo "ci-macro-antenna: 4 cases as expected"
+
+# The stop of the detailed routes after the main route (flow/route_clean.tcl), with the router replaced by a
+# stand-in that reports given marker counts (tests/cases/route_clean)
+ROUTE_CASES := clean:0::0:"clean after 1 routes; wires stripped: $$" \
+  cleared:4_0:two_shorts.rpt:0:"clean after 2 routes; wires stripped: n_a n_b n_c n_d$$" \
+  stopped:4_4_4:two_shorts.rpt:1:"ERROR 4 router markers left after 3 detailed routes" \
+  no_net:1_1_1:no_net.rpt:1:"name no signal net to route again" \
+  unwritten:4_4_4::1:"cannot be read" \
+  uncounted:::1:"is not a count"
+
+ci-route-clean:
+	@mkdir -p $(B)/ci/route_clean
+	@for entry in $(ROUTE_CASES); do \
+	  IFS=: read -r name counts report want text <<< "$$entry"; \
+	  out=$(B)/ci/route_clean/$$name; rm -rf $$out; mkdir -p $$out; \
+	  status=0; ROUTE_CASE_COUNTS="$${counts//_/ }" ROUTE_CASE_OUT=$$out \
+	    ROUTE_CASE_REPORT=$${report:+$(CURDIR)/tests/cases/route_clean/$$report} \
+	    $(OPENROAD) tests/cases/route_clean/run_case.tcl > $$out/log.txt 2>&1 || status=$$?; \
+	  if [[ $$status != $$want ]] || ! grep -Eq "$${text//\"/}" $$out/log.txt; then \
+	    echo "ci-route-clean: case $$name gave status $$status, want $$want and '$$text'"; cat $$out/log.txt; exit 1; \
+	  fi; \
+	done; \
+	echo "ci-route-clean: 6 cases as expected"
 
 ci-flow: $(B)/5_2_stitch.odb
 	$(OPENROAD) flow/check_global.tcl 2>&1 | tee $(LOGS)/ci_flow.log

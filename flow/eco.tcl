@@ -3,14 +3,19 @@
 # fanout, setup, and then hold at that corner. At the fast corner it repairs hold. A session of both corners
 # (CORNER slow_fast) clocks registers later where their inputs fail setup and their outputs have room
 # (flow/useful_skew.tcl), judged by setup at the slow corner and hold at the fast one, and then repairs hold at
-# both. The touched nets are then routed again.
+# both. The touched nets are then routed again, until the router leaves no marker (flow/route_clean.tcl).
+# With ECO_HOLD_ONLY set, a session repairs hold alone at its corner, and only where hold fails; the finish stage
+# runs such sessions after its reroutes. ECO_STATUS, where set, names a file that the session writes the number
+# of nets it touched to.
 set start [clock seconds]
 set_thread_count $::env(NUM_THREADS)
 set reports $::env(REPORTS)
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set session $::env(ECO_SESSION)
+set hold_only [expr {[info exists ::env(ECO_HOLD_ONLY)] && $::env(ECO_HOLD_ONLY)}]
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] route_clean.tcl]
 source [file join [file dirname [info script]] clock_leaves.tcl]
 source [file join [file dirname [info script]] corner_rc.tcl]
 source [file join [file dirname [info script]] useful_skew.tcl]
@@ -23,6 +28,17 @@ foreach scene $corners {
 if {!$known} {
   puts "eco: ERROR session corner '$corner' is not slow, fast or slow_fast"
   exit 1
+}
+if {$hold_only && [llength $corners] != 1} {
+  puts "eco: ERROR a hold-only session takes one corner, not '$corner'"
+  exit 1
+}
+# Write the number of nets the session touched, for the stage that runs it
+proc write_eco_status {count} {
+  if {![info exists ::env(ECO_STATUS)]} return
+  set out [open $::env(ECO_STATUS) w]
+  puts $out "touched $count"
+  close $out
 }
 # Read a nominal SPEF at every corner of the session
 proc read_session_spef {spef} {
@@ -308,6 +324,19 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 
+# A hold-only session with hold met at its corner changes nothing
+if {$hold_only} {
+  set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  if {$worst_hold >= 0} {
+    if {$renamed || $::env(ECO_OUTPUT) ne $::env(ECO_INPUT)} { write_db $::env(ECO_OUTPUT) }
+    write_eco_status 0
+    puts "eco $mode $corner: hold met ([format %.3f $worst_hold] ns), nothing to repair"
+    puts "eco $mode $corner: done in [expr {[clock seconds] - $start}] s"
+    exit 0
+  }
+  puts "eco $mode $corner: hold fails ([format %.3f $worst_hold] ns), hold repair only"
+}
+
 # Note every instance's master, place, orientation and pin connections before the change
 # Pin swaps in setup repair change which net meets which pin without moving the cell, so the connections count.
 proc instance_signature {inst} {
@@ -331,7 +360,9 @@ foreach inst [$block getInsts] {
 set_global_routing_layers
 global_route -start_incremental -allow_congestion -congestion_iterations $::env(GLOBAL_ROUTE_ITERATIONS)
 set touched [dict create]
-buffer_bare_ports "eco $mode $corner" $::env(PORT_BUFFER_CELL)
+if {!$hold_only} {
+  buffer_bare_ports "eco $mode $corner" $::env(PORT_BUFFER_CELL)
+}
 # Set the legalizer up before the first buffer goes in, with every cell locked so that none moves: an insertion
 # before a single load pin stopped with a floating-point exception in the legalizer's macro check on run X's
 # global-route database where no legalization had run in the session
@@ -349,8 +380,12 @@ foreach inst $held {
 # Macro pins in every session: on run AA the slow_fast session buffered lane 3 memory 2's A_DOUT[5] and B_DOUT[6]
 # 39 and 49 um from their buffers, and a later route left those nets at 322 and 345 um of wire (82.12 and 69.52 fF
 # at sign-off against 64 fF). A session that reads such a net over the margin buffers it again at the pin.
-buffer_macro_pins "eco $mode $corner" $::env(MACRO_PIN_BUFFER_CELL) $::env(MACRO_PIN_MARGIN)
-if {[llength $corners] == 2} {
+if {!$hold_only} {
+  buffer_macro_pins "eco $mode $corner" $::env(MACRO_PIN_BUFFER_CELL) $::env(MACRO_PIN_MARGIN)
+}
+if {$hold_only} {
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PCT)
+} elseif {[llength $corners] == 2} {
   # The new leaf nets have no extracted parasitics until the session times the routed result; their pins'
   # capacitance stands for them while the skew is chosen
   proc estimate_parasitics_for_skew {} {}
@@ -496,22 +531,17 @@ global_route -end_incremental -congestion_report_file $reports/eco_${session}_co
 if {![dict size $touched]} {
   # Skip the detailed route when the repair changed nothing, because a pass over the whole block costs minutes
   write_db $::env(ECO_OUTPUT)
+  write_eco_status 0
   puts "eco $mode $corner: nothing changed, detailed route skipped"
   puts "eco $mode $corner: done in [expr {[clock seconds] - $start}] s"
   exit 0
 }
 puts "eco $mode $corner: detailed route from [expr {[clock seconds] - $start}] s"
-set supply_rows [block_macro_supply_rows eco]
-set layers Metal1-$::env(MAX_ROUTING_LAYER)
-set_routing_layers -signal $layers -clock $layers
-set drc_report $reports/eco_${session}_drc.rpt
-detailed_route -output_drc $drc_report -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
-lift_macro_supply_rows $supply_rows
-
-puts "eco $mode $corner: [count_report_violations $drc_report] router markers"
+route_until_clean "eco $mode $corner" $reports/eco_${session}_drc.rpt
 
 # Write the database, then time it from its own extraction
 write_db $::env(ECO_OUTPUT)
+write_eco_status [dict size $touched]
 set spef $reports/eco_${session}_after.spef
 extract_to_spef $::env(ECO_OUTPUT) $spef
 read_session_spef $spef

@@ -1,11 +1,16 @@
-# Antennas, fill and final views
+# Antennas on the routed database after the timing ECO, one round of the finish stage
+# The stage runs this script, then hold-only ECO sessions of every mode at both corners (flow/eco.tcl), in rounds
+# until no session has anything to repair, so that every mode and corner is timed after the last reroute; then
+# flow/fill.tcl fills the rows and writes the final database. Every detailed route here runs until the router
+# leaves no marker, or stops the stage (flow/route_clean.tcl).
 set start [clock seconds]
 set_thread_count $::env(NUM_THREADS)
 set build $::env(BUILD_DIR)
 set reports $::env(REPORTS)
+set tag finish$::env(FINISH_ROUND)
 
-# Read the routed database after the hold ECO
-read_db $build/7_eco.odb
+# Read the database of the ECO or of the last finish round
+read_db $::env(FINISH_INPUT)
 read_liberty $::env(SLOW_LIB)
 read_liberty $::env(MACRO_SLOW_LIB)
 source $::env(SET_RC_TCL)
@@ -14,14 +19,12 @@ set_routing_layers -signal $layers -clock $layers
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] macro_diodes.tcl]
+source [file join [file dirname [info script]] route_clean.tcl]
 
-# Route the nets of new diodes in detail over the whole block, with the Metal5 pin-row obstructions back
+# Route the nets of new diodes in detail over the whole block, with the Metal5 pin-row obstructions back, until
+# the router leaves no marker
 proc route_diode_nets {drc_report} {
-  set supply_rows [block_macro_supply_rows finish]
-  set layers Metal1-$::env(MAX_ROUTING_LAYER)
-  set_routing_layers -signal $layers -clock $layers
-  detailed_route -output_drc $drc_report -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
-  lift_macro_supply_rows $supply_rows
+  route_until_clean $::tag $drc_report
 }
 
 # With MACRO_DIODES set, diodes at the macro clock pins, and beside each macro gate whose diode of the placement
@@ -30,11 +33,11 @@ proc route_diode_nets {drc_report} {
 if {$::env(MACRO_DIODES)} {
   set_global_routing_layers
   global_route -start_incremental -allow_congestion -congestion_iterations $::env(GLOBAL_ROUTE_ITERATIONS)
-  set diode_nets [place_macro_diodes finish 0 $reports/macro_diodes_finish.tsv]
+  set diode_nets [place_macro_diodes $tag 0 $reports/${tag}_macro_diodes.tsv]
   global_route -end_incremental -allow_congestion -congestion_iterations $::env(GLOBAL_ROUTE_ITERATIONS)
   if {[llength $diode_nets]} {
-    route_diode_nets $reports/finish_diodes_drc.rpt
-    puts "finish: [llength $diode_nets] nets with new macro diodes routed at [expr {[clock seconds] - $start}] s"
+    route_diode_nets $reports/${tag}_diodes_drc.rpt
+    puts "$tag: [llength $diode_nets] nets with new macro diodes routed at [expr {[clock seconds] - $start}] s"
   }
   set_routing_layers -signal $layers -clock $layers
 }
@@ -44,26 +47,28 @@ if {$::env(MACRO_DIODES)} {
 # in the timing ECO, because the guides of the first route keep its congestion. Detailed routing has them back.
 # FINISH_ANTENNA_REPAIR set to 0 leaves the violations in place and says so, for a first pass whose detailed
 # route has not converged, since each repair reruns detailed routing over the whole block.
-set antenna_violations [check_antennas -report_file $reports/antenna_routed.rpt]
+set antenna_violations [check_antennas -report_file $reports/${tag}_antenna_routed.rpt]
+set changes 0
 proc repair_antenna_round {round} {
   set_global_routing_layers
   grt::set_congestion_iterations $::env(GLOBAL_ROUTE_ITERATIONS)
   repair_antennas $::env(ANTENNA_CELL) -iterations $::env(ANTENNA_ITERATIONS) -allow_congestion
-  connect_supplies finish
-  route_diode_nets $::env(REPORTS)/finish_drc.rpt
-  return [check_antennas -report_file $::env(REPORTS)/antenna_round$round.rpt]
+  connect_supplies $::tag
+  route_diode_nets $::env(REPORTS)/${::tag}_antenna_drc_$round.rpt
+  return [check_antennas -report_file $::env(REPORTS)/${::tag}_antenna_round$round.rpt]
 }
 if {$antenna_violations && !$::env(FINISH_ANTENNA_REPAIR)} {
-  puts "finish: antenna repair skipped (FINISH_ANTENNA_REPAIR = 0), $antenna_violations nets left in violation"
+  puts "$tag: antenna repair skipped (FINISH_ANTENNA_REPAIR = 0), $antenna_violations nets left in violation"
 } else {
   # Repeat while nets break the rule, since rerouted nets can break it again: run X's one round left 2 of 68
   for {set round 1} {$antenna_violations && $round <= $::env(FINISH_ANTENNA_ROUNDS)} {incr round} {
     if {[catch {repair_antenna_round $round} result]} {
-      puts "finish: ERROR antenna round $round stopped: $result"
+      puts "$tag: ERROR antenna round $round stopped: $result"
       exit 1
     }
     set antenna_violations $result
-    puts "finish: antenna round $round done at [expr {[clock seconds] - $start}] s, $antenna_violations nets left"
+    incr changes
+    puts "$tag: antenna round $round done at [expr {[clock seconds] - $start}] s, $antenna_violations nets left"
   }
 }
 
@@ -79,11 +84,11 @@ proc macro_antenna_estimate {round} {
   set build $::env(BUILD_DIR)
   set reports $::env(REPORTS)
   write_db $build/8_macro_antenna.odb
-  set list $reports/macro_antenna_$round.list
+  set list $reports/${::tag}_macro_antenna_$round.list
   if {[catch {exec openroad -python -no_splash -exit -threads 1 $::macro_antenna_script $build/8_macro_antenna.odb \
       --lef $::env(MACRO_LEF) --limit $::env(MACRO_ANTENNA_LIMIT) --flag $::env(MACRO_ANTENNA_FLAG) \
-      --tsv $reports/macro_antenna_$round.tsv --list $list >@stdout 2>@stderr} result]} {
-    puts "finish: ERROR macro antenna estimate $round stopped: $result"
+      --tsv $reports/${::tag}_macro_antenna_$round.tsv --list $list >@stdout 2>@stderr} result]} {
+    puts "$::tag: ERROR macro antenna estimate $round stopped: $result"
     exit 1
   }
   file delete $build/8_macro_antenna.odb
@@ -127,7 +132,7 @@ proc place_pin_diodes {names} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-  connect_supplies finish
+  connect_supplies $::tag
   return $nets
 }
 set pins [macro_antenna_estimate 0]
@@ -136,27 +141,18 @@ for {set round 1} {[llength $pins] && $round <= $::env(MACRO_ANTENNA_ROUNDS)} {i
   global_route -start_incremental -allow_congestion -congestion_iterations $::env(GLOBAL_ROUTE_ITERATIONS)
   set nets [place_pin_diodes $pins]
   global_route -end_incremental -allow_congestion -congestion_iterations $::env(GLOBAL_ROUTE_ITERATIONS)
-  route_diode_nets $reports/macro_antenna_drc_$round.rpt
+  route_diode_nets $reports/${tag}_macro_antenna_drc_$round.rpt
   set_routing_layers -signal $layers -clock $layers
-  puts "finish: macro antenna round $round, [llength $nets] diodes at [llength $pins] pins routed at\
+  incr changes
+  puts "$tag: macro antenna round $round, [llength $nets] diodes at [llength $pins] pins routed at\
     [expr {[clock seconds] - $start}] s"
   set pins [macro_antenna_estimate $round]
 }
-check_antennas -report_file $reports/antenna_final.rpt
+set antenna_left [check_antennas -report_file $reports/${tag}_antenna_final.rpt]
+if {$antenna_left} {
+  puts "$tag: MISS $antenna_left nets over the antenna rule after the repair ($reports/${tag}_antenna_final.rpt)"
+}
 
-# Fill the rows
-# Use plain fill cells only, because decap cells placed after routing can break spacing to the wires
-filler_placement $::env(FILL_CELLS)
-
-# Join the supply pins of diodes and fill
-connect_supplies finish
-
-# Rename every net that shares its name with an instance
-rename_nets_apart finish
-check_placement
-
-# Write the database and DEF before any extraction, which drops the router's patches
-write_db $build/final.odb
-write_def $build/final.def
-write_verilog -remove_cells [split $::env(FILL_CELLS)] $build/final.v
-puts "finish: done in [expr {[clock seconds] - $start}] s"
+# Write the round's database
+write_db $::env(FINISH_OUTPUT)
+puts "$tag: $changes repair rounds routed; done in [expr {[clock seconds] - $start}] s"

@@ -54,9 +54,13 @@ ROUTING_ADJUSTMENTS := Metal2 0.35 Metal3 0.25 Metal4 0.1 Metal5 0
 # Passes of detailed routing, bounded: run M's route took 20 to 40 markers off a pass after its fourth, so markers
 # left after this many are a listed miss rather than hours more of routing
 DETAILED_ROUTE_ITERATIONS := 24
-# Passes of the detailed routes that follow an ECO or antenna repair on the routed database. Each later pass
-# works on the markers left, 1 to 3 minutes a pass at run N's 800 markers, so a few serve for the new wires.
-ECO_ROUTE_ITERATIONS := 6
+# Passes of each detailed route that follows an ECO or antenna repair on the routed database, and detailed routes
+# in all (flow/route_clean.tcl): where markers are left after the passes, the nets they name are stripped and
+# routed again, and markers left after the last route stop the stage. The router stops early once no marker is
+# left. With 6 passes and no stop, run AD's finish stage went on with 4 Metal5 shorts between two leaf clock nets;
+# run AB's main route took its last markers off in its seventh to twelfth passes.
+ECO_ROUTE_ITERATIONS := 12
+ECO_ROUTE_ATTEMPTS := 3
 # Congested edges that global routing may leave to detailed routing, 0 for none, and its extra iterations
 # Fifty extra iterations of run A took the overflow only from 369 to 154 cells, all beside or over the macros
 GLOBAL_ROUTE_OVERFLOW_LIMIT := 600
@@ -150,6 +154,14 @@ FINISH_ANTENNA_ROUNDS := 3
 MACRO_ANTENNA_LIMIT := 200
 MACRO_ANTENNA_FLAG := 150
 MACRO_ANTENNA_ROUNDS := 2
+# Hold-only ECO sessions (flow/eco.tcl, ECO_HOLD_ONLY) after each finish round's reroutes, every mode at both
+# corners: a session repairs hold only where it fails, and the stage repeats the antenna round and the sessions
+# until no session changes anything, for up to FINISH_HOLD_ROUNDS rounds, or stops. On run AD the finish stage's
+# antenna repair put two diodes on lane 2's 2.3 mm group 2 test-clock net and rerouted it; that group's shift
+# clock then arrived 0.127 ns later, and scan_capture fast hold read -0.095 ns where the ECO's database met it.
+FINISH_HOLD_SESSIONS := func:fast mbist:fast scan_capture:fast scan_shift:fast func:slow mbist:slow \
+  scan_capture:slow scan_shift:slow
+FINISH_HOLD_ROUNDS := 3
 FILL_CELLS := sg13g2_fill_2 sg13g2_fill_1
 RCX_RULES := $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 STDCELL_GDS := $(STDCELL_DIR)/gds/sg13g2_stdcell.gds
@@ -161,9 +173,9 @@ HOLD_BUFFER_LIMIT_PCT := 10
 
 export FAST_LIB MACRO_FAST_LIB SHIFT_SDC HOLD_MODES CTS_BUF_LIST CTS_ROOT_BUF CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
 export CTS_USEFUL_SKEW CTS_BUF_DISTANCE MACRO_ADVANCE_NS MACRO_ADVANCE_FAST_NS SETUP_MODES CTS_REPAIR_TNS_PCT CTS_REPAIR_MAX_PASSES HOLD_MARGIN_NS HOLD_MAX_BUFFER_PCT
-export GLOBAL_ROUTE_REPAIR GLOBAL_ROUTE_MAX_TRANSITION_NS GLOBAL_ROUTE_SETUP_TNS_PCT GLOBAL_ROUTE_SETUP_PASSES MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENTS DETAILED_ROUTE_ITERATIONS ECO_ROUTE_ITERATIONS GLOBAL_ROUTE_OVERFLOW_LIMIT GLOBAL_ROUTE_ITERATIONS
+export GLOBAL_ROUTE_REPAIR GLOBAL_ROUTE_MAX_TRANSITION_NS GLOBAL_ROUTE_SETUP_TNS_PCT GLOBAL_ROUTE_SETUP_PASSES MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENTS DETAILED_ROUTE_ITERATIONS ECO_ROUTE_ITERATIONS ECO_ROUTE_ATTEMPTS GLOBAL_ROUTE_OVERFLOW_LIMIT GLOBAL_ROUTE_ITERATIONS
 export ECO_DESIGN_RULE_MODES USEFUL_SKEW_MARGIN_NS USEFUL_SKEW_FAST_RATIO USEFUL_SKEW_MIN_NS USEFUL_SKEW_ROUNDS
-export PORT_BUFFER_CELL MACRO_PIN_BUFFER_CELL MACRO_PIN_MARGIN ECO_SETUP_TNS_PCT ECO_SIZE_IN_PLACE ECO_SIZE_ROUNDS ECO_PIN_SWAP CLOCK_MAX_FANOUT CLOCK_MAX_SPAN_UM CLOCK_MAX_DRIVER_DISTANCE_UM FINISH_ANTENNA_REPAIR FINISH_ANTENNA_ROUNDS MACRO_ANTENNA_LIMIT MACRO_ANTENNA_FLAG MACRO_ANTENNA_ROUNDS ANTENNA_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN_PCT FILL_CELLS RCX_RULES STDCELL_GDS MACRO_GDS LAYER_MAP REPORTS
+export PORT_BUFFER_CELL MACRO_PIN_BUFFER_CELL MACRO_PIN_MARGIN ECO_SETUP_TNS_PCT ECO_SIZE_IN_PLACE ECO_SIZE_ROUNDS ECO_PIN_SWAP CLOCK_MAX_FANOUT CLOCK_MAX_SPAN_UM CLOCK_MAX_DRIVER_DISTANCE_UM FINISH_ANTENNA_REPAIR FINISH_ANTENNA_ROUNDS FINISH_HOLD_SESSIONS FINISH_HOLD_ROUNDS MACRO_ANTENNA_LIMIT MACRO_ANTENNA_FLAG MACRO_ANTENNA_ROUNDS ANTENNA_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN_PCT FILL_CELLS RCX_RULES STDCELL_GDS MACRO_GDS LAYER_MAP REPORTS
 
 CONSTRAINT_FILES = $(wildcard constraints/*.sdc constraints/*.tcl)
 
@@ -229,7 +241,7 @@ $(B)/7_route.odb: $(STAMPS)/route
 eco: $(B)/7_eco.odb
 
 $(STAMPS)/eco: $(B)/7_route.odb FORCE
-	$(call stamp,$(B)/7_route.odb flow/eco.tcl flow/size_in_place.tcl flow/whole.tcl flow/clock_leaves.tcl flow/useful_skew.tcl flow/hold_slack.tcl flow/extract.tcl flow/corner_rc.tcl flow/common.tcl $(CONSTRAINT_FILES) $(SET_RC_FILES),"$(ECO_SESSIONS)" "$(ECO_DESIGN_RULE_MODES)" "$(SKEW_HOLD_PROBES)" $(USEFUL_SKEW_MARGIN_NS) $(USEFUL_SKEW_FAST_RATIO) $(USEFUL_SKEW_MIN_NS) $(USEFUL_SKEW_ROUNDS) $(ECO_SETUP_TNS_PCT) $(ECO_SIZE_IN_PLACE) $(ECO_SIZE_ROUNDS) $(ECO_PIN_SWAP) $(PORT_BUFFER_CELL) $(MACRO_PIN_BUFFER_CELL) $(MACRO_PIN_MARGIN) $(CLOCK_MAX_FANOUT) $(CLOCK_MAX_SPAN_UM) $(CLOCK_MAX_DRIVER_DISTANCE_UM) $(PLACE_MAX_UTILIZATION) $(CTS_REPAIR_MAX_PASSES) $(HOLD_MARGIN_NS) $(HOLD_MAX_BUFFER_PCT) $(ECO_ROUTE_ITERATIONS) "$(ROUTING_ADJUSTMENTS)" $(GLOBAL_ROUTE_ITERATIONS) $(ROUTE_THREADS))
+	$(call stamp,$(B)/7_route.odb flow/eco.tcl flow/route_clean.tcl flow/size_in_place.tcl flow/whole.tcl flow/clock_leaves.tcl flow/useful_skew.tcl flow/hold_slack.tcl flow/extract.tcl flow/corner_rc.tcl flow/common.tcl $(CONSTRAINT_FILES) $(SET_RC_FILES),"$(ECO_SESSIONS)" "$(ECO_DESIGN_RULE_MODES)" "$(SKEW_HOLD_PROBES)" $(USEFUL_SKEW_MARGIN_NS) $(USEFUL_SKEW_FAST_RATIO) $(USEFUL_SKEW_MIN_NS) $(USEFUL_SKEW_ROUNDS) $(ECO_SETUP_TNS_PCT) $(ECO_SIZE_IN_PLACE) $(ECO_SIZE_ROUNDS) $(ECO_PIN_SWAP) $(PORT_BUFFER_CELL) $(MACRO_PIN_BUFFER_CELL) $(MACRO_PIN_MARGIN) $(CLOCK_MAX_FANOUT) $(CLOCK_MAX_SPAN_UM) $(CLOCK_MAX_DRIVER_DISTANCE_UM) $(PLACE_MAX_UTILIZATION) $(CTS_REPAIR_MAX_PASSES) $(HOLD_MARGIN_NS) $(HOLD_MAX_BUFFER_PCT) $(ECO_ROUTE_ITERATIONS) $(ECO_ROUTE_ATTEMPTS) "$(ROUTING_ADJUSTMENTS)" $(GLOBAL_ROUTE_ITERATIONS) $(ROUTE_THREADS))
 
 $(B)/7_eco.odb: $(STAMPS)/eco
 	rm -f $(SKEW_HOLD_FILES)
@@ -253,10 +265,35 @@ $(B)/7_eco.odb: $(STAMPS)/eco
 finish: $(B)/final.odb
 
 $(STAMPS)/finish: $(B)/7_eco.odb FORCE
-	$(call stamp,$(B)/7_eco.odb flow/finish.tcl flow/macro_antenna.py flow/whole.tcl flow/common.tcl flow/macro_diodes.tcl $(SET_RC_FILES),$(MACRO_DIODES) $(MACRO_DIODE_DISTANCE_UM) $(MACRO_ANTENNA_LIMIT) $(MACRO_ANTENNA_FLAG) $(MACRO_ANTENNA_ROUNDS) $(ANTENNA_CELL) $(ANTENNA_ITERATIONS) "$(FILL_CELLS)" "$(ROUTING_ADJUSTMENTS)" $(GLOBAL_ROUTE_ITERATIONS) $(ECO_ROUTE_ITERATIONS) $(FINISH_ANTENNA_REPAIR) $(FINISH_ANTENNA_ROUNDS) $(ROUTE_THREADS))
+	$(call stamp,$(B)/7_eco.odb flow/finish.tcl flow/fill.tcl flow/route_clean.tcl flow/macro_antenna.py flow/whole.tcl flow/common.tcl flow/macro_diodes.tcl flow/eco.tcl flow/size_in_place.tcl flow/clock_leaves.tcl flow/useful_skew.tcl flow/extract.tcl flow/corner_rc.tcl $(CONSTRAINT_FILES) $(SET_RC_FILES),$(MACRO_DIODES) $(MACRO_DIODE_DISTANCE_UM) $(MACRO_ANTENNA_LIMIT) $(MACRO_ANTENNA_FLAG) $(MACRO_ANTENNA_ROUNDS) $(ANTENNA_CELL) $(ANTENNA_ITERATIONS) "$(FILL_CELLS)" "$(ROUTING_ADJUSTMENTS)" $(GLOBAL_ROUTE_ITERATIONS) $(ECO_ROUTE_ITERATIONS) $(ECO_ROUTE_ATTEMPTS) $(FINISH_ANTENNA_REPAIR) $(FINISH_ANTENNA_ROUNDS) "$(FINISH_HOLD_SESSIONS)" $(FINISH_HOLD_ROUNDS) $(HOLD_MARGIN_NS) $(HOLD_MAX_BUFFER_PCT) $(PLACE_MAX_UTILIZATION) $(ROUTE_THREADS))
 
+# Rounds of antennas (flow/finish.tcl) and hold-only ECO sessions until no session changes anything, then fill
 $(B)/final.odb: $(STAMPS)/finish
-	NUM_THREADS=$(ROUTE_THREADS) STAGE_SCRIPT=flow/finish.tcl /usr/bin/time -f "finish: %e s elapsed, %M kB" $(OPENROAD_ROUTE) flow/whole.tcl 2>&1 | tee $(LOGS)/8_finish.log
+	cp $(B)/7_eco.odb $(B)/8_work.odb
+	for round in $$(seq 1 $(FINISH_HOLD_ROUNDS)); do \
+	  FINISH_ROUND=$$round FINISH_INPUT=$(B)/8_work.odb FINISH_OUTPUT=$(B)/8_work.odb NUM_THREADS=$(ROUTE_THREADS) \
+	    STAGE_SCRIPT=flow/finish.tcl /usr/bin/time -f "finish round $$round: %e s elapsed, %M kB" \
+	    $(OPENROAD_ROUTE) flow/whole.tcl 2>&1 | tee $(LOGS)/8_finish_$$round.log; \
+	  touched=0; index=0; \
+	  for session in $(FINISH_HOLD_SESSIONS); do \
+	    index=$$((index + 1)); name=finish$${round}_$${index}_$${session/:/_}; \
+	    rm -f $(B)/8_eco_status; \
+	    NUM_THREADS=$(ROUTE_THREADS) MODE=$${session%:*} CORNER=$${session#*:} ECO_SESSION=$$name ECO_HOLD_ONLY=1 \
+	      ECO_STATUS=$(B)/8_eco_status ECO_INPUT=$(B)/8_work.odb ECO_OUTPUT=$(B)/8_work.odb \
+	      STAGE_SCRIPT=flow/eco.tcl /usr/bin/time -f "hold $$name: %e s elapsed, %M kB" \
+	      $(OPENROAD_ROUTE) flow/whole.tcl 2>&1 | tee $(LOGS)/8_hold_$$name.log; \
+	    count=$$(awk '$$1 == "touched" { print $$2 }' $(B)/8_eco_status); \
+	    if [[ -z "$$count" ]]; then echo "finish: ERROR session $$name wrote no status"; exit 1; fi; \
+	    touched=$$((touched + count)); \
+	  done; \
+	  echo "finish: round $$round, hold-only sessions touched $$touched nets" | tee -a $(LOGS)/8_finish_rounds.log; \
+	  if [[ $$touched -eq 0 ]]; then break; fi; \
+	  if [[ $$round -eq $(FINISH_HOLD_ROUNDS) ]]; then \
+	    echo "finish: ERROR hold repair still changed the layout in round $$round of $(FINISH_HOLD_ROUNDS)"; exit 1; \
+	  fi; \
+	done
+	NUM_THREADS=$(ROUTE_THREADS) STAGE_SCRIPT=flow/fill.tcl /usr/bin/time -f "fill: %e s elapsed, %M kB" \
+	  $(OPENROAD_ROUTE) flow/whole.tcl 2>&1 | tee $(LOGS)/8_fill.log
 	$(call report_stage,final,$@)
 	$(PYTHON) scripts/hold_buffer_area.py $(REPORTS)/final_cells.tsv --limit-pct $(HOLD_BUFFER_LIMIT_PCT) \
 	  2>&1 | tee $(REPORTS)/hold_buffer_area.txt
