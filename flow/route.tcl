@@ -84,7 +84,11 @@ proc legalize_and_reroute {done what} {
   return $overflowed
 }
 
-if {$::env(GLOBAL_ROUTE_REPAIR) && $overflowed == 0} {
+# Up to GLOBAL_ROUTE_REPAIR_OVERFLOW congested edges leave the repair and the diodes below in: on the tree of
+# 8884e18 global routing left 4 edges, each one net over a capacity of 0 where lane 1's logic nets cross into the
+# top edge of lane 1 memory 3, and without the repair setup read -4.210 ns going into detailed routing
+set repair_overflow $::env(GLOBAL_ROUTE_REPAIR_OVERFLOW)
+if {$::env(GLOBAL_ROUTE_REPAIR) && $overflowed <= $repair_overflow} {
   set_dont_use $::env(PLACE_DONT_USE)
   # repair_design leaves constant nets alone, and test_mode reaches every clock mux
   unset_case_analysis [get_ports {test_mode bist_mode}]
@@ -108,7 +112,8 @@ if {$::env(GLOBAL_ROUTE_REPAIR) && $overflowed == 0} {
     set overflowed [legalize_and_reroute "setup sized" "sizing"]
   }
 } elseif {$::env(GLOBAL_ROUTE_REPAIR)} {
-  puts "route: repair at global route left out, because global routing left $overflowed congested edges"
+  puts "route: repair at global route left out, because global routing left $overflowed congested edges, over\
+    $repair_overflow"
 } else {
   puts "route: repair at global route left out, GLOBAL_ROUTE_REPAIR is 0"
 }
@@ -117,8 +122,9 @@ if {$::env(GLOBAL_ROUTE_REPAIR) && $overflowed == 0} {
 # Every later round of repair costs another detailed route, so the rule gets a margin here. With congestion
 # left, each round's incremental global route reroutes for the whole overflow again, for about a minute a
 # pass over many passes, so the diodes then wait for the finish stage, after detailed routing.
-if {$overflowed > 0} {
-  puts "route: antenna repair left to the finish stage, because global routing left $overflowed congested edges"
+if {$overflowed > $repair_overflow} {
+  puts "route: antenna repair left to the finish stage, because global routing left $overflowed congested edges,\
+    over $repair_overflow"
 } else {
   repair_antennas $::env(ANTENNA_CELL) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN_PCT)
   connect_supplies route
