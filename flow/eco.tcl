@@ -533,6 +533,10 @@ if {![dict size $touched]} {
   write_db $::env(ECO_OUTPUT)
   write_eco_status 0
   puts "eco $mode $corner: nothing changed, detailed route skipped"
+  if {$hold_only} {
+    puts "eco $mode $corner: MISS hold [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ns left,\
+      which the repair did not change"
+  }
   puts "eco $mode $corner: done in [expr {[clock seconds] - $start}] s"
   exit 0
 }
