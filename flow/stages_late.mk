@@ -271,6 +271,7 @@ $(STAMPS)/finish: $(B)/7_eco.odb FORCE
 
 # Rounds of antennas (flow/finish.tcl) and hold-only ECO sessions until no session changes anything, then fill
 $(B)/final.odb: $(STAMPS)/finish
+	@mkdir -p $(LOGS) $(REPORTS)
 	cp $(B)/7_eco.odb $(B)/8_work.odb
 	for round in $$(seq 1 $(FINISH_HOLD_ROUNDS)); do \
 	  FINISH_ROUND=$$round FINISH_INPUT=$(B)/8_work.odb FINISH_OUTPUT=$(B)/8_work.odb NUM_THREADS=$(ROUTE_THREADS) \
