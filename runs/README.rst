@@ -832,6 +832,29 @@ Run table
      -
      - 60eb328 (ECO) and d1ef9f2 (finish, sign-off) on run AC's build folder, 4 and 10 threads, sign-off 8 jobs
 
+   * - :doc:`run_ae` AE
+     - from an empty build folder without macro diodes (8884e18), the route stage's repair with up to 20
+       congested edges (a66475d), the ECO with routes that stop on markers (7b6555c); in its ECO, after its
+       second func slow session, when this row was written
+     - -0.981 (tree); -1.791 (global route); -1.475 (routed, extracted); -0.911 (ECO, second func slow)
+     - -101.6; -456.5; -174.5; -41.0
+     - -0.156 (routed, func fast)
+     - 4 edges (0 after the repair)
+     - 0 router markers after 9 passes; every ECO session's route 0 markers in its first route
+     -
+     - 8884e18 to 7b6555c in a clone, 8 and 10 threads
+   * - :doc:`run_ae` probes
+     - a hold-only func fast session with 1 pass and 2 routes; the finish stage of cbf0c05 without the ECO, on
+       copies of run AE's routed database
+     -
+     -
+     -
+     -
+     - the session stopped on 283 router markers without writing its database; antenna repair 93 nets to 0 in
+       two rounds, macro antenna estimate 257.3 worst, 40 pins at 150 or more, 16 over 200
+     -
+     - 7b6555c and cbf0c05, scratch build folders, 4 threads
+
 From run G on, the WNS column of a placement gives the figure with the macro advance modelled, while TNS and
 hold are still with ideal clocks. From run E on, the records also give the setup figure with the specified macro
 clock advance of 0.85 ns, modelled as a negative latency on the macro clock pins. For clock-tree and routing

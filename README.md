@@ -18,62 +18,38 @@ TopMetal1 grid and the edge bars over all.
 
 ## Status
 
-The block is **not signed off**. Functional (and mbist) setup, the slew at a few clock pins and the placed-timing
-target (-0.735 ns against -0.375 ns, with the macro advance modelled) are open, as before. The latest final
-database (run AD) adds misses that the finish stage brought: one Metal5 short between two clock leaf nets
-(sign-off routing and LVS fail), scan hold at the fast and typical corners, 67 pins over the slew limit and one
-macro output 0.08 fF over its capacitance limit; they are listed in `signoff/pending`. The best figures are still
-those of run Z's final database (func setup -0.598 ns, 2 clock pins, no electrical miss), and run AB's is the
-last final database that passed DRC, LVS and every hold.
+The block is **not signed off**. No finished layout has yet been built with the current flow.
 
-**Latest: run AD (`runs/run_ad.rst`): run AC's route (728ef60) through the ECO, the finish stage of 0bfb8dd and
-sign-off.** The kit's antenna deck, with a driver or diode counted only from the metal that joins it and the
-SRAMs' own gates and wire seen (`make antenna-strict`), had left 12 markers at 2 gates of lane 1 memory 1 on run
-AC's route: a pin (B_BIST_ADDR[0]) whose driver and diode reach its 164 um of Metal2 only over Metal3. Since
-0bfb8dd the finish stage estimates that deck's ratio at every macro input from the routed wires
-(`flow/macro_antenna.py`, 214.6 against the deck's 215.9 at that pin) and gives each pin at 150 or more a diode
-of its own, in up to two rounds. On run AC's route without the ECO that took the 3 flagged pins to 49.8, 85.2 and
-106.7, and the strict deck then reported **no marker**. On run AD's final database the estimate flagged 5 pins
-(2 over 200), and after two rounds of 5 and 2 diodes the worst is 176.9; the strict deck on its GDS
-reports **no marker** (31 rules, 2,498 s on 7 threads). The ECO repeated run AC's sessions to the ps (func setup -1.313 ns after the second func slow
-session). The finish stage then brought the misses above: its detailed routes stop after `ECO_ROUTE_ITERATIONS`
-passes and keep what is left (4 markers, one short in sign-off), and its antenna repair put two diodes on a
-2.3 mm test-clock net of lane 2 and rerouted it, which delays that group's shift clock by 0.127 ns
-(scan_capture hold -0.095 ns at 23 endpoints at the fast corner). The sign-off run (`signoff run --record`,
-8 jobs, at d1ef9f2) had reported every check but DRC when this was written: routing and LVS fail on the short,
-slack, clocks (15 pins, 259.17 ps) and electrical (67 slew pins, one macro output at 64.08 fF) are open, and 22
-checks pass, antenna, IR, gate-level simulation, bench, coverage and mutants among them; its verdict is not
-recorded here. Run AC itself (`runs/run_ac.rst`) built the block from an empty build folder
-with diodes at every macro gate and was stopped in its ECO; its route took 3 h 11 min and is 0.21 to 0.26 ns
-behind run AB's, for a cause not traced.
-
-**Run AB (`make signoff` in the main checkout at f8558cb; `runs/run_ab.rst`).** Run AB built the block
-from synthesis in an empty build folder, as a clean checkout does, with the ECO's scan_capture slow session moved
-ahead of the func slow one, a second func slow session, and the macro outputs read and buffered again in every
-session. Its netlist and tree repeat run AA's timing; its global route (-1.446 ns) and detailed route (-1.327 ns,
-0 markers after 12 passes) came out 0.33 ns worse than run AA's, and the ECO took it to a final **-0.649 ns**
-of func and mbist setup (TNS -79.5 ns, 445 endpoints; run AA -0.764 ns), every hold met at both corners, hold
-buffers 0.65%. The sign-off run (`signoff run --record`, 8 jobs, 3,244 s) ends in **SIGNOFF OPEN**: 26 checks
-pass, DRC, LVS, antenna, routing, grid, IR (VDD 0.750%, VSS 0.726% at 170 mW), power, gate-level simulation,
-bench, coverage and mutants among them; open are slack (func and mbist -0.64918 ns; scan_shift and scan_capture
--0.016 ns at one endpoint, scan_en to a stagger shift gate, because no slow scan session follows the last func
-sizing), clocks (10 pins over 150 ps at the typical corner, worst 211.98 ps, on a leaf net that the ECO
-rerouted to 1,223 um for loads within 190 um of half perimeter) and electrical (an sg13g2_buf_1 fanout buffer
-at 323 fF against 300 fF in the scan modes, on a 1,476 um net). The macro outputs that failed on run AA pass.
-`make views` then stopped at the abstract: a clock wire lies inside the 0.6 um cut-out of pin ts_bin[16], and no
-routing keep-out around the pins exists yet. Own checks: scan chains, scan simulation, hold buffers, the reset
-four-state check and shift IR (65.90 mW, VDD 0.469%, VSS 0.434%) pass; floorplan targets fail as before (4 stagger
-gates, 59 macro crossings, 423 lane nets).
-
-Probes beside run AB (`runs/run_ab.rst`) settled two questions. Timing-driven global placement kept its
-resizer's buffers (22% of cell area), which is what overflowed global routing in runs Q and AA; with
-`-keep_resize_below_overflow 0` it routes (0 congested edges at 7.92 m) and gains 0.47 ns of WNS after the tree
-but only 0.27 ns at the global route, less than the spread between runs AA and AB, so it stays off. The ECO's
-sizing with pin swaps estimates gains that the reroute partly takes back (most likely because a swapped pin keeps
-no extracted wire until the next extraction), yet on run AB's database sizing without swaps gained far less, so
-swaps stay in (`ECO_PIN_SWAP`). Since run AB the ECO ends its slow sessions with scan_capture once more
-(3657491, not yet run end to end), for the 16 ps of scan setup. The worst routed paths of run AB run through
-read-word select nets that fan out over the lane's four slots (0.565 pF on one buf_8).
+- **Last finished layout: run AD** (`runs/run_ad.rst`): run AC's route of 728ef60 (macro diodes at placement),
+  the ECO at 60eb328 and the finish stage of 0bfb8dd, at d1ef9f2. Its sign-off run at d1ef9f2 recorded no
+  verdict, since DRC had not finished. Routing and LVS fail on one Metal5 short between two clock leaf nets of
+  lane 1; slack is open (func and mbist setup -1.312 ns; scan_capture hold -0.095 ns and scan_shift hold
+  -0.056 ns at the fast corner), and so are clocks (15 pins over 150 ps, worst 259.17 ps) and electrical (67
+  slew pins, lane 1 memory 1 A_DOUT[10] at 64.08 fF); 22 checks pass. The strict antenna deck
+  (`make antenna-strict`) reports no marker on its GDS. These are the rows of `signoff/pending`.
+- **Last layout that passed routing, DRC, LVS and every hold: run AB** (f8558cb, `runs/run_ab.rst`): func and
+  mbist setup -0.649 ns, 10 clock pins over 150 ps (211.98 ps), one fanout buffer at 323 fF against 300 fF.
+  The strict antenna deck found macro inputs over the limit on that flow's layout (`runs/run_ac.rst`).
+- **Best func setup: run Z** (`runs/run_z.rst`), -0.598 ns.
+- **Flow changes since run AD**, not yet through a finished layout (`runs/run_ae.rst`):
+  - 8884e18: no macro diodes at placement and no top-up in the finish stage (`MACRO_DIODES 0`); the finish
+    stage's estimate (`flow/macro_antenna.py`) gives a diode at the pin to each macro input near the limit.
+    The diode procedures (`flow/macro_diodes.tcl`) stay in the tree for `MACRO_DIODES 1`; they ran in run AC
+    (728ef60) and in run AD's finish stage (d1ef9f2).
+  - 62c9827: every detailed route after the main route routes until the router leaves no marker, or stops the
+    stage (`flow/route_clean.tcl`); the finish stage runs hold-only ECO sessions of every mode at both
+    corners after its reroutes, in rounds until no session changes anything, and then fills the rows.
+  - a66475d: the repair at global route and the diodes ahead of detailed routing run with up to 20 congested
+    edges (`GLOBAL_ROUTE_REPAIR_OVERFLOW`).
+  - 7b6555c and cbf0c05: a hold-only session whose repair changes nothing prints the hold it leaves as a MISS
+    line; the finish stage makes its log and report folders.
+- **Run AE** (`runs/run_ae.rst`), the layout of these changes from an empty build folder, was in its ECO when this
+  was written. Its placement repeats run AB's (-0.735 ns); its detailed route ended with 0 markers after 9
+  passes at -1.475 ns extracted (TNS -174.5 ns; run AB -1.327 ns and -288.6 ns, run AC with the diodes
+  -1.533 ns and -325.8 ns), and after the ECO's second func slow session it reads -0.911 ns (TNS -41.0 ns; run
+  AB -0.646 ns). Its finish stage, GDS, strict antenna deck and sign-off have not run. On its routed database
+  without the ECO the finish stage's estimate flags 40 macro inputs at 150 or more (16 over 200), which that
+  stage gives diodes at the pins in up to two rounds.
 
 **Best database: run Z (`runs/run_z.rst`).** The lane's merge compares and partner sums are now
 carry-save levels ahead of Kogge-Stone prefix adders (7a4380b, proved equal to the frozen lane by `make
@@ -128,7 +104,7 @@ fitted wire RC at sign-off's corner capacitance. Runs U and V and the earlier ru
 led here: the setup sizing at global route, the fitted wire capacitance, the platform Liberty views, and the
 ECO's setup sizing, which made timing worse after the reroute when the legalizer moved the resized cells (run U
 -2.618 to -4.969 ns, run V -1.961 to -3.963 ns); from 5f3b2e0 the ECO's func slow session sizes in place. The stage reports give insertion delay, spread and worst clock-pin slew for
-each clock branch (`flow/clock_branches.tcl`). `.ci/run` (the test command `make ci`) passes from a clean clone with an empty HOME at 89e3b89 and at 0bfb8dd (9 passed, 0 failed each, with the macro antenna estimate's cases), at 728ef60 (8 passed, 0 failed, with the strict antenna summary's cases), at 6da0800 (7 passed, 0 failed, 11 min 16 s, with coverage in its sign-off items), and before coverage was added at 27894b1, ca5568a and 544744f; at fcb212c it failed in the four-state reset check (Icarus took no function output arguments, fixed in 1c29a5a), and at 1c29a5a in global placement (fixed in 27894b1).
+each clock branch (`flow/clock_branches.tcl`). `.ci/run` (the test command `make ci`) passes from a clean clone with an empty HOME at cbf0c05 and a66475d (10 passed, 0 failed each, with the detailed-route stop's cases), at 89e3b89 and at 0bfb8dd (9 passed, 0 failed each, with the macro antenna estimate's cases), at 728ef60 (8 passed, 0 failed, with the strict antenna summary's cases), at 6da0800 (7 passed, 0 failed, 11 min 16 s, with coverage in its sign-off items), and before coverage was added at 27894b1, ca5568a and 544744f; at fcb212c it failed in the four-state reset check (Icarus took no function output arguments, fixed in 1c29a5a), and at 1c29a5a in global placement (fixed in 27894b1).
 
 The hand-off views and reports (`make views`, `make handoff`, `doc/integration.rst`) are written; each check was
 seen failing once on a broken input. `make -o build/flow/final.odb -o build/flow/final.gds views NUM_THREADS=4`
@@ -183,10 +159,10 @@ the project's sign-off and a required tool. Only a `signoff run` that ends in SI
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the bench with mutants and coverage, the model self-checks, the four-state reset check, the lane's equivalence with the frozen RTL, the strict antenna summary on its three cases, the macro antenna estimate on its three databases, the flow through global placement with its checks, and `signoff run --early` |
+| `make ci` | The test command: the bench with mutants and coverage, the model self-checks, the four-state reset check, the lane's equivalence with the frozen RTL, the strict antenna summary on its three cases, the macro antenna estimate on its three databases, the detailed-route stop on its six cases, the flow through global placement with its checks, and `signoff run --early` |
 | `make synth`, `floorplan`, `scan`, `pdn`, `global-place`, `place`, `report` | The flow up to placement, each stage saving a database under `build/flow/` |
 | `make ir-estimate` | The early static IR estimate on the placed database |
-| `make cts`, `route`, `eco`, `finish`, `gds` | Clock trees with per-mode repair, routing, the timing ECO on the routed database (port buffers, clock fanout and spread, design rules and hold in the sessions of `ECO_SESSIONS`; setup sizing in a slow session of func is left out by default), diodes at the macro gates, antennas, a diode at each macro input whose estimated ratio with the SRAM's own metal nears the limit (`flow/macro_antenna.py`), fill, and the GDS |
+| `make cts`, `route`, `eco`, `finish`, `gds` | Clock trees with per-mode repair, routing, the timing ECO on the routed database (port buffers, clock fanout and spread, design rules and hold in the sessions of `ECO_SESSIONS`; setup sizing in the func slow sessions keeps cells in place), then the finish stage in rounds: antennas and a diode at each macro input whose estimated ratio with the SRAM's own metal nears the limit (`flow/macro_antenna.py`), hold-only ECO sessions of every mode at both corners until none changes anything; then fill and the GDS. Every detailed route after the main one routes until no marker is left or stops the stage |
 | `make views` | The hand-off views into `build/handoff/`: GDS, abstract LEF with pin cut-outs, Liberty per mode and corner, netlists, SPEF per corner and SDC per mode, each read back by its own check (`doc/integration.rst`) |
 | `make handoff` | The chain and stagger-group description, the gate-level scan and BIST simulations, and the IR reports of both modes, into `build/handoff/` |
 | `make lane-equiv` | Proves the lane equal to the frozen lane of commit 1e23f2e (Yosys equiv_simple and equiv_induct over every register and port) |
@@ -214,14 +190,14 @@ folder.
   with the same logic (`make lane-equiv`) but a different netlist from synthesis, so `make` at a later commit
   rebuilds a different, equal design rather than run Z bit for bit. On that netlist the first global placement
   stopped (GPL-0305, the lane 2 fence at 0.12 to 0.14 overflow), and the flow now places a second time with an
-  overflow target of 0.15 (27894b1); no run has yet gone past global placement on it outside CI.
-- The timing ECO's setup repair sizes every cell it can on the failing paths and then strips and reroutes every
-  net on them, and on this floorplan the rerouted nets detour (0.127 to 0.458 pF on one upsized driver's net):
-  it took func setup from -2.618 to -4.969 ns on run U, and from -1.961 to -3.963 ns on run V even with the
-  unchanged cells locked (`runs/run_x_e609c08.rst`). The default `ECO_SESSIONS` leaves out the slow sessions of
-  func, mbist and scan_shift (their setup sizing is a listed miss); func is repaired by useful skew in a session
-  of both corners instead, and scan_capture's slow session no longer repairs design rules, since its fanout
-  buffer on a lane net rerouted to 0.357 pF and cost func 1.3 ns.
+  overflow target of 0.15 (27894b1); runs AA to AE were built from that netlist.
+- The timing ECO's setup repair sizes cells on the failing paths and then strips and reroutes every net on
+  them, and on this floorplan the rerouted nets detour (0.127 to 0.458 pF on one upsized driver's net). With
+  the legalizer free to move the resized cells it took func setup from -2.618 to -4.969 ns on run U and from
+  -1.961 to -3.963 ns on run V (`runs/run_x_e609c08.rst`); since 5f3b2e0 the func slow sessions keep each
+  resized cell in place (`ECO_SIZE_IN_PLACE`). mbist and scan_shift have no slow session of their own, and
+  scan_capture's slow sessions do not repair design rules, since its fanout buffer on a lane net rerouted to
+  0.357 pF and cost func 1.3 ns.
 - Hold repair in one mode cannot see another mode's setup. On run X scan_capture's slow ECO session put a
   0.687 ns delay cell on `config_merge[1]`, behind a register that the func skew step had clocked later; the
   skew step now keeps the test modes' hold room, and on run Z no hold buffer landed on a failing func path. The
@@ -261,33 +237,31 @@ folder.
 - The hand-off views and reports were built and checked on run Z's final database, which is not signed off,
   and `doc/integration.rst` quotes run Z's figures. On run AB's database `make views` stopped at the abstract,
   because a clock wire lies in pin ts_bin[16]'s cut-out; the route keeps no other net 0.6 um from a pin yet.
-- The macro diodes cannot all sit beside their pins: on run AC 458 of 6,097 macro gate pins are more than 15 um
-  from a diode or driver after placement (farthest 56 um) and 1,156 after the finish stage's top-up on the routed
-  database (farthest 73 um), whose legalization holds every other cell in place. The rows beside the busiest
-  macro edges are full of the ties of the constant macro pins. A diode that far is joined by whatever metal the
-  router takes, so it may not protect its pin; `make antenna-strict` is the judge, and it takes about 36 minutes.
-  The finish stage's estimate (`flow/macro_antenna.py`) gives the pins near the limit a diode of their own, but
-  it is an estimate: it leaves out the SRAM's own Metal1 and the vias and counts no standard-cell gate, it has
-  been compared with the deck at one pin only (214.6 against 215.9 on run AC's route), and its diodes also land
-  where the legalizer finds room (12 to 46 um from their aim on run AD's probe).
-- The finish stage's detailed routes (macro diodes, antenna repair, diodes at the macro pins) each run
-  `ECO_ROUTE_ITERATIONS` passes and keep what is left: on run AD 2, 3 and then 4 markers, all Metal5 shorts
-  between two clock leaf nets of lane 1, which sign-off's routing and LVS checks fail. The stage neither routes
-  on until no marker is left nor stops on them yet.
-- The finish stage changes timing after the last ECO session and nothing times or repairs it again: on run AD
-  its antenna repair put two diodes on a 2.3 mm test-clock net and rerouted it, and scan_capture hold went from
-  +0.010 ns to -0.095 ns at the fast corner (23 endpoints). Run AD's 67 slew pins and one macro output over
-  64 fF were not traced.
-- With the diodes run AC's detailed route took 22 passes and its route stage 3 h 11 min (run AB 12 passes, 1 h 20 min), and its
-  timing from global routing on is 0.21 to 0.26 ns behind run AB's; the cause was not traced.
+- The finish stage's macro antenna estimate (`flow/macro_antenna.py`) is an estimate: it leaves out the SRAM's
+  own Metal1 and the vias and counts no standard-cell gate, and it has been compared with the deck at one pin
+  only (214.6 against 215.9 on run AC's route). Its diodes land where the legalizer finds room, 12 to 46 um from
+  their aim on run AD's probe, since the rows beside the busiest macro edges are full of the ties of the
+  constant macro pins. `make antenna-strict` on the GDS is the judge, and it takes about 40 minutes. With the
+  placement diodes off (8884e18) more pins may reach the flag than on runs AC and AD; no finished layout of the
+  current flow has been through the deck yet.
+- Every detailed route after the main one now routes until the router leaves no marker or stops the stage
+  (62c9827). The stop and its report reading are tested with a stand-in router (`make ci-route-clean`) and were
+  run on the real router on run AE's routed database (`runs/run_ae.rst`); the main route's own markers are still
+  a listed miss after `DETAILED_ROUTE_ITERATIONS` passes, for the ECO's routes to clear or stop on. Between two
+  routes the incremental global route writes its congestion report over the failed route's marker report,
+  since `route_until_clean` names no file of its own for it; the markers are read before, and the last route's
+  report is kept.
+- The finish stage's hold-only sessions repair hold after its reroutes, but nothing repairs setup there: a hold
+  buffer or a rerouted net that costs setup at the slow corner shows only in the final report.
+- The route stage leaves out its repair at global route when more than `GLOBAL_ROUTE_REPAIR_OVERFLOW` (20) edges
+  stay congested; run AE's tree left 4 (one net each over a capacity of 0 at the top edge of lane 1 memory 3),
+  which before a66475d sent it into detailed routing at -4.210 ns.
 - The ECO's incremental reroute can detour a net several times its half perimeter (run AB: a clock leaf net at
   1,223 um for 190 um, a fanout net at 1,476 um for 660 um), which is behind run AB's clock-slew and electrical
   misses; no check after the reroute catches it yet.
 - The timing ECO repairs setup by sizing and pin swaps only. On the routed database every rebuffering attempt
   failed (RSZ-0075), one stopped a session (RSZ-0074) and a buffer removal crashed one, so the detoured nets of
   the macro columns keep their drivers (`runs/eco_n_92d2534.rst`).
-- Each ECO session and the antenna repair reroute with six detailed passes. On run N they raised the router
-  markers from 73 to 173 to 186, and the antenna repair's route to 803.
 - The clock-tree stage now names its buffer nets apart from the buffers (794bade), and the ECO and finish
   stages rename any net that shares a name with an instance before extracting; runs M and N were built
   before that, and the route stage's reports of those runs left such clock nets without parasitics
