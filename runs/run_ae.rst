@@ -131,12 +131,13 @@ its reroute (func slow setup, and the session's mode at its corner)::
    scan_capture slow   setup +0.123, hold -0.014         ->  setup +0.104, hold -0.098          275 nets, 669 s
    func slow           -1.199 (TNS -120.5)               ->  -0.917 (TNS -38.1)                 1,661 nets, 1,839 s
    func slow           -0.917 (TNS -38.1)                ->  -0.911 (TNS -41.0)                 512 nets, 1,173 s
+   scan_capture slow   setup +0.096, hold -0.101         ->  setup +0.096, hold -0.001
 
 Every session's detailed route ended with no marker in its first route (12 passes at most), so none needed the
 second. Against run AB after the same sessions (-1.077, -0.682 and -0.646 ns) run AE is 0.08 to 0.27 ns behind,
 about the 0.148 ns it started behind; against run AC (-1.902, -1.196 and -1.313 ns) it is 0.28 to 0.74 ns ahead.
-The remaining sessions (scan_capture slow, then scan_capture, scan_shift and func at the fast corner) were still
-running when this record was written.
+The fast sessions (scan_capture, scan_shift and func) were still running when this record was written;
+scan_capture fast began at hold -0.058 ns.
 
 Finish stage on the routed database without the ECO
 ---------------------------------------------------
@@ -150,11 +151,17 @@ A probe ran the finish stage of cbf0c05 (``make -o .../7_eco.odb .../final.odb``
    finish1: antenna round 2 done at 2906 s, 0 nets left
    macro_antenna: 4928 macro input pins, worst estimate 257.3 at lane 3 memory 2 B_ADDR[3] (net net3701);
      40 at or above 150.0, 16 at or above 200.0
+   finish1: macro antenna round 1, 40 diodes at 40 pins routed at 3752 s     (0 markers)
+   macro_antenna: worst estimate 204.4 at lane 3 memory 0 B_ADDR[4] (net net3697); 1 at or above 150.0,
+     1 at or above 200.0
+   finish1: macro antenna round 2, 1 diodes at 1 pins routed at 4379 s
+   macro_antenna: worst estimate 149.7 at lane 3 memory 0 A_BIST_REN (net net4483); 0 at or above 150.0
+   finish1: 4 repair rounds routed; done in 4404 s
 
 Without the placement diodes the estimate flags 40 macro inputs (16 over the limit), against 3 (1 over) on run
-AC's route with them (``runs/run_ad.rst``). The stage gives each a diode at the pin and routes them, for up to
-two rounds; the probe was in its first macro antenna round when this record was written, and neither its
-rounds nor its hold-only sessions had finished.
+AC's route with them (``runs/run_ad.rst``). Two rounds of diodes at the pins left none at 150 or more by the
+estimate; every route of the round ended with no marker in its first route. The probe's hold-only sessions had
+begun (func fast first) when this record was written; the strict deck has not run on it.
 
 Where this leaves the block
 ---------------------------
@@ -167,8 +174,8 @@ Where this leaves the block
   run AB's from the routed database through the ECO's func slow sessions (-0.911 against -0.646 ns), so
   func setup is not back to run AB's figure. The slew, clock-pin and capacitance figures of run AE are known
   only once its finish stage has run.
-- Without the macro diodes the finish stage must give 40 macro inputs a diode at the pin (16 over the limit by
-  the estimate), in at most two rounds; the strict antenna deck on run AE's GDS is the judge, and it has not
-  run.
+- Without the macro diodes the finish stage must give about 40 macro inputs a diode at the pin (16 over the
+  limit by the estimate); on the probe two rounds left none at 150 or more. The strict antenna deck is the
+  judge, and it has run on neither the probe nor run AE.
 - The ECO, the finish stage, the GDS and the strict deck of run AE were left running in its clone
   (``make eco``, ``make gds``, ``make antenna-strict``, 8 and 10 threads) when this record was written.

@@ -48,8 +48,8 @@ The block is **not signed off**. No finished layout has yet been built with the 
   passes at -1.475 ns extracted (TNS -174.5 ns; run AB -1.327 ns and -288.6 ns, run AC with the diodes
   -1.533 ns and -325.8 ns), and after the ECO's second func slow session it reads -0.911 ns (TNS -41.0 ns; run
   AB -0.646 ns). Its finish stage, GDS, strict antenna deck and sign-off have not run. On its routed database
-  without the ECO the finish stage's estimate flags 40 macro inputs at 150 or more (16 over 200), which that
-  stage gives diodes at the pins in up to two rounds.
+  without the ECO the finish stage's estimate flagged 40 macro inputs at 150 or more (16 over 200), and its two
+  rounds of diodes at the pins left none at 150 or more (worst 149.7); the strict deck has not run on it.
 
 **Best database: run Z (`runs/run_z.rst`).** The lane's merge compares and partner sums are now
 carry-save levels ahead of Kogge-Stone prefix adders (7a4380b, proved equal to the frozen lane by `make
@@ -242,8 +242,8 @@ folder.
   only (214.6 against 215.9 on run AC's route). Its diodes land where the legalizer finds room, 12 to 46 um from
   their aim on run AD's probe, since the rows beside the busiest macro edges are full of the ties of the
   constant macro pins. `make antenna-strict` on the GDS is the judge, and it takes about 40 minutes. With the
-  placement diodes off (8884e18) more pins may reach the flag than on runs AC and AD; no finished layout of the
-  current flow has been through the deck yet.
+  placement diodes off (8884e18) 40 pins reached the flag on run AE's route (3 on run AC's); no finished layout
+  of the current flow has been through the deck yet.
 - Every detailed route after the main one now routes until the router leaves no marker or stops the stage
   (62c9827). The stop and its report reading are tested with a stand-in router (`make ci-route-clean`) and were
   run on the real router on run AE's routed database (`runs/run_ae.rst`); the main route's own markers are still
