@@ -161,7 +161,8 @@ A probe ran the finish stage of cbf0c05 (``make -o .../7_eco.odb .../final.odb``
 Without the placement diodes the estimate flags 40 macro inputs (16 over the limit), against 3 (1 over) on run
 AC's route with them (``runs/run_ad.rst``). Two rounds of diodes at the pins left none at 150 or more by the
 estimate; every route of the round ended with no marker in its first route. The probe's first round of hold-only
-sessions then began: func fast repaired hold from -0.156 ns (962 s), mbist fast met hold at +0.031 ns and
+sessions then began: func fast repaired hold from -0.152 ns (150 nets, no marker after its first route,
+962 s), mbist fast met hold at +0.031 ns and
 changed nothing (76 s), and scan_capture fast began at -0.038 ns. The rest of the round had not run when this
 record was written, and the strict deck has not run on the probe.
 
