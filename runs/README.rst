@@ -833,9 +833,10 @@ Run table
      - 60eb328 (ECO) and d1ef9f2 (finish, sign-off) on run AC's build folder, 4 and 10 threads, sign-off 8 jobs
 
    * - :doc:`run_ae` AE
-     - from an empty build folder without macro diodes (8884e18), the route stage's repair with up to 20
-       congested edges (a66475d), the ECO with routes that stop on markers (7b6555c); in its ECO, after its
-       second func slow session, when this row was written
+     - from an empty build folder without macro diodes (8884e18); its first route left out the repair at
+       global route for 4 congested edges (-4.210 ns) and was stopped in its first detailed pass; the route
+       again with the repair up to 20 congested edges (a66475d), the ECO with routes that stop on markers
+       (7b6555c); in its ECO, after its second func slow session, when this row was written
      - -0.981 (tree); -1.791 (global route); -1.475 (routed, extracted); -0.911 (ECO, second func slow)
      - -101.6; -456.5; -174.5; -41.0
      - -0.156 (routed, func fast)

@@ -32,8 +32,8 @@ Causes and changes
   deck found only macro inputs over the limit (``runs/run_ac.rst``), which the finish stage's estimate
   (``flow/macro_antenna.py``, 0bfb8dd) now finds and gives a diode at the pin. 8884e18 turns the placement
   diodes and the finish top-up off (``MACRO_DIODES 0``). The slew, clock-pin and capacitance misses of run AD
-  were not traced on run AD's database, which this machine does not have; whether they go with the diodes is
-  read from run AE's figures against runs AB and AD below.
+  were not traced on run AD's database, which this machine does not have; whether they go with the diodes can
+  be read only from run AE's final figures, which this record does not have yet.
 
 Build
 -----
@@ -42,7 +42,8 @@ In a clone of the main checkout at 8884e18, with ``build`` a link to a cache fol
 ``make route NUM_THREADS=8 ROUTE_THREADS=10``, as run AB. Synthesis, floorplan, scan, power grid and placement
 repeated run AB's placement figures (setup -0.735 ns with the macro advance, 149 and 94 rebuffer cells
 removed). The tree reads func slow setup -0.981 ns (TNS -101.6 ns, 770 endpoints); run AB read -0.981 ns, TNS
--104.0 ns and 770 endpoints, since the tree's macro advance now climbs every tap level (3657491, after run AB).
+-104.0 ns and 770 endpoints. The one change to the tree stage's scripts since run AB is that its macro advance
+now climbs every tap level (3657491); the TNS difference was not traced further.
 
 Global routing left 4 congested edges, each one net over a capacity of 0, where lane 1's logic nets cross into
 the top edge of lane 1 memory 3 (about x 1,123 to 1,210 um, y 799 to 806 um)::
@@ -135,7 +136,7 @@ its reroute (func slow setup, and the session's mode at its corner)::
 
 Every session's detailed route ended with no marker in its first route (12 passes at most), so none needed the
 second. Against run AB after the same sessions (-1.077, -0.682 and -0.646 ns) run AE is 0.08 to 0.27 ns behind,
-about the 0.148 ns it started behind; against run AC (-1.902, -1.196 and -1.313 ns) it is 0.28 to 0.74 ns ahead.
+having started the ECO 0.148 ns behind; against run AC (-1.902, -1.196 and -1.313 ns) it is 0.28 to 0.74 ns ahead.
 The fast sessions (scan_capture, scan_shift and func) were still running when this record was written;
 scan_capture fast began at hold -0.058 ns.
 
@@ -173,9 +174,9 @@ Where this leaves the block
   detailed route after the main route stops the stage on markers left, seen on the real router above and on
   six stand-in cases (``make ci-route-clean``), and the finish stage repairs hold in every mode at both
   corners after its reroutes. Neither has yet run through a finished layout.
-- Without the macro diodes the route is faster and its TNS better, but run AE's worst path stays 0.15 ns behind
-  run AB's from the routed database through the ECO's func slow sessions (-0.911 against -0.646 ns), so
-  func setup is not back to run AB's figure. The slew, clock-pin and capacitance figures of run AE are known
+- Without the macro diodes the route is faster and its TNS better, but run AE's worst path is 0.148 ns behind
+  run AB's on the routed database and 0.265 ns behind after the ECO's second func slow session (-0.911 against
+  -0.646 ns), so func setup is not back to run AB's figure. The slew, clock-pin and capacitance figures of run AE are known
   only once its finish stage has run.
 - Without the macro diodes the finish stage must give about 40 macro inputs a diode at the pin (16 over the
   limit by the estimate); on the probe two rounds left none at 150 or more. The strict antenna deck is the
